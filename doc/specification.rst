@@ -1,0 +1,381 @@
+.. ===========================================================================
+.. specification.rst: Aoraki-LU engine specification
+.. ===========================================================================
+
+==============================
+Aoraki-LU engine specification
+==============================
+
+1. Description
+==============
+
+Aoraki-LU factors a tall binary32 panel of up to 256 rows and 16 columns
+with partial pivoting, in left-looking Crout order. One engine sits in each
+compute tile of an HPC accelerator and factors panels while the tile's matrix
+unit does the trailing update. It is one flat block, ``aoraki_lu``, in ASAP7
+at 800 MHz (SS, 0.63 V, 100 C), with four FMA lanes, eight SRAM macros and
+about 50,000 placed cells.
+
+A panel arrives column by column on the input stream and is stored in four
+panel RAMs. Each column is brought into the column RAMs and updated against
+every factored column, one pass per factored column. The last pass feeds a
+running maximum in each lane, a reduction across the lanes gives the pivot,
+and a permutation table records the row exchange as address translation. A
+reciprocal unit inverts the pivot and a scale pass multiplies the rows below
+it and writes the column back. When every column is done, the panel leaves
+on the output stream in physical row order, followed by a trailer with the
+permutation and the flags.
+
+The ports, packets, status outputs and reset behaviour seen from outside are
+specified in the interface document (``doc/interface.rst``). The integration
+notes are in ``doc/integration.rst``.
+
+2. Function
+===========
+
+2.1 Factorization
+-----------------
+
+Let h be the height, w the width and A the panel, with logical rows
+0 to h-1. Logical rows start equal to physical rows. For each column j
+from 0 to w-1 the engine performs the following steps.
+
+1. For k = 0 to j-1 in order, every logical row i with k < i < h is updated
+   as A(i,j) = A(i,j) - A(i,k) x A(k,j), with one rounding. A(k,j) is the
+   value of logical row k of column j after pass k-1, which is final U(k,j).
+2. The pivot is the logical row p >= j with the largest key, where the key
+   of a number is its encoding's bits 30:0 as an unsigned integer. Ties go
+   to the lowest logical row.
+3. If the pivot's key is zero the column is flagged as a zero pivot, and
+   steps 4 and 5 are skipped.
+4. Logical rows j and p are exchanged. The exchange changes only the
+   logical-to-physical map, so whole rows move with it and no data moves.
+5. r = 1/A(p,j), correctly rounded, and every logical row i with j < i < h
+   becomes A(i,j) x r, computed as a fused multiply-add with addend -0.
+
+The result is L and U in physical row order (section 3.4 of the interface
+document). The reference model (``model/lu.py``) defines every result bit.
+
+2.2 Arithmetic
+--------------
+
+Every operation is a binary32 fused multiply-add or the reciprocal, with one
+rounding to nearest, ties to even. The rules below apply to both.
+
+* A subnormal operand is read as a zero of the same sign. The ingress
+  flushes subnormal inputs, so none is ever stored.
+* Tininess is judged after rounding. The exact result is rounded to 24
+  significant bits with an unbounded exponent, and a rounded magnitude below
+  2^-126 is replaced by a zero with the sign of the exact result. A result
+  that rounds up to 2^-126 is kept.
+* Overflow gives an infinity of the result's sign.
+* Every NaN result is the canonical quiet NaN 0x7FC00000. NaN operands, 0 x
+  inf and inf - inf give it.
+* An exact zero sum is +0, except that two zeros of negative sign sum to -0.
+  The scaling multiply x r uses addend -0 for this reason, so a zero x r
+  keeps its sign.
+* The reciprocal of an infinity is a signed zero, of a zero a signed
+  infinity, and of a NaN the canonical NaN. A reciprocal below 2^-126, from a
+  pivot magnitude above about 2^126, is flushed to a signed zero.
+
+The pivot compare works on the key alone, so every NaN beats every infinity
+and a NaN with a larger payload beats one with a smaller payload. A column
+whose pivot is an infinity or a NaN is flagged in the trailer and is scaled
+like any other.
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+The engine is built from the units below. Each is one module in one file.
+The cell figures are the plan's estimates before scan, clock tree and
+repair.
+
++-----------------+-----------------+--------------------------------------------------+--------+
+| Unit            | Module          | Content                                          | Cells  |
++=================+=================+==================================================+========+
+| Ingress         | lu_ingress      | skid buffer, parser, configuration register,     | 1,500  |
+|                 |                 | subnormal flush, load words for the four banks   |        |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Lane (x4)       | lu_lane         | RAM wrappers of its row bank, read registers,    | 2,500  |
+|                 |                 | operand select, addressing, write assembly       |        |
++-----------------+-----------------+--------------------------------------------------+--------+
+| FMA (x4)        | lu_fma          | binary32 FMA, 6 stages                           | 7,500  |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Running maximum | lu_pivot_scan   | single-cycle compare and select                  | 300    |
+| (x4)            |                 |                                                  |        |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Pivot reduction | lu_pivot_reduce | two-level tree of the lane winners               | 400    |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Permutation     | lu_permute      | logical-to-physical table, one lookup per lane   | 1,500  |
+| table           |                 | per cycle                                        |        |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Reciprocal      | lu_reciprocal   | correctly rounded 1/x, iterative                 | 2,500  |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Sequencer       | lu_sequencer    | passes, interlocks, pivot step, scale, load and  | 1,500  |
+|                 |                 | unload, broadcasts                               |        |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Egress          | lu_egress       | result framing, trailer, output skid buffer      | 1,500  |
++-----------------+-----------------+--------------------------------------------------+--------+
+| Wrappers        | lu_panel_ram,   | fakeram_256x128, fakeregfile_64x64,              | -      |
+|                 | lu_column_ram,  | ICGx1_ASAP7_75t_R                                |        |
+|                 | lu_clock_gate   |                                                  |        |
++-----------------+-----------------+--------------------------------------------------+--------+
+
+The MSB-first winner search of *A VLSI Design for Scalable High-Speed
+Digital Winner-Take-All Circuit* (section II.1, the algorithm for the SDWTA)
+and of the HDkW k-winners-take-all circuit (section II, its structure and
+operation) checks one key bit per step, 39 steps for a 31-bit key with an
+8-bit row index, so the pivot search is a comparator tree instead. Each lane compares one new element per cycle
+against its running maximum, and the tree of lane winners adds two cycles.
+
+3.2 Memories
+------------
+
+The eight RAMs belong to four row banks whatever the lane count. Bank b
+holds the physical rows p with p mod 4 = b, at slot s = p div 4. At four
+lanes lane L serves bank L. At two lanes lane L serves banks L and L+2 on
+alternate cycles, so a pass takes twice as long.
+
+The memories are listed in the following table.
+
++---------------------+-------------------+---------------+-----------------------------------------+
+| Instance            | Macro             | Size (um)     | Content                                 |
++=====================+===================+===============+=========================================+
+| u_bank[b].u_panel   | fakeram_256x128   | 16.72 x 84.00 | bank b's rows of all 16 columns         |
++---------------------+-------------------+---------------+-----------------------------------------+
+| u_bank[b].u_column  | fakeregfile_64x64 | 8.36 x 28.00  | bank b's rows of the active column and  |
+|                     |                   |               | the next                                |
++---------------------+-------------------+---------------+-----------------------------------------+
+
+Panel word 16c + (s div 4) holds column c of slots 4(s div 4) to
+4(s div 4) + 3, slot s in bits 32(s mod 4)+31 to 32(s mod 4). Four beats of
+one column therefore fill one word in every bank. Column RAM word s holds
+slot s, the even column in bits 31:0 and the odd column in bits 63:32,
+selected by the write mask. Both column RAM ports are on the core clock.
+
+A read of a column RAM slot or a panel RAM word whose write is still in
+flight is a design error. Both wrappers assert against it. The simulation
+models of both macros write exactly and return noise in every cycle that
+does not follow a read.
+
+3.3 Column schedule
+-------------------
+
+Column j takes max(j,1) update passes, a turnaround and a scale pass. A pass
+issues one slot per lane per cycle, ceil(h/4) cycles in all at four lanes.
+Slots of physical rows at or above the height are never issued, updated,
+scaled or searched.
+
+1. Pass 0 reads column j from the panel RAMs. For j > 0 it also reads
+   column 0 and computes a - l x m0, where m0 is logical row 0 of column j.
+   The result goes to the column RAM half of column j. For j = 0 the pass
+   only copies.
+2. Pass k, for k = 1 to j-1, reads column k from the panel RAMs and column j
+   from the column RAM, computes a - l x mk and writes the column RAM. Only
+   rows of logical index above k are updated.
+3. In every pass the remaining U rows (logical k+1 to j-1) issue first, in
+   logical order, and the L rows follow in slot order. The next multiplier
+   is therefore the first result of a pass. Pass 0 also reads the words of
+   its U rows out of order, two words per U row from one single-port RAM, so
+   it lasts ceil(h/4) + u cycles, where u (at most 14) is the largest number
+   of U rows in one bank. The sequencer's interlock holds a pass at its
+   boundary until no row that it reads has a write in flight, which binds on
+   panels of fewer than about 100 rows, and holds any pass that reads panel
+   column k until the scale pass of column k has written its last word.
+4. The last pass feeds each lane's running maximum with the rows of logical
+   index j and above. The reduction gives the pivot's value, physical row and
+   logical row, and the table exchanges logical rows j and p.
+5. The reciprocal r is computed and broadcast to the lanes.
+6. The scale pass reads every slot in slot order and writes the column back
+   to the panel RAMs, four slots to a word. Rows of logical index above j
+   become x r, and the others are copied. The leading slots that are copies
+   in every lane are issued while the reciprocal is still running, and the
+   pass waits only at the first slot that needs r.
+
+Step 6 matters for a panel without row exchanges. At column 15 of a
+diagonally dominant 256 x 16 panel, logical rows 0 to 15 fill slots 0 to 3
+of all four banks, so a scale pass that waited for r before its first slot
+would issue its first x r four cycles late.
+
+3.4 Turnaround
+--------------
+
+The turnaround runs from the last updated element of a column leaving the FMA
+to the first scaling multiply entering it. It must not exceed 24 cycles. The
+budget is given below.
+
++------------------------------------------+--------+
+| Step                                     | Cycles |
++==========================================+========+
+| lane running maximum                     | 1      |
++------------------------------------------+--------+
+| reduction of four lanes                  | 2      |
++------------------------------------------+--------+
+| table exchange, pivot captured           | 1      |
++------------------------------------------+--------+
+| reciprocal                               | 16     |
++------------------------------------------+--------+
+| broadcast and lane operand registers     | 2      |
++------------------------------------------+--------+
+| total                                    | 22     |
++------------------------------------------+--------+
+
+3.5 Cycle budget
+----------------
+
+A 256 x 16 panel at four lanes, with no stalls on either stream, is budgeted
+as follows. Unloading begins when the last column is written.
+
++-----------------------------------------------+--------+
+| Phase                                         | Cycles |
++===============================================+========+
+| header and load, 1 + 1,024 beats              | 1,025  |
++-----------------------------------------------+--------+
+| update passes, 121 x 64                       | 7,744  |
++-----------------------------------------------+--------+
+| pass-0 stretch, at most 1 + 2 + ... + 14      | 105    |
++-----------------------------------------------+--------+
+| last-pass drain, 16 x 10                      | 160    |
++-----------------------------------------------+--------+
+| turnaround, 16 x 24 at most                   | 384    |
++-----------------------------------------------+--------+
+| scale passes, 16 x 64                         | 1,024  |
++-----------------------------------------------+--------+
+| header, unload and trailer, 1 + 1,024 + 2     | 1,027  |
++-----------------------------------------------+--------+
+| pipeline latencies                            | 20     |
++-----------------------------------------------+--------+
+| total (limit 12,000)                          | 11,489 |
++-----------------------------------------------+--------+
+
+Each panel RAM is busy at most three cycles in four, except in pass 0. The
+multiplier m0 of each column's pass 0 is fetched during the previous scale
+pass. If the measured figure comes within 2% of the limit, the reserve is to
+unload each column as soon as its scale pass is written, because output rows
+are physical and never move again.
+
+4. Timing
+=========
+
+The period is 1,250 ps. Less 30 ps of setup uncertainty and 5% OCV on data
+and clock paths, about 1,080 ps remain for clock-to-output, logic and setup.
+The FMA takes six stages: Booth recoding and exponent difference, two
+compressor stages, alignment and final compression, addition with
+leading-zero anticipation, and normalization with rounding. Every macro
+output is registered in its lane before any logic, and every macro input
+comes from a register. The multiplier and reciprocal broadcasts are
+registered in the middle of the die and again at each lane.
+
+The input budget is 500 ps and the output budget 625 ps, both counted from
+the mean clock arrival at the registers, so 750 ps remain for an input path
+and 625 ps for an output path, less uncertainty and derates. Every input and
+every output, ``in_ready`` included, is held to them. No multicycle or false
+path is used. The constraints are ``constraints/func.sdc`` (mode func,
+``core_clk`` on ``clk``) and ``constraints/shift.sdc`` (mode shift,
+``scan_clk`` on ``clk`` at 10 ns, 2.5 ns port budgets).
+
+5. Floorplan
+============
+
+The outline is a rectangle of aspect ratio 1.4:1, wide in x. It is fixed at
+RTL freeze at 56% utilization, taken as the scan-inserted standard-cell area
+over the core area less the macros and their 2 um halos. The sizes below
+follow from the plan's 8,000 um2 of cell area.
+
++---------------------------------------------+-----------+
+| Quantity                                    | Value     |
++=============================================+===========+
+| standard-cell area after scan               | 8,000 um2 |
++---------------------------------------------+-----------+
+| free area at 56%                            | 14,290 um2|
++---------------------------------------------+-----------+
+| four panel RAMs with halos                  | 7,130 um2 |
++---------------------------------------------+-----------+
+| four column RAMs with halos                 | 1,480 um2 |
++---------------------------------------------+-----------+
+| core area                                   | 22,900 um2|
++---------------------------------------------+-----------+
+| core, 1.4:1                                 | 179 x 128 |
++---------------------------------------------+-----------+
+
+The core is four bank stripes of about 45 um, west to east, with no edge
+strips. In each stripe the panel RAM is flush with the north core edge at
+the stripe's east side, unflipped so that its pins face west toward the
+lane's FMA. The column RAM is flush with the south core edge at the stripe's
+west side, mirrored so that its pins face east toward the same FMA. C0 is
+flush with the west core edge and P3 with the east core edge, so no row
+between a macro and an edge is narrower than 14 um. Each lane's cells have a
+placement region between its two RAMs. The sequencer, permutation table,
+pivot reduction, reciprocal and broadcast registers are spread along the
+south of the two middle stripes.
+
+The pins are placed by side. The ``in_*`` pins are on the west edge above
+C0, the ``out_*`` and ``status_*`` pins on the east edge below P3, and
+``clk``, ``rst_n`` and ``scan_*`` on the south edge, with ``clk`` near
+x = 80 um, clear of C2.
+
+6. Power, clock and test
+========================
+
+6.1 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has
+rails on M1 and M2, M5 straps over the macros (whose supply pins are on M4),
+M6 and M7 straps at a pitch that leaves most of their tracks to signals, and
+an M8 and M9 mesh over the whole core. The tile feeds the engine at its M9
+straps. The static drop budget is 3% of the supply per rail, with 3 mW for
+each panel RAM and 2 mW for each column RAM.
+
+6.2 Clock
+---------
+
+The clock enters on the south edge near the middle, clear of C2. The tree is
+built on the registers, and the macro clock pins are hung on it after the
+tree. The plan is about 300 ps of insertion and 40 ps of skew at SS.
+
+6.3 Reset
+---------
+
+Every reset is synchronous, because no ASAP7 scan flop has an asynchronous
+reset. The handshake registers of both streams take ``rst_n`` directly, so
+``in_ready`` and ``out_valid`` fall at the first edge that samples it low.
+The rest of the engine takes a retimed copy, because the input budget leaves
+too little time to fan ``rst_n`` out to every register in one cycle. A
+synchronous reset needs a clock edge, so the clock gate of every register
+bank with a reset value opens while reset is asserted. The minimum reset
+length is 4 cycles.
+
+6.4 Scan and clock gating
+-------------------------
+
+Every register bank with an enable sits behind ``lu_clock_gate``, an
+ICGx1_ASAP7_75t_R whose test enable is ``scan_en``. After synthesis the
+flip-flops are swapped to SDFH scan flops and stitched by location into
+eight chains whose lengths differ by at most one. The SDFH cell has only an
+inverted output, so every chain inverts at each stage.
+
+6.5 Threshold voltage
+---------------------
+
+Closure uses LVT as the base flavour (flip-flops and clock buffers) with
+SLVT where timing needs it. SLVT stays at or below 35% of standard cells at
+every stage. After timing closes, a leakage ECO swaps cells to RVT by slack
+on the frozen routed database until RVT is at least 30% of standard cells.
+
+7. Verification
+===============
+
+The reference model (``model/``) computes with integers and rounds once per
+operation. Its generator writes the testbench's cases to ``tests/cases``.
+The testbench (``tb/aoraki_lu_tb.sv``) is written from the interface
+document, checks every output in every cycle against the model's cases, and
+prints ``FIGURE panel_cycles N`` in its workload run.
+
+The RTL carries three groups of assertions: the column turnaround of at
+most 24 cycles, no idle cycle between the update passes of a 256-row panel
+except the pass-0 stretch, and no read of a column RAM slot or panel RAM
+word with a write in flight.

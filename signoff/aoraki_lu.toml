@@ -1,0 +1,46 @@
+# ============================================================================
+# aoraki_lu.toml: sign-off configuration of the engine
+# ============================================================================
+
+include = "signoff/aoraki_lu.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan flops and stitched after placement"
