@@ -1,0 +1,24 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.sv: clock gate cell model for own simulations
+// ============================================================================
+
+// The kit's model is built on a user primitive that Verilator does not read.
+// This one follows the cell's function: a latch open while CLK is low.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

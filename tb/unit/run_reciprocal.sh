@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_reciprocal.sh: reciprocal vectors and unit test
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/unit_recip/sim
+mkdir -p "$work"
+
+# Vectors
+python3 "$root/tests/unit/gen_reciprocal_vectors.py"
+
+# Clock gate cell
+# The kit model reads its inputs through the delayed nets of its timing
+# checks, which Verilator leaves undriven, so a behavioural model stands in
+# unless the repository provides one.
+icg_model=$root/sim/ICGx1_ASAP7_75t_R.sv
+if [ ! -f "$icg_model" ]; then
+  icg_model=$work/ICGx1_ASAP7_75t_R.sv
+  cat > "$icg_model" <<'MODEL'
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+MODEL
+fi
+
+# Build and run
+verilator --binary --timing --timescale 1ns/1ps -j 4 \
+  --top-module lu_reciprocal_tb -Mdir "$work/obj" \
+  "$icg_model" \
+  "$root/rtl/lu_clock_gate.sv" \
+  "$root/rtl/lu_reciprocal_digit.sv" \
+  "$root/rtl/lu_reciprocal.sv" \
+  "$root/tb/unit/lu_reciprocal_tb.sv"
+
+"$work/obj/Vlu_reciprocal_tb" +vectors="$root/tests/cases/reciprocal_vectors.hex"
