@@ -150,11 +150,16 @@ A packet is malformed, and is dropped, when:
   beat before the last, or low on the last data beat.
 
 Beats of a malformed packet are accepted and discarded up to and including
-the beat with ``in_last`` high. A panel packet whose ``in_last`` comes early
-ends at that beat. A panel packet whose ``in_last`` is low on its last data
-beat is dropped, and so are the beats that follow up to ``in_last``. No
-result is sent for a dropped panel, and the stored configuration is not
-changed by a dropped configuration packet.
+the beat with ``in_last`` high, even if that beat looks like a legal
+configuration packet. A panel packet whose ``in_last`` comes early ends at
+that beat. A panel packet whose ``in_last`` is low on its last data beat is
+dropped at that beat, and the beats that follow are discarded up to
+``in_last``. No result is sent for a dropped panel. A dropped packet changes
+neither the stored configuration nor ``status_zero_pivot``.
+
+The height field is 9 bits wide and the width field 5 bits, so heights of
+257 to 511 and widths of 17 to 31 are illegal. Reserved bits are never
+checked.
 
 4. Operation
 ============
@@ -164,7 +169,10 @@ changed by a dropped configuration packet.
 
 ``in_ready`` is high while the engine can take a beat. It goes low after the
 last beat of a well-formed panel packet and stays low until the second
-trailer beat of that panel's result has been accepted. Configuration packets
+trailer beat of that panel's result has been accepted. It rises again at most
+two cycles after that edge. While a panel packet is being loaded,
+``in_ready`` may fall for single cycles; the cycle budget of section 4.4
+bounds the total. Configuration packets
 wait in the same way, so a configuration sent straight after a panel applies
 to the next panel only. While no panel is held, ``in_ready`` may also be low
 for at most two cycles after the last beat of any packet.
@@ -187,8 +195,8 @@ The status outputs are defined in the following table. Each is a register.
 +-------------------+---------------------------------------------+----------------------------------------------+
 | Output            | Set                                         | Cleared                                      |
 +===================+=============================================+==============================================+
-| status_busy       | edge that accepts a panel header            | edge that accepts the second trailer beat,   |
-|                   |                                             | or that drops the panel                      |
+| status_busy       | edge that accepts a panel header with       | edge that accepts the second trailer beat,   |
+|                   | ``in_last`` low                             | or that takes the beat that drops the panel  |
 +-------------------+---------------------------------------------+----------------------------------------------+
 | status_zero_pivot | edge that accepts the second trailer beat   | same edge, when trailer 1 bits 15:0 are zero |
 |                   | of a result with any zero pivot             |                                              |
@@ -198,7 +206,8 @@ The status outputs are defined in the following table. Each is a register.
 +-------------------+---------------------------------------------+----------------------------------------------+
 
 Each output changes in the cycle after the edge named in the table. All three
-are low after reset.
+are low after reset. ``scan_out`` carries the scan chains and has no defined
+value in functional mode.
 
 4.4 Throughput
 --------------

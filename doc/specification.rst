@@ -78,10 +78,16 @@ rounding to nearest, ties to even. The rules below apply to both.
   infinity, and of a NaN the canonical NaN. A reciprocal below 2^-126, from a
   pivot magnitude above about 2^126, is flushed to a signed zero.
 
+Only FMA results are canonical. A value that no FMA touches, such as
+logical row 0 of every column or column 0 after a zero pivot, leaves exactly
+as it arrived after the subnormal flush, NaN payload included.
+
 The pivot compare works on the key alone, so every NaN beats every infinity
 and a NaN with a larger payload beats one with a smaller payload. A column
-whose pivot is an infinity or a NaN is flagged in the trailer and is scaled
-like any other.
+whose pivot is an infinity or a NaN is flagged in the trailer and is
+exchanged and scaled like any other. With an infinite pivot r is a signed
+zero, so finite rows scale to signed zeros and infinite or NaN rows become
+NaN.
 
 3. Architecture
 ===============
