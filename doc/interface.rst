@@ -223,12 +223,15 @@ stalls.
 least 4 cycles. The edge that first samples it low is called R0, and the
 first edge that samples it high again is called E0.
 
-* ``in_ready`` and ``out_valid`` are low from R0 until at least E2. A transfer
-  that completes at R0 is dropped together with the packet it belongs to.
+* ``in_ready`` and ``out_valid`` are low after R0. A transfer that completes
+  at R0 is dropped together with the packet it belongs to.
+* ``in_ready`` rises at E2, so the first input transfer after reset can
+  complete at E3. A beat held valid through reset is taken once, at E3 or
+  later, and is parsed as a header.
 * The panel being loaded, factored or unloaded is dropped. No result beat is
   sent for it after reset.
 * The stored configuration returns to 256 x 16, and the status outputs are
-  low from R0 until at least E2.
+  low after R0.
 * The scan chains and the memories are not cleared. No result depends on a
   memory word that was not written after reset.
 

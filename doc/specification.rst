@@ -170,36 +170,39 @@ does not follow a read.
 3.3 Column schedule
 -------------------
 
-Column j takes max(j,1) update passes, a turnaround and a scale pass. A pass
-issues one slot per lane per cycle, ceil(h/4) cycles in all at four lanes.
-Slots of physical rows at or above the height are never issued, updated,
-scaled or searched.
+Column 0 is searched for its pivot while it loads, so it has no update pass.
+Every other column j takes j update passes, a turnaround and a scale pass. A
+pass issues at most one slot per lane per cycle, ceil(h/4) cycles in all at
+four lanes. Slots of physical rows at or above the height are never issued,
+updated, scaled or searched.
 
-1. Pass 0 reads column j from the panel RAMs. For j > 0 it also reads
-   column 0 and computes a - l x m0, where m0 is logical row 0 of column j.
-   The result goes to the column RAM half of column j. For j = 0 the pass
-   only copies.
-2. Pass k, for k = 1 to j-1, reads column k from the panel RAMs and column j
-   from the column RAM, computes a - l x mk and writes the column RAM. Only
-   rows of logical index above k are updated.
+1. While column j-1 turns around and scales, the raw column j is copied from
+   the panel RAMs into the free half of the column RAMs (the prefetch).
+   Logical row 0 of that copy is m0.
+2. Pass k, for k = 0 to j-1, reads column j from the column RAM and column k
+   from the panel RAMs, computes a - l x mk and writes the column RAM. Only
+   rows of logical index above k are updated. A panel word serves four
+   slots, so a pass reads the panel RAM once in four cycles.
 3. In every pass the remaining U rows (logical k+1 to j-1) issue first, in
-   logical order, and the L rows follow in slot order. The next multiplier
-   is therefore the first result of a pass. Pass 0 also reads the words of
-   its U rows out of order, two words per U row from one single-port RAM, so
-   it lasts ceil(h/4) + u cycles, where u (at most 14) is the largest number
-   of U rows in one bank. The sequencer's interlock holds a pass at its
-   boundary until no row that it reads has a write in flight, which binds on
-   panels of fewer than about 100 rows, and holds any pass that reads panel
-   column k until the scale pass of column k has written its last word.
+   logical order, from a list per bank that the permutation table keeps.
+   The L rows follow in slot order, from a mask per bank, so slots that are
+   not updated cost no cycle. The next multiplier is therefore the first
+   result of a pass. A pass starts when every lane has at most one slot of
+   the previous pass left and the next multiplier has reached the middle
+   broadcast register. Each lane also holds the pass until no slot that it
+   reads has a write in flight, and the last pass until the previous scale
+   pass's panel writes have landed.
 4. The last pass feeds each lane's running maximum with the rows of logical
    index j and above. The reduction gives the pivot's value, physical row and
    logical row, and the table exchanges logical rows j and p.
-5. The reciprocal r is computed and broadcast to the lanes.
+5. The reciprocal r is computed (7 cycles) and broadcast to the lanes.
 6. The scale pass reads every slot in slot order and writes the column back
    to the panel RAMs, four slots to a word. Rows of logical index above j
-   become x r, and the others are copied. The leading slots that are copies
-   in every lane are issued while the reciprocal is still running, and the
-   pass waits only at the first slot that needs r.
+   become x r. The other rows are copied through the FMA as x + (-0 x +0),
+   except the row holding logical row 0, which bypasses it so that its bits
+   leave unchanged. The leading slots that are copies in every lane are
+   issued while the reciprocal is still running, and the pass waits only at
+   the first slot that needs r.
 
 Step 6 matters for a panel without row exchanges. At column 15 of a
 diagonally dominant 256 x 16 panel, logical rows 0 to 15 fill slots 0 to 3
@@ -211,7 +214,8 @@ would issue its first x r four cycles late.
 
 The turnaround runs from the last updated element of a column leaving the FMA
 to the first scaling multiply entering it. It must not exceed 24 cycles. The
-budget is given below.
+design's figures are given below. The testbench measures 14 cycles in every
+column, and an RTL assertion fires above 24.
 
 +------------------------------------------+--------+
 | Step                                     | Cycles |
@@ -222,46 +226,46 @@ budget is given below.
 +------------------------------------------+--------+
 | table exchange, pivot captured           | 1      |
 +------------------------------------------+--------+
-| reciprocal                               | 16     |
+| reciprocal, start to done                | 8      |
 +------------------------------------------+--------+
 | broadcast and lane operand registers     | 2      |
 +------------------------------------------+--------+
-| total                                    | 22     |
+| total                                    | 14     |
 +------------------------------------------+--------+
 
 3.5 Cycle budget
 ----------------
 
 A 256 x 16 panel at four lanes, with no stalls on either stream, is budgeted
-as follows. Unloading begins when the last column is written.
+as follows. The limit is 12,000 cycles from the header accepted to the last
+trailer beat accepted.
 
 +-----------------------------------------------+--------+
 | Phase                                         | Cycles |
 +===============================================+========+
 | header and load, 1 + 1,024 beats              | 1,025  |
 +-----------------------------------------------+--------+
-| update passes, 121 x 64                       | 7,744  |
+| update passes, 120 x 64                       | 7,680  |
 +-----------------------------------------------+--------+
-| pass-0 stretch, at most 1 + 2 + ... + 14      | 105    |
-+-----------------------------------------------+--------+
-| last-pass drain, 16 x 10                      | 160    |
-+-----------------------------------------------+--------+
-| turnaround, 16 x 24 at most                   | 384    |
+| turnaround, 16 x 14                           | 224    |
 +-----------------------------------------------+--------+
 | scale passes, 16 x 64                         | 1,024  |
 +-----------------------------------------------+--------+
 | header, unload and trailer, 1 + 1,024 + 2     | 1,027  |
 +-----------------------------------------------+--------+
-| pipeline latencies                            | 20     |
-+-----------------------------------------------+--------+
-| total (limit 12,000)                          | 11,489 |
+| listed total                                  | 10,980 |
 +-----------------------------------------------+--------+
 
-Each panel RAM is busy at most three cycles in four, except in pass 0. The
-multiplier m0 of each column's pass 0 is fetched during the previous scale
-pass. If the measured figure comes within 2% of the limit, the reserve is to
-unload each column as soon as its scale pass is written, because output rows
-are physical and never move again.
+The remainder is spent at pass boundaries, where a pass waits for the
+multiplier or for the panel port, and in pipeline latencies. In RTL
+simulation a 256 x 16 panel takes from 10,994 cycles (diagonally dominant)
+to 11,139 cycles (every pivot in bank 0), and the workload's worst panel
+11,138 cycles. If the figure came within 2% of the limit, the reserve would
+be to unload each column as soon as its scale pass is written, because
+output rows are physical and never move again.
+
+At two lanes each lane serves two banks on alternate cycles, and a 256 x 16
+panel takes 19,829 cycles in RTL simulation.
 
 4. Timing
 =========
@@ -349,11 +353,18 @@ tree. The plan is about 300 ps of insertion and 40 ps of skew at SS.
 Every reset is synchronous, because no ASAP7 scan flop has an asynchronous
 reset. The handshake registers of both streams take ``rst_n`` directly, so
 ``in_ready`` and ``out_valid`` fall at the first edge that samples it low.
-The rest of the engine takes a retimed copy, because the input budget leaves
-too little time to fan ``rst_n`` out to every register in one cycle. A
-synchronous reset needs a clock edge, so the clock gate of every register
-bank with a reset value opens while reset is asserted. The minimum reset
-length is 4 cycles.
+The rest of the engine takes a copy retimed through two registers, because
+the input budget leaves too little time to fan ``rst_n`` out to every
+register in one cycle. The units are therefore held in reset from the third
+edge that samples ``rst_n`` low until the second edge that samples it high,
+and ``in_ready`` rises one edge later. A synchronous reset needs a clock
+edge, so the clock gate of every register bank with a reset value opens
+while reset is asserted.
+
+The minimum reset length is 4 cycles. The engine clears with a reset of one
+cycle, because the retiming registers pass a single-cycle pulse, and 4 cycles
+give margin over the two retiming stages and the edge at which the clock
+gates open. Reset is tested at exactly 4 cycles.
 
 6.4 Scan and clock gating
 -------------------------
