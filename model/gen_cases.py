@@ -54,6 +54,34 @@ def pivoted_panel(seed, height, width, pivots):
     return matrix
 
 
+def tied_panel(seed, ties):
+    """Column j holds equal keys of both signs at the rows ties[j], all in one row bank.
+
+    The tie goes to the lowest logical row, whose entries right of its column
+    are zero. Every U entry is then zero, so no update moves a tied value.
+    Returns the panel and its permutation.
+    """
+    generator = random.Random(seed)
+    width = len(ties)
+    matrix = [[random_value(generator, -8, -1) for column in range(width)] for row in range(256)]
+    logical = list(range(256))
+    physical = list(range(256))
+    permutation = []
+    for column, rows in enumerate(ties):
+        assert len({row % 4 for row in rows}) == 1 and min(logical[row] for row in rows) >= column
+        value = number(0, 10 + column % 3, generator.getrandbits(23))
+        for index, row in enumerate(rows):
+            matrix[row][column] = value ^ ((index + column) % 2 << 31)
+        winner = min(rows, key=lambda row: logical[row])
+        for other in range(column + 1, width):
+            matrix[winner][other] = 0
+        displaced = physical[column]
+        logical[displaced], physical[logical[winner]] = logical[winner], displaced
+        logical[winner], physical[column] = column, winner
+        permutation.append(winner)
+    return matrix, permutation
+
+
 def from_columns(columns):
     return [list(row) for row in zip(*columns)]
 
@@ -180,6 +208,18 @@ def short():
     return case
 
 
+# Rows of equal key, column by column, of the two tied panels
+TIES_FIRST = [(9, 29, 101, 137, 209, 225), (11, 15, 59, 67), (1, 13, 173, 233), (38, 142, 190),
+              (2, 10, 22, 46, 158, 210, 222), (210, 214, 230), (2, 14), (4, 8),
+              (3, 23, 51, 59, 111, 183, 187, 207), (0, 4, 12, 28, 32, 40, 104, 148), (5, 61, 237),
+              (4, 60, 236), (109, 121, 197), (5, 209), (3, 7, 19, 27, 103, 195, 199, 231),
+              (3, 39, 67, 135, 139, 151)]
+TIES_SECOND = [(74, 90), (0, 12, 92, 128, 136), (1, 9, 13, 17, 41, 93, 253), (98, 166),
+               (2, 10, 130, 202, 234), (0, 68, 72, 88, 96, 216, 228), (3, 99, 163, 203), (200, 212),
+               (5, 69, 89, 97, 129, 181, 221), (7, 151, 247), (4, 132, 164), (7, 199, 203, 223), (46,),
+               (1, 29, 69, 89, 141, 249), (6, 94, 198), (10, 14, 86)]
+
+
 def special():
     case = Case("special", "ties, zero pivots, non-finite values, underflow and overflow")
 
@@ -274,6 +314,13 @@ def special():
     # a displaced row becomes the next pivot
     matrix = pivoted_panel(402, 8, 3, [5, 0, 7])
     case.configured_panel(8, 3, matrix, check=permutation_is([5, 0, 7]))
+
+    # ties inside one row bank, where rows that earlier pivot steps displaced
+    # meet later rows of lower and higher logical index, so that in every lane
+    # nearly every logical row bit from 1 to 7 decides a tie in each direction
+    for seed, ties in ((405, TIES_FIRST), (406, TIES_SECOND)):
+        matrix, permutation = tied_panel(seed, ties)
+        case.configured_panel(256, 16, matrix, check=permutation_is(permutation))
 
     # diagonally dominant, no row exchanges
     matrix = pivoted_panel(403, 256, 16, list(range(16)))
