@@ -1,0 +1,5 @@
+run,date,commit,stage_reached,lanes,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,slvt_pct,note
+synth-1,2026-12-23,before 4973d4c,1_synth,4,60782,7779.9,255.0,0.0,,,,19.4,first synthesis of the whole engine; sets LANES
+synth-lanes2,2026-12-23,before 4973d4c,1_synth (failed),2,44582,,,,,,,,ORFS check -assert stops on four unmapped memories in lu_lane
+place-1,2026-12-23,before 4973d4c,3_2_global_place (failed),4,,,,,,,,,GPL-0305 divergence with timing-driven placement; scan_en unbuffered (WNS -26 ns before repair)
+place-2,2026-12-23,4973d4c,3_place,4,56359,8032.3,59.7,0.0,,,,14.9,ideal clocks; SS with 5% derates and 30 ps uncertainty; hold not analysed
