@@ -216,6 +216,24 @@ A 256 x 16 panel takes at most 12,000 cycles from the edge that accepts its
 header to the edge that accepts its second trailer beat, when neither stream
 stalls.
 
+Over the same interval and with no stall, a panel of height h and width w
+takes at most N(h, w) cycles, given below with b = ceil(h/4). The schedule
+term S counts 1 + wb beats in and 1 + wb + 2 beats out, a turnaround of 14
+cycles and a scale pass of b cycles for every column, and j update passes
+for column j. The last pass of a column is counted with its FMA latency
+(b + 12 cycles), because the pivot search waits for its last result. The
+other passes start s cycles apart. A pass of 17 cycles or more runs back to
+back, and a shorter one is followed by the next 17 cycles after its start,
+or b + 12 cycles after it once it has drained. The margin of 2% and 21
+cycles covers pass boundaries and pipeline latencies. A 256 x 16 panel gives
+S = 11,160 and N = 11,404.2.
+
+::
+
+   s       = max(b, min(b + 12, 17))
+   S(h, w) = 4 + 3wb + 14w + (w - 1)(b + 12) + s (w - 1)(w - 2) / 2
+   N(h, w) = 1.02 S(h, w) + 21
+
 5. Reset
 ========
 

@@ -20,6 +20,13 @@ module aoraki_lu_tb;
   localparam int DRAIN_CYCLES = 100;
   localparam int PANEL_BOUND  = 12000;
 
+  // Per-panel cycle bound of the interface document, section 4.4
+  localparam int TURNAROUND     = 14;
+  localparam int PASS_SPACING   = 17;
+  localparam int PASS_DRAIN     = 12;
+  localparam int MARGIN_PERCENT = 2;
+  localparam int MARGIN_CYCLES  = 21;
+
   localparam logic [131:0] END_WORD = 132'h1 << 131;
 
   localparam logic [7:0] KIND_CONFIGURATION = 8'h01;
@@ -222,6 +229,30 @@ module aoraki_lu_tb;
     $display("ERROR cycle %0d: %s", cycle, message);
     finish_run();
   endtask
+
+  // ==========================================================================
+  // Cycle bound
+  // ==========================================================================
+
+  // Returned in hundredths of a cycle, so that the margin stays exact
+  function automatic int cycle_bound(input int height, input int width);
+    int column_beats;
+    int spacing;
+    int schedule;
+
+    column_beats = (height + 3) / 4;
+    spacing      = column_beats + PASS_DRAIN;
+    if (spacing > PASS_SPACING) begin
+      spacing = PASS_SPACING;
+    end
+    if (spacing < column_beats) begin
+      spacing = column_beats;
+    end
+    schedule = 4 + 3 * width * column_beats + TURNAROUND * width
+             + (width - 1) * (column_beats + PASS_DRAIN)
+             + spacing * (width - 1) * (width - 2) / 2;
+    return schedule * (100 + MARGIN_PERCENT) + 100 * MARGIN_CYCLES;
+  endfunction
 
   // ==========================================================================
   // Random numbers
@@ -584,6 +615,7 @@ module aoraki_lu_tb;
   task automatic accept_output();
     logic [131:0] word;
     int           cycles;
+    int           bound;
 
     if (op >= out_end) begin
       report_error($sformatf("unexpected output beat %h last %0b", sample_out_data, sample_out_last));
@@ -604,10 +636,15 @@ module aoraki_lu_tb;
       ready_grace       = READY_GRACE;
       results_done++;
       cycles = cycle - panel_header_cycle;
-      $display("result %0d: %0d x %0d, %0d cycles from header to last trailer beat",
-               results_done, panel_height, panel_width, cycles);
+      bound  = cycle_bound(panel_height, panel_width);
+      $display("result %0d: %0d x %0d, %0d cycles from header to last trailer beat, bound %0d.%02d",
+               results_done, panel_height, panel_width, cycles, bound / 100, bound % 100);
       if (!stall_mode && !reset_mode && panel_height == 256 && panel_width == 16 && cycles > PANEL_BOUND) begin
         report_error($sformatf("256 x 16 panel took %0d cycles, above %0d", cycles, PANEL_BOUND));
+      end
+      if (!stall_mode && 100 * cycles > bound) begin
+        report_error($sformatf("%0d x %0d panel took %0d cycles, above its bound of %0d.%02d",
+                               panel_height, panel_width, cycles, bound / 100, bound % 100));
       end
       if (workload_mode) begin
         panel_cycles_count++;
