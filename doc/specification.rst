@@ -97,7 +97,10 @@ NaN.
 
 The engine is built from the units below. Each is one module in one file.
 The cell figures are the plan's estimates before scan, clock tree and
-repair.
+repair. The first synthesis at four lanes gave 58,989 cells and 7,780 um2,
+with the lanes (about 6,100 cells each besides the FMA) and the permutation
+table (5,145 cells) well above these estimates and the FMA (about 5,750)
+below; the run record of the first synthesis has the figures.
 
 +-----------------+-----------------+--------------------------------------------------+--------+
 | Unit            | Module          | Content                                          | Cells  |
@@ -214,8 +217,9 @@ would issue its first x r four cycles late.
 
 The turnaround runs from the last updated element of a column leaving the FMA
 to the first scaling multiply entering it. It must not exceed 24 cycles. The
-design's figures are given below. The testbench measures 14 cycles in every
-column, and an RTL assertion fires above 24.
+design's figures are given below. RTL simulation with a unit smoke bench
+that watches the sequencer measures 14 cycles in every column, and an RTL
+assertion fires above 24.
 
 +------------------------------------------+--------+
 | Step                                     | Cycles |
@@ -293,7 +297,10 @@ path is used. The constraints are ``constraints/func.sdc`` (mode func,
 The outline is a rectangle of aspect ratio 1.4:1, wide in x. It is fixed at
 RTL freeze at 56% utilization, taken as the scan-inserted standard-cell area
 over the core area less the macros and their 2 um halos. The sizes below
-follow from the plan's 8,000 um2 of cell area.
+follow from the plan's 8,000 um2 of cell area. The floorplan script derives
+the core from the netlist's scan-inserted area (8,187 um2 at the first
+placement), which gives a core of 180 x 128 um inside a die of
+180.6 x 129.1 um.
 
 +---------------------------------------------+-----------+
 | Quantity                                    | Value     |
@@ -379,20 +386,118 @@ inverted output, so every chain inverts at each stage.
 ---------------------
 
 Closure uses LVT as the base flavour (flip-flops and clock buffers) with
-SLVT where timing needs it. SLVT stays at or below 35% of standard cells at
+SLVT where timing needs it. Synthesis maps logic to all three flavours, so
+RVT cells already make up most of the logic (63% of standard cells at the
+first placement, with 15% SLVT). SLVT stays at or below 35% of standard cells at
 every stage. After timing closes, a leakage ECO swaps cells to RVT by slack
 on the frozen routed database until RVT is at least 30% of standard cells.
 
 7. Verification
 ===============
 
-The reference model (``model/``) computes with integers and rounds once per
-operation. Its generator writes the testbench's cases to ``tests/cases``.
+7.1 Reference model and cases
+-----------------------------
+
+The reference model (``model/``) computes with integers and fractions and
+rounds once per operation. Its own tests (``tests/model/``) check each
+arithmetic rule by hand-computed cases, the factorization against a
+right-looking formulation with explicit row exchanges, and the packet rules
+against a separate beat parser. The generator ``model/gen_cases.py`` writes
+the testbench's cases to ``tests/cases`` from fixed seeds, and its
+``--check`` mode fails when a committed case differs from a fresh one.
+
+7.2 Testbench
+-------------
+
 The testbench (``tb/aoraki_lu_tb.sv``) is written from the interface
-document, checks every output in every cycle against the model's cases, and
-prints ``FIGURE panel_cycles N`` in its workload run.
+document. It drives the input stream from a case file, checks every output
+beat bit-exactly, and checks the handshake rules, the status outputs and the
+per-panel cycle bound in every cycle. Its runs are listed below.
+
++---------------------------+------------------------------------------------------------+
+| Run                       | Content                                                    |
++===========================+============================================================+
+| workload                  | three random 256 x 16 panels back to back, with            |
+|                           | ``FIGURE panel_cycles``                                    |
++---------------------------+------------------------------------------------------------+
+| shapes                    | heights 1, 4, 5, 255 and 256, widths 1 and 16, square      |
+|                           | panels, large values, infinities and NaNs in padding       |
++---------------------------+------------------------------------------------------------+
+| short                     | 8 x 2, 5 x 3, 16 x 16 and other short panels               |
++---------------------------+------------------------------------------------------------+
+| special                   | ties, zero pivots, infinities, NaNs, subnormals,           |
+|                           | reciprocal underflow, a displaced row chosen again, a      |
+|                           | diagonally dominant panel, every pivot in one bank, tied   |
+|                           | keys on every logical-row bit                              |
++---------------------------+------------------------------------------------------------+
+| malformed                 | every malformed form of section 3.5 of the interface,      |
+|                           | each followed by good packets                              |
++---------------------------+------------------------------------------------------------+
+| config_after              | a configuration packet sent straight after a panel         |
++---------------------------+------------------------------------------------------------+
+| shapes, short, malformed, | the same cases with random stalls on both streams          |
+| config_after with a seed  | (seeds 1 to 4)                                             |
++---------------------------+------------------------------------------------------------+
+| reset, reset with seed 5  | resets of exactly 4 cycles while loading, factoring and    |
+|                           | unloading, on the edge before, at and after a transfer on  |
+|                           | either stream, and an access in the first cycle after      |
+|                           | each reset                                                 |
++---------------------------+------------------------------------------------------------+
 
 The RTL carries three groups of assertions: the column turnaround of at
-most 24 cycles, no idle cycle between the update passes of a 256-row panel
-except the pass-0 stretch, and no read of a column RAM slot or panel RAM
-word with a write in flight.
+most 24 cycles, no idle cycle between the update passes of a 256-row panel,
+and no read of a column RAM slot or panel RAM word with a write in flight.
+Each was seen to fire on a deliberately broken copy of the RTL.
+
+7.3 Mutants and coverage
+------------------------
+
+The sign-off mutant draw is caught in 28 of 30 cases and 17 of 20 in control
+logic. Three survivors remain, and each was simulated by hand against all
+runs with every output port unchanged in every cycle:
+
+* the unload term in the clear of a lane's panel-word valid flag, which the
+  last column's scale start has already cleared;
+* the same clear condition inverted, which only adds a repeated read of a
+  panel word that returns the same data;
+* the broadcast register freed two cycles early at a pass start, which no
+  write can reach before the pass's first result, about 9 cycles later.
+
+The last is argued from the pipeline depth and is not a formal proof. All
+runs together reach 99.6% of the RTL's lines and 99.5% of its branches. The
+two branches not reached are a pass command arriving while a bank still has
+work, and a reciprocal finishing while the broadcast register is full. At
+four lanes a pass starts only when every bank has at most one operation
+left, and nothing fills the broadcast register between the start and the end
+of a reciprocal.
+
+7.4 Own checks
+--------------
+
+The project's own checks cover what the sign-off command does not measure.
+Each was seen to fail on a bad input, as listed below.
+
++--------------------------------+--------------------------------------------------------+
+| Check                          | Seen to fail on                                        |
++================================+========================================================+
+| ``scripts/check_floorplan.py`` | a panel RAM moved 1 um off the north edge, a column    |
+|                                | RAM not mirrored, a cell in a halo, a broken chain, a  |
+|                                | signal wire on M8, a settings file with M8 as the top  |
+|                                | routing layer, a missing database                      |
++--------------------------------+--------------------------------------------------------+
+| ``scripts/scan_shift_sim.py``  | two chain entries swapped, a netlist with an open      |
+|                                | chain                                                  |
++--------------------------------+--------------------------------------------------------+
+| ``flow/check.tcl``             | an SDC naming a missing port, missing output delays,   |
+|                                | a RAM off grid and in another's halo, an open supply   |
+|                                | pin, deleted M8 straps                                 |
++--------------------------------+--------------------------------------------------------+
+| ``model/gen_cases.py --check`` | a changed and a missing case file                      |
++--------------------------------+--------------------------------------------------------+
+| unit tests of the FMA and the  | a corrupted expected result                            |
+| reciprocal                     |                                                        |
++--------------------------------+--------------------------------------------------------+
+
+The four-state Icarus run, gate simulation from random starts and the scan
+shift simulation on the final netlist belong to the sign-off pass and have
+not been run on a routed design.

@@ -13,28 +13,8 @@ python3 "$root/tests/unit/gen_reciprocal_vectors.py"
 
 # Clock gate cell
 # The kit model reads its inputs through the delayed nets of its timing
-# checks, which Verilator leaves undriven, so a behavioural model stands in
-# unless the repository provides one.
+# checks, which Verilator leaves undriven, so the behavioural model stands in.
 icg_model=$root/sim/ICGx1_ASAP7_75t_R.sv
-if [ ! -f "$icg_model" ]; then
-  icg_model=$work/ICGx1_ASAP7_75t_R.sv
-  cat > "$icg_model" <<'MODEL'
-module ICGx1_ASAP7_75t_R (
-  input  logic CLK,
-  input  logic ENA,
-  input  logic SE,
-  output logic GCLK
-);
-  logic enable_latched;
-  always_latch begin
-    if (!CLK) begin
-      enable_latched = ENA | SE;
-    end
-  end
-  assign GCLK = CLK & enable_latched;
-endmodule
-MODEL
-fi
 
 # Build and run
 verilator --binary --timing --timescale 1ns/1ps -j 4 \
