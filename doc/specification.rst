@@ -452,8 +452,9 @@ Each was seen to fire on a deliberately broken copy of the RTL.
 7.3 Mutants and coverage
 ------------------------
 
-The sign-off mutant draw is caught in 28 of 30 cases and 17 of 20 in control
-logic. Three survivors remain, and each was simulated by hand against all
+The sign-off mutant draw is caught in 30 of 30 cases and 17 of 20 in control
+logic. Two mutants that change only timing are caught by the per-panel cycle
+bound of the interface. Three survivors remain, and each was simulated by hand against all
 runs with every output port unchanged in every cycle:
 
 * the unload term in the clear of a lane's panel-word valid flag, which the

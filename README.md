@@ -15,8 +15,9 @@ placed, and the clock tree, routing and sign-off are still to come.
 
 ## Targets and results
 
-The figures below come from commit 902722c (RTL of 4973d4c): the bench and
-mutant figures from `signoff run --only lock,design,bench,mutants`, the
+The figures below come from the RTL of commit 4973d4c with the flow of
+902722c: the bench and mutant figures from `signoff run --only
+lock,design,bench,mutants` with the bench of this commit, the
 layout figures from the placed database `build/flow/3_place.odb`
 (`runs/first_placement.rst`). Placed slack is on ideal clocks at SS.
 
@@ -25,7 +26,7 @@ layout figures from the placed database `build/flow/3_place.odb`
 | 256 x 16 panel, load to trailer     | 12,000 cycles       | 11,138 cycles           | met    |
 | column turnaround                   | 24 cycles           | 14 cycles               | met    |
 | bench runs, bit-exact to the model  | all pass            | 12 of 12                | met    |
-| mutants caught, all / control       | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20     | met    |
+| mutants caught, all / control       | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20     | met    |
 | line / branch coverage              | 90% / 90%           | 99.6% / 99.5%           | met    |
 | setup slack at SS, placed           | at least -62 ps     | +59.7 ps                | met    |
 | setup and hold, routed, SS and FF   | 0 ps                | not run                 | open   |
@@ -79,9 +80,9 @@ Open:
 - RTL freeze, and with it the fixed outline;
 - the cell count is 13% over the plan's 50,000, mostly in the lanes and the
   permutation table (`runs/first_synthesis.rst`);
-- two mutants that change only timing survive (a scale operation re-issued
-  while it waits for the reciprocal, and an unthrottled column prefetch),
-  and four survivors of an earlier draw only repeat identical RAM reads;
+- three control mutants survive; by hand simulation none changes a port in
+  any run (two only repeat a panel-word read, one frees the broadcast
+  register early), so no test can catch them (specification section 7.3);
 - the RTL carries a two-lane mode (LANES = 2), which passed a unit-level
   smoke bench but does not pass the flow's synthesis check;
 - the macros have typical-only Liberty views, so every timing figure that
