@@ -55,3 +55,4 @@ check: build/flow/3_place.odb
 # Physical flow
 # ----------------------------------------------------------------------------
 -include flow/flow.mk
+-include flow/backend.mk

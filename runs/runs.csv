@@ -3,3 +3,6 @@ synth-1,2026-12-23,before 4973d4c,1_synth,4,60782,7779.9,255.0,0.0,,,,19.4,first
 synth-lanes2,2026-12-23,before 4973d4c,1_synth (failed),2,44582,,,,,,,,ORFS check -assert stops on four unmapped memories in lu_lane
 place-1,2026-12-23,before 4973d4c,3_2_global_place (failed),4,,,,,,,,,GPL-0305 divergence with timing-driven placement; scan_en unbuffered (WNS -26 ns before repair)
 place-2,2026-12-23,4973d4c,3_place,4,56359,8032.3,59.7,0.0,,,,14.9,ideal clocks; SS with 5% derates and 30 ps uncertainty; hold not analysed
+cts-1,2026-12-23,5860a8b,4_2_cts_repair,4,66608,9004.4,42.9,0.0,6.5 (FF after repair),,,13.1,register tree with RAM clocks hung after it; 8341 hold buffers
+route-1,2026-12-23,5860a8b,5_1_global_route,4,66608,9004.4,-0.8,-1.4,-32.4 (SS; FF not run),0,,13.1,no overflow on any layer; worst setup paths in the reciprocal
+droute-1,2026-12-23,5860a8b,5_2_detail_route (stopped),4,66608,,,,,,5058 at 30% of pass 0,,stopped after 21 min at 14.7 GB; not converging within the session

@@ -1,0 +1,36 @@
+# ============================================================================
+# global_route.tcl: global routing, congestion and timing on its wires
+# ============================================================================
+
+source flow/setup.tcl
+set ::clock_tree_built 1
+open_stage 4_2_cts_repair.odb
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+# Signals on M2 to M7, clocks on M4 to M7 (set with the stage). The lower
+# layers lose more to pin access and the rails, so they are derated more.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_1_global_route.congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_clock_skew -setup > $flow_dir/reports/5_1_global_route.clock.rpt
+report_clock_skew -hold >> $flow_dir/reports/5_1_global_route.clock.rpt
+report_clock_latency >> $flow_dir/reports/5_1_global_route.clock.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $flow_dir/reports/5_1_global_route.hold.rpt
+report_wns -min -digits 1 >> $flow_dir/reports/5_1_global_route.hold.rpt
+report_tns -min -digits 1 >> $flow_dir/reports/5_1_global_route.hold.rpt
+save_picture $flow_dir/reports/5_1_global_route.png
+
+report_stage 5_1_global_route
+close_stage 5_1_global_route.odb
