@@ -9,7 +9,8 @@ compute tile. It factors panels of up to 256 x 16 with partial pivoting in
 left-looking Crout order, with four FMA lanes, eight SRAM macros and about
 56,000 placed standard cells, in ASAP7 at 800 MHz. Panels arrive and leave on
 128-bit valid/ready streams. The design is **not signed off**: it has been
-placed, and the clock tree, routing and sign-off are still to come.
+placed, its clock tree built and its nets routed globally, and detailed
+routing, GDS and sign-off are still to come.
 
 ![Placed engine: panel RAMs along the north edge, column RAMs along the south](runs/3_place.png)
 
@@ -19,7 +20,9 @@ The figures below come from the RTL of commit 4973d4c with the flow of
 902722c: the bench and mutant figures from `signoff run --only
 lock,design,bench,mutants` with the bench of this commit, the
 layout figures from the placed database `build/flow/3_place.odb`
-(`runs/first_placement.rst`). Placed slack is on ideal clocks at SS.
+(`runs/first_placement.rst`). Placed slack is on ideal clocks at SS. The
+clock tree and global route figures come from commit 5860a8b with the stages
+added after it (`runs/clock_tree_and_global_route.rst`).
 
 | Target                              | Limit               | Result                  | State  |
 |-------------------------------------|---------------------|-------------------------|--------|
@@ -29,6 +32,10 @@ layout figures from the placed database `build/flow/3_place.odb`
 | mutants caught, all / control       | 26 of 30 / 14 of 20 | 30 of 30 / 17 of 20     | met    |
 | line / branch coverage              | 90% / 90%           | 99.6% / 99.5%           | met    |
 | setup slack at SS, placed           | at least -62 ps     | +59.7 ps                | met    |
+| setup at SS, after global route     | 0 ps                | -0.8 ps                 | open   |
+| hold at FF after tree repair        | 0 ps                | +6.5 ps                 | met    |
+| hold at SS after global route       | 0 ps                | -32.4 ps (scan_in)      | open   |
+| global route overflow               | 0                   | 0                       | met    |
 | setup and hold, routed, SS and FF   | 0 ps                | not run                 | open   |
 | standard cells                      | about 50,000        | 56,359 placed           | over   |
 | utilization (scan-inserted cells)   | 56%                 | 55.1%                   | placed |
@@ -71,12 +78,15 @@ Icarus Verilog, KLayout and Python 3 (standard library only).
 Closed: the specification, the reference model and its cases, the full RTL
 at four lanes, the testbench with its mutants, the constraints of both
 modes, and the flow through detailed placement with scan stitched into eight
-chains.
+chains. The clock tree, post-tree repair and global route stages run
+(`make cts`, `make route`) but are not yet part of CI.
 
 Open:
 
-- clock tree, routing, GDS, hand-off views and sign-off in both modes and at
-  both corners; none of these has been run;
+- detailed routing (a first attempt was stopped unfinished), fill, GDS,
+  hand-off views and sign-off in both modes and at both corners;
+- hold on the scan inputs, which reach the first flops unbuffered, and the
+  clock pin, which the router finds outside the die;
 - RTL freeze, and with it the fixed outline;
 - the cell count is 13% over the plan's 50,000, mostly in the lanes and the
   permutation table (`runs/first_synthesis.rst`);
