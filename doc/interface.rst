@@ -182,7 +182,9 @@ for at most two cycles after the last beat of any packet.
 
 The result packet starts once the last column has been scaled. ``out_valid``
 stays high until the beat is taken, and ``out_data`` and ``out_last`` do not
-change while ``out_valid`` is high and ``out_ready`` is low. ``out_ready``
+change while ``out_valid`` is high and ``out_ready`` is low. While
+``out_valid`` is low, ``out_last`` keeps the value of the last beat sent, or
+0 after reset, and ``out_data`` is undefined. ``out_ready``
 may be held low for any number of cycles, and ``in_valid`` may fall and rise
 in any cycle. A stall on either stream delays the engine and changes no
 result.
@@ -241,7 +243,7 @@ S = 11,160 and N = 11,404.2.
 least 4 cycles. The edge that first samples it low is called R0, and the
 first edge that samples it high again is called E0.
 
-* ``in_ready`` and ``out_valid`` are low after R0. A transfer that completes
+* ``in_ready``, ``out_valid`` and ``out_last`` are low after R0. A transfer that completes
   at R0 is dropped together with the packet it belongs to.
 * ``in_ready`` rises at E2, so the first input transfer after reset can
   complete at E3. A beat held valid through reset is taken once, at E3 or

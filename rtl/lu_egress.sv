@@ -75,13 +75,20 @@ module lu_egress (
   assign out_load   = out_free && (skid_valid || take);
   assign skid_load  = take && !(out_free && !skid_valid);
 
+  // out_last is a control output, so it has a reset value like out_valid
+  // and is not unknown before the first beat. It sits with the port
+  // registers on the free clock rather than behind u_gate_out.
   always_ff @(posedge clk) begin
     if (port_reset) begin
       out_valid  <= 1'b0;
+      out_last   <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid <= skid_valid || take;
+      end
+      if (out_load) begin
+        out_last <= skid_valid ? skid_last : beat_last;
       end
       if (skid_load) begin
         skid_valid <= 1'b1;
@@ -100,7 +107,6 @@ module lu_egress (
 
   always_ff @(posedge out_clock) begin
     out_data <= skid_valid ? skid_data : beat;
-    out_last <= skid_valid ? skid_last : beat_last;
   end
 
   lu_clock_gate u_gate_skid (

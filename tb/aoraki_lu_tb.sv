@@ -660,9 +660,10 @@ module aoraki_lu_tb;
   // ==========================================================================
 
   task automatic check_outputs();
-    if ($isunknown({sample_in_ready, sample_out_valid, sample_busy, sample_zero_pivot, sample_error})) begin
-      report_error($sformatf("unknown control output: in_ready %b out_valid %b busy %b zero_pivot %b error %b",
-                             sample_in_ready, sample_out_valid, sample_busy, sample_zero_pivot, sample_error));
+    if ($isunknown({sample_in_ready, sample_out_valid, sample_out_last, sample_busy, sample_zero_pivot, sample_error})) begin
+      report_error($sformatf("unknown control output: in_ready %b out_valid %b out_last %b busy %b zero_pivot %b error %b",
+                             sample_in_ready, sample_out_valid, sample_out_last, sample_busy, sample_zero_pivot,
+                             sample_error));
     end
     if (sample_out_valid === 1'b1 && $isunknown({sample_out_data, sample_out_last})) begin
       report_error("unknown out_data or out_last while out_valid is high");
@@ -673,6 +674,9 @@ module aoraki_lu_tb;
     end
     if (quiet && sample_out_valid !== 1'b0) begin
       report_error("out_valid high from reset until the second edge after it ends");
+    end
+    if (quiet && sample_out_last !== 1'b0) begin
+      report_error("out_last high from reset until the second edge after it ends");
     end
 
     if (stall_hold) begin
