@@ -297,10 +297,18 @@ path is used. The constraints are ``constraints/func.sdc`` (mode func,
 The outline is a rectangle of aspect ratio 1.4:1, wide in x. It is fixed at
 RTL freeze at 56% utilization, taken as the scan-inserted standard-cell area
 over the core area less the macros and their 2 um halos. The sizes below
-follow from the plan's 8,000 um2 of cell area. The floorplan script derives
-the core from the netlist's scan-inserted area (8,187 um2 at the first
-placement), which gives a core of 180 x 128 um inside a die of
-180.6 x 129.1 um.
+follow from the plan's 8,000 um2 of cell area.
+
+The RTL is frozen at commit 6891464. Its netlist has 8,191.2 um2 of
+scan-inserted cell area (7,585.0 um2 after synthesis, with each of the 8,316
+flip-flops costed as its scan twin). At 56% that needs 14,627 um2 of free
+core; with the RAMs and halos of the fixed bank layout the floorplan script
+derives a core of 179.496 x 127.980 um (474 rows of 0.27 um) and a die of
+180.576 x 129.060 um, 1.399:1, with the core two rows inside the die. The
+die area is 23,305.1 um2, the core area 22,971.9 um2, and the free core
+14,587.6 um2, which the frozen netlist fills to 56.2%. The script now keeps
+these sizes and only prints what a later netlist would give. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 +---------------------------------------------+-----------+
 | Quantity                                    | Value     |
@@ -353,6 +361,14 @@ each panel RAM and 2 mW for each column RAM.
 The clock enters on the south edge near the middle, clear of C2. The tree is
 built on the registers, and the macro clock pins are hung on it after the
 tree. The plan is about 300 ps of insertion and 40 ps of skew at SS.
+
+``scripts/check_clocks.tcl`` holds the routed tree to that plan at every
+corner (SS, TT and FF, a session each, with extracted parasitics): the
+latest clock arrival at a flip-flop at most 300 ps, and the skew, the latest
+late arrival less the earliest early arrival over all flip-flops, at most
+40 ps. The RAM clock pins are reported beside them. The same script counts
+the flip-flops whose clock passes a clock gate; clock gating throughout is
+taken as at least 80% of flip-flops.
 
 6.3 Reset
 ---------
@@ -494,6 +510,15 @@ Each was seen to fail on a bad input, as listed below.
 |                                | pin, deleted M8 straps                                 |
 +--------------------------------+--------------------------------------------------------+
 | ``model/gen_cases.py --check`` | a changed and a missing case file                      |
++--------------------------------+--------------------------------------------------------+
+| ``scripts/four_state_sim.py``  | a netlist whose ``status_error`` register has its      |
+|                                | reset input tied to the inactive level (unknown from   |
+|                                | E1), a missing netlist                                 |
++--------------------------------+--------------------------------------------------------+
+| ``scripts/check_clocks.tcl``   | a leaf clock buffer swapped to HB1xp67 (skew, with the |
+|                                | latest arrival on its net), 1,278 flip-flops moved off |
+|                                | their clock gates (gated share 74.6%), a missing       |
+|                                | database                                               |
 +--------------------------------+--------------------------------------------------------+
 | unit tests of the FMA and the  | a corrupted expected result                            |
 | reciprocal                     |                                                        |

@@ -5,16 +5,11 @@
 .PHONY: cts route
 
 $(eval $(call flow_stage,4_1_cts,cts,$(FLOW_DIR)/3_place.odb,flow/backend.mk))
-$(eval $(call flow_stage,4_2_cts_repair,cts_repair,$(FLOW_DIR)/4_1_cts.odb,flow/backend.mk))
-$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_DIR)/4_2_cts_repair.odb,flow/backend.mk flow/layout_image.py))
+$(eval $(call flow_stage,4_2_cts_repair,cts_repair,$(FLOW_DIR)/4_1_cts.odb,flow/backend.mk flow/corners.tcl))
+$(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_DIR)/4_2_cts_repair.odb,flow/backend.mk flow/corners.tcl flow/layout_image.py))
 
 cts: $(FLOW_DIR)/4_2_cts_repair.odb
 
 route: $(FLOW_DIR)/5_1_global_route.odb
 
-# Detailed routing is run by hand (make detail-route) until it is clean
-.PHONY: detail-route
-
-$(eval $(call flow_stage,5_2_detail_route,detail_route,$(FLOW_DIR)/5_1_global_route.odb,flow/backend.mk))
-
-detail-route: $(FLOW_DIR)/5_2_detail_route.odb
+# Detailed routing, fill, the final database and GDS are in flow/route.mk

@@ -5,26 +5,8 @@
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-# The session setup reads the SS view without a corner. It is sent to the
-# ss corner here, and the FF view is added for hold.
-define_corners ss ff
-rename read_liberty read_liberty_any
-proc read_liberty {file} {
-  read_liberty_any -corner ss $file
-}
-source flow/setup.tcl
-rename read_liberty {}
-rename read_liberty_any read_liberty
-
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty -corner ff [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_2*.lib*]] 0]
-  }
-}
-
-# The macros have a typical view only, used at both corners
-read_liberty -corner ff $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty -corner ff $platform/lib/NLDM/fakeregfile_64x64.lib
+# SS for setup and FF for hold, in one session
+source flow/corners.tcl
 
 open_stage 4_1_cts.odb
 set_wire_rc -clock -layer M5
@@ -44,7 +26,10 @@ report_stage 4_2_cts_before
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -repair_tns 100 -verbose
+# Global routing reads the reciprocal's remainder paths about 57 ps slower
+# than placement does (55 and 59 ps in the two runs of
+# runs/routing_and_signoff.rst), so setup is repaired to a 60 ps margin here.
+repair_timing -setup -setup_margin 60 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose

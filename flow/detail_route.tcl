@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl: detailed routing, checks and extracted timing
+# detail_route.tcl: detailed routing and antenna repair
 # ============================================================================
 
 source flow/setup.tcl
@@ -10,16 +10,42 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Layers as set with the stage: signals M2 to M7, clocks M4 to M7
-detailed_route -output_drc $flow_dir/reports/5_2_detail_route.drc.rpt -verbose 1
+# Layers as set with the stage: signals M2 to M7, clocks M4 to M7. The seed
+# is fixed, and the thread count is part of the stage's input hash, so a run
+# repeats exactly.
+set drc_report $flow_dir/reports/5_2_detail_route.drc.rpt
+detailed_route -output_drc $drc_report -or_seed 1 -drc_report_iter_step 5 -verbose 1
 
-# ASAP7 has no antenna rules, so this only confirms that none apply
-check_antennas -report_file $flow_dir/reports/5_2_detail_route.antenna.rpt
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The ASAP7 technology LEF states no antenna rules, so check_antennas is
+# expected to find nothing. Should it find a net, diodes are inserted and
+# the router runs again, at most three times.
+set antenna_report $flow_dir/reports/5_2_detail_route.antenna.rpt
+for {set round 0} {$round < 3} {incr round} {
+  set violations [check_antennas -report_file $antenna_report]
+  puts "antenna: round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas
+  detailed_route -output_drc $drc_report -or_seed 1 -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+set markers 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  foreach line [split [read $stream] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $stream
+}
+puts "detail_route: $markers router markers left"
 
 close_stage 5_2_detail_route.odb
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 5_2_detail_route

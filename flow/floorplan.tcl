@@ -123,6 +123,22 @@ set die_width  [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 puts [format "floorplan: derived core %.3f x %.3f um, outline %.3f x %.3f um (%.3f:1)" \
   $width $height $die_width $die_height [expr {$die_width / $die_height}]]
+
+# The outline was fixed at RTL freeze with the core that the loop above
+# derived then (8,191 um2 of scan-inserted cells). Later netlists keep it,
+# and the derived size is only printed beside it.
+set frozen_width  179.496
+set frozen_height 127.980
+if {abs($width - $frozen_width) > 1e-6 || abs($height - $frozen_height) > 1e-6} {
+  puts [format "floorplan: the netlist would now give a core of %.3f x %.3f um; the frozen one is kept" $width $height]
+}
+set width      $frozen_width
+set height     $frozen_height
+set free       [expr {$width * $height - [blocked_area $width $height]}]
+set die_width  [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+puts [format "floorplan: frozen core %.3f x %.3f um, outline %.3f x %.3f um (%.3f:1), die %.1f um2" \
+  $width $height $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 puts [format "floorplan: free %.1f um2, utilization %.1f%% with scan flops" $free [expr {100.0 * $scan_area / $free}]]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \
@@ -170,7 +186,9 @@ lassign [edge_of 1 fakeregfile_64x64] - - c1_east -
 lassign [edge_of 2 fakeregfile_64x64] c2_west - - -
 set clock_x [expr {min(80.0, $c2_west - $halo - 2.0)}]
 set clock_x [expr {round(($clock_x - 0.012) / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name clk -layer M5 -location "$clock_x 0" -pin_size {0.024 0.192}
+# The location is the pin's centre: half its length above the edge keeps the
+# whole shape inside the die (GRT-0036 otherwise)
+place_pin -pin_name clk -layer M5 -location "$clock_x 0.096" -pin_size {0.024 0.192}
 puts [format "floorplan: clk at x = %.3f um, between C1 (east %.3f) and C2 (west %.3f)" \
   $clock_x $c1_east $c2_west]
 

@@ -2,7 +2,7 @@
 # global_route.tcl: global routing, congestion and timing on its wires
 # ============================================================================
 
-source flow/setup.tcl
+source flow/corners.tcl
 set ::clock_tree_built 1
 open_stage 4_2_cts_repair.odb
 set_wire_rc -clock -layer M5
@@ -21,13 +21,27 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/5_1_global_route.congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
+# Repair on the routed estimate
+# ----------------------------------------------------------------------------
+# Setup at SS and hold at FF again, on the global routes' parasitics; the
+# nets of moved and new cells are then routed again.
+estimate_parasitics -global_routing
+report_stage 5_1_global_route_before
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_global_route.congestion.rpt
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-report_clock_skew -setup > $flow_dir/reports/5_1_global_route.clock.rpt
-report_clock_skew -hold >> $flow_dir/reports/5_1_global_route.clock.rpt
-report_clock_latency >> $flow_dir/reports/5_1_global_route.clock.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $flow_dir/reports/5_1_global_route.hold.rpt
+report_clock_skew -setup -scenes ss > $flow_dir/reports/5_1_global_route.clock.rpt
+report_clock_skew -hold -scenes ff >> $flow_dir/reports/5_1_global_route.clock.rpt
+report_clock_latency -scenes ss >> $flow_dir/reports/5_1_global_route.clock.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $flow_dir/reports/5_1_global_route.hold.rpt
 report_wns -min -digits 1 >> $flow_dir/reports/5_1_global_route.hold.rpt
 report_tns -min -digits 1 >> $flow_dir/reports/5_1_global_route.hold.rpt
 save_picture $flow_dir/reports/5_1_global_route.png

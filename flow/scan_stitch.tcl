@@ -242,11 +242,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  set previous [$scan_in getNet]
-  if {$previous == "NULL"} {
-    set previous [odb::dbNet_create $scan_block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  # buffer_ports ran before the chains existed, when scan_in had no load,
+  # so a buffer beside the port drives the chain's head. It takes the port
+  # wire off the first flop (sign-off wants a buffer at each switching port)
+  # and gives hold repair a cell to work from.
+  set port_net [$scan_in getNet]
+  if {$port_net == "NULL"} {
+    set port_net [odb::dbNet_create $scan_block "scan_in\[$chain\]"]
+    $scan_in connect $port_net
   }
+  set head [lindex $flops 0]
+  regexp {_ASAP7_75t_([A-Z]+)$} [[$head getMaster] getName] -> flavour
+  set in_buffer [odb::dbInst_create $scan_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] "scan_in_buffer_$chain"]
+  lassign [scan_centre $scan_in] pin_x pin_y
+  set in_x [expr {max([$core xMin], min([$core xMax] - 1000, $pin_x))}]
+  set in_y [expr {max([$core yMin], min([$core yMax] - 270, $pin_y))}]
+  $in_buffer setLocation $in_x $in_y
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $scan_block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm Y] connect $previous
   set position 0
   set last_point {}
   foreach flop $flops {

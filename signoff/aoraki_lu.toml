@@ -2,17 +2,20 @@
 # aoraki_lu.toml: sign-off configuration of the engine
 # ============================================================================
 
-include = "signoff/aoraki_lu.limits.toml"
+include = ["signoff/aoraki_lu.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
 # ----------------------------------------------------------------------------
 # Implementation files
 # ----------------------------------------------------------------------------
+[vars]
+flow = "build/flow"     # the flow's folder; -D flow=FOLDER judges another run
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,116 @@
+# ============================================================================
+# own_checks.mk: four-state reset simulation, clock tree and clock gating
+# checks, and the bad inputs on which each of them must fail
+# ============================================================================
+#
+#   make check-four-state [FOUR_STATE_NETLIST=build/flow/final.v]
+#   make check-clocks     [CLOCKS_DB=build/flow/final.odb] [CLOCKS_SPEF=build/flow/final.spef]
+#                         [CLOCKS_CORNERS="SS TT FF"] [CLOCKS_SDC=constraints/func.sdc]
+#   make check-own-faults [FAULT_NETLIST=...] [FAULT_DB=...] [FAULT_CORNER=TT]
+#
+# CLOCKS_SPEF=none uses placement estimates instead of extracted parasitics.
+# Logs are written to build/checks/.
+
+SHELL := /bin/bash
+
+CHECKS_DIR         := build/checks
+FOUR_STATE_NETLIST ?= build/flow/final.v
+CLOCKS_DB          ?= build/flow/final.odb
+CLOCKS_SPEF        ?= build/flow/final.spef
+CLOCKS_SDC         ?= constraints/func.sdc
+CLOCKS_CORNERS     ?= SS TT FF
+FAULT_NETLIST      ?= $(FOUR_STATE_NETLIST)
+FAULT_DB           ?= $(CLOCKS_DB)
+FAULT_CORNER       ?= TT
+CHECKS_OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: check-four-state check-clocks check-own-faults
+.PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-four-state:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; python3 scripts/four_state_sim.py $(FOUR_STATE_NETLIST) --work $(CHECKS_DIR)/four_state \
+	  | tee $(CHECKS_DIR)/four_state.log
+
+# One OpenROAD session per corner; every corner runs, and the target fails
+# if any of them fails.
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for corner in $(CLOCKS_CORNERS); do \
+	  echo "== check_clocks.tcl at $$corner"; \
+	  CHECK_DB=$(CLOCKS_DB) CHECK_SPEF=$(CLOCKS_SPEF) CHECK_CORNER=$$corner CHECK_SDC=$(CLOCKS_SDC) \
+	    $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep -v '^\[INFO' $(CHECKS_DIR)/clocks_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-clocks failed at$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each target builds one bad input under build/checks/bad/ and passes only
+# if the check fails on it with the line named by the pattern.
+# $(call expect_failure,name,log,extended regular expression)
+define expect_failure
+@if [ "$$(cat $(2).status)" = 0 ]; then echo "fault $(1): NOT CAUGHT, the check passed"; exit 1; fi; \
+	if ! line=$$(grep -E -m1 -- '$(3)' $(2)); then \
+	  echo "fault $(1): the check failed, but no line matches '$(3)'"; exit 1; fi; \
+	echo "fault $(1): caught: $$line"
+endef
+
+BAD_DIR := $(CHECKS_DIR)/bad
+
+check-own-faults: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
+	@echo "check-own-faults: every bad input was caught"
+
+# The reset input of the status_error register's D logic tied to its
+# inactive level, so the register keeps its unknown start value.
+check-fault-reset-tied:
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/four_state_sim.py --write-bad $(BAD_DIR)/reset_tied.v $(FAULT_NETLIST)
+	@python3 scripts/four_state_sim.py $(BAD_DIR)/reset_tied.v --work $(BAD_DIR)/four_state \
+	  > $(BAD_DIR)/reset_tied.log 2>&1; echo $$? > $(BAD_DIR)/reset_tied.log.status
+	$(call expect_failure,reset-tied,$(BAD_DIR)/reset_tied.log,^netlist +status_error +first unknown x at E1;.*FAIL$$)
+
+# The clock buffer that drives reset_core becomes an HB1xp67: skew fails
+# with the latest arrival on that buffer's leaf net.
+check-fault-slow-leaf:
+	@mkdir -p $(BAD_DIR)
+	@set -o pipefail; CHECK_DB=$(FAULT_DB) CHECK_WRITE_BAD=slow_leaf CHECK_BAD_DB=$(BAD_DIR)/slow_leaf.odb \
+	  $(CHECKS_OPENROAD) scripts/check_clocks.tcl | grep -v '^\[INFO' | tee $(BAD_DIR)/slow_leaf.build.log
+	@CHECK_DB=$(BAD_DIR)/slow_leaf.odb CHECK_SPEF=none CHECK_CORNER=$(FAULT_CORNER) \
+	  $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(BAD_DIR)/slow_leaf.log 2>&1; \
+	  echo $$? > $(BAD_DIR)/slow_leaf.log.status
+	@if [ "$$(cat $(BAD_DIR)/slow_leaf.log.status)" = 0 ]; then echo "fault slow-leaf: NOT CAUGHT, the check passed"; exit 1; fi; \
+	  net=$$(sed -n 's/.* driving \([^ ]*\) .*/\1/p' $(BAD_DIR)/slow_leaf.build.log); \
+	  test -n "$$net" || { echo "fault slow-leaf: no leaf net in the build log"; exit 1; }; \
+	  line=$$(grep -E -m1 -- '^skew +[0-9.]+ ps: latest .* FAIL$$' $(BAD_DIR)/slow_leaf.log) \
+	    || { echo "fault slow-leaf: the check failed, but the skew line did not fail"; exit 1; }; \
+	  case "$${line%%earliest*}" in *"($$net)"*) ;; *) echo "fault slow-leaf: the latest arrival is not on $$net: $$line"; exit 1;; esac; \
+	  echo "fault slow-leaf: caught: $$line"
+
+# The flip-flops of the largest clock gates, 15% of all, moved onto the
+# gates' own clock nets.
+check-fault-bypass:
+	@mkdir -p $(BAD_DIR)
+	@set -o pipefail; CHECK_DB=$(FAULT_DB) CHECK_WRITE_BAD=bypass CHECK_BAD_DB=$(BAD_DIR)/bypass.odb \
+	  $(CHECKS_OPENROAD) scripts/check_clocks.tcl | grep -v '^\[INFO'
+	@CHECK_DB=$(BAD_DIR)/bypass.odb CHECK_SPEF=none CHECK_CORNER=$(FAULT_CORNER) \
+	  $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(BAD_DIR)/bypass.log 2>&1; \
+	  echo $$? > $(BAD_DIR)/bypass.log.status
+	$(call expect_failure,bypass,$(BAD_DIR)/bypass.log,^gated +[0-7]?[0-9]\.[0-9]% .*FAIL$$)
+
+# A missing netlist and a missing database
+check-fault-missing:
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/four_state_sim.py $(BAD_DIR)/missing.v --work $(BAD_DIR)/four_state \
+	  > $(BAD_DIR)/missing_netlist.log 2>&1; echo $$? > $(BAD_DIR)/missing_netlist.log.status
+	$(call expect_failure,missing-netlist,$(BAD_DIR)/missing_netlist.log,^inputs +files +not found: .*missing\.v.*FAIL$$)
+	@CHECK_DB=$(BAD_DIR)/missing.odb CHECK_SPEF=none CHECK_CORNER=$(FAULT_CORNER) \
+	  $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(BAD_DIR)/missing_db.log 2>&1; \
+	  echo $$? > $(BAD_DIR)/missing_db.log.status
+	$(call expect_failure,missing-database,$(BAD_DIR)/missing_db.log,^run +cannot check: .*missing\.odb not found.*FAIL$$)
