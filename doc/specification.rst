@@ -362,6 +362,14 @@ The clock enters on the south edge near the middle, clear of C2. The tree is
 built on the registers, and the macro clock pins are hung on it after the
 tree. The plan is about 300 ps of insertion and 40 ps of skew at SS.
 
+Clock nets route on M4 to M7, signals on M2 to M7. M2 and M3 carry most of
+the signal wiring (44% and 53% of their global-route capacity) and lose
+tracks to pin access and the rails, while M4 to M7 are wider and less
+resistive (the tree is estimated on M5, about 19 ohm/um, against the
+platform's 51 ohm/um default), so a tree kept on them has less insertion
+delay and leaves the crowded layers to signals. M8 and M9 carry only power.
+The tree builder gives its root nets double spacing.
+
 ``scripts/check_clocks.tcl`` holds the routed tree to that plan at every
 corner (SS, TT and FF, a session each, with extracted parasitics): the
 latest clock arrival at a flip-flop at most 300 ps, and the skew, the latest

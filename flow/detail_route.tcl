@@ -13,8 +13,15 @@ set_propagated_clock [all_clocks]
 # Layers as set with the stage: signals M2 to M7, clocks M4 to M7. The seed
 # is fixed, and the thread count is part of the stage's input hash, so a run
 # repeats exactly.
+#
+# The router stops after six passes. In the run without a limit the markers
+# fell from 17,074 to 24 by the sixth pass (guides tiles), which left them
+# unchanged; the seventh (stubborn tiles) changed nothing in 9 minutes while
+# memory grew from 21 to 34 GB. The 24 are short and spacing markers between
+# signals and the M2-to-M7 via stacks of the grid on M3; they are left to
+# the ECO stage and the records.
 set drc_report $flow_dir/reports/5_2_detail_route.drc.rpt
-detailed_route -output_drc $drc_report -or_seed 1 -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 6 -drc_report_iter_step 5 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage 5_2_detail_route.odb
+open_stage 5_3_eco.odb
 
 # The layout check wants every row filled and the taps kept. The placer
 # fills each gap with fillers of its neighbours' Vt implant, so all three

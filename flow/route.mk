@@ -15,7 +15,12 @@ do-detail-route: export NUM_CORES := $(ROUTE_THREADS)
 
 detail-route: $(FLOW_DIR)/5_2_detail_route.odb
 
-$(eval $(call flow_stage,6_1_fill,fill,$(FLOW_DIR)/5_2_detail_route.odb,flow/route.mk))
+# The timing ECO runs the router again with its thread count
+$(eval $(call flow_stage,5_3_eco,eco,$(FLOW_DIR)/5_2_detail_route.odb,flow/route.mk flow/corners.tcl))
+do-eco: FLOW_THREADS := $(ROUTE_THREADS)
+do-eco: export NUM_CORES := $(ROUTE_THREADS)
+
+$(eval $(call flow_stage,6_1_fill,fill,$(FLOW_DIR)/5_3_eco.odb,flow/route.mk))
 $(eval $(call flow_stage,final,final,$(FLOW_DIR)/6_1_fill.odb,flow/route.mk flow/corners.tcl))
 
 # ----------------------------------------------------------------------------
