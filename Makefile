@@ -69,13 +69,13 @@ check: build/flow/3_place.odb
 # ----------------------------------------------------------------------------
 # Own checks of the routed design
 # ----------------------------------------------------------------------------
-# Utilization is judged on the scan-inserted netlist before the clock tree
+# Utilization is judged on the placed scan-inserted netlist, before the tree
 # and repair; the rest on the final database and netlist. Every check runs,
 # and the target fails if any of them failed.
 own-checks: build/flow/final.gds
 	@failed=""; \
-	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_3_scan_stitch.odb \
-	  flow/setup.tcl flow/floorplan.tcl || failed="$$failed floorplan-stitched"; \
+	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb \
+	  flow/setup.tcl flow/floorplan.tcl || failed="$$failed floorplan-placed"; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/final.odb \
 	  flow/setup.tcl flow/floorplan.tcl --util-informative || failed="$$failed floorplan-final"; \
 	python3 scripts/scan_shift_sim.py build/flow/final.v build/flow/scan_chains.txt \

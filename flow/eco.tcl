@@ -24,9 +24,29 @@ set setup_before [worst max ss]
 set hold_before  [worst min ff]
 puts [format "eco: before, setup at SS %.1f ps, hold at FF %.1f ps" $setup_before $hold_before]
 
+# A database written after extract_parasitics has lost the router's patches,
+# so an unchanged database is passed on as the router wrote it.
+proc pass_through {} {
+  global flow_dir
+  file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
+}
+
 if {$setup_before >= 0 && $hold_before >= 0} {
   puts "eco: nothing to repair"
-  close_stage 5_3_eco.odb
+  pass_through
+  exit
+}
+
+# The repair below is switched off. In its one run (runs/routing_and_signoff.rst)
+# repair_timing mended hold with 189 cells, but the router, started in a
+# session that read the routed database, reported 833,375 markers 40% into
+# its first pass, against 17,074 after the first pass of the full route.
+# Until the rerouting of the changed nets works, the database passes
+# through with the slack printed above.
+set eco_repair 0
+if {!$eco_repair} {
+  puts "eco: repair switched off; setup and hold left as measured"
+  pass_through
   exit
 }
 
@@ -78,14 +98,18 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $changed cells new or resized, [dict size $touched] nets to route again"
-global_route -end_incremental
+# A session that starts from the routed database counts the detailed wires
+# in the grid's usage, so the incremental route reports congestion
+# (GRT-0116) where the design has none; it is allowed, and the router works
+# from the guides of the rerouted nets.
+global_route -end_incremental -allow_congestion
 # As in the detailed route stage, the router stops after six passes
 detailed_route -output_drc $flow_dir/reports/5_3_eco.drc.rpt -or_seed 1 -droute_end_iter 6 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+close_stage 5_3_eco.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage 5_3_eco
 puts [format "eco: after, setup at SS %.1f ps, hold at FF %.1f ps" [worst max ss] [worst min ff]]
-close_stage 5_3_eco.odb

@@ -70,6 +70,11 @@ views: $(FLOW_DIR)/final.gds flow/views.tcl flow/views.sdc
 	  VIEW_CORNER=$$corner $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
+	@for mode in func shift; do \
+	  echo "== views: $$mode constraints"; \
+	  VIEW_CORNER=SS VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$mode.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/views_$$mode.log; exit 1; }; \
+	done
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/aoraki_lu.gds
 	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/aoraki_lu.spef
 	@ls -l $(VIEWS_DIR)

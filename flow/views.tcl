@@ -47,15 +47,19 @@ if {$corner eq "ALL"} {
 }
 
 read_spef $flow_dir/final.spef
+
+# With VIEW_MODE set, the session writes that mode's constraints as the
+# timer read them (a mode per session: a port's delay with a reference pin
+# cannot be replaced by a second file).
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp $views_dir/aoraki_lu.$mode.sdc
+  puts "views: $views_dir/aoraki_lu.$mode.sdc"
+  exit
+}
+
 read_sdc flow/views.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name aoraki_lu_$corner $views_dir/aoraki_lu_$corner.lib
 puts "views: $views_dir/aoraki_lu_$corner.lib"
-
-# The constraints of both modes as the timer read them, with the SS session
-if {$corner eq "SS"} {
-  foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
-    write_sdc -no_timestamp $views_dir/aoraki_lu.$mode.sdc
-  }
-}
