@@ -82,3 +82,13 @@ runs (``+test=NAME``) and to the records in ``runs/``.
 |    | row 0), a trailer read as LAPACK pivots gives |          | a zero pivot.                                 | later pivot                       |
 |    | 5, 5 while physical rows give 5, 0.           |          |                                               |                                   |
 +----+-----------------------------------------------+----------+-----------------------------------------------+-----------------------------------+
+
+2. Runs on the routed design
+============================
+
+The four-state Icarus run of finding 5 (``scripts/four_state_sim.py``)
+found ``out_last`` unknown after reset on the RTL; it was given a reset
+value at commit 6891464, and on the routed design of the first pass no
+control output is unknown after reset, on the RTL or the final netlist.
+Sign-off's gate simulation from three random starts and from all ones
+passed every run on both netlists (``runs/routing_and_signoff.rst``).

@@ -532,6 +532,12 @@ Each was seen to fail on a bad input, as listed below.
 | reciprocal                     |                                                        |
 +--------------------------------+--------------------------------------------------------+
 
-The four-state Icarus run, gate simulation from random starts and the scan
-shift simulation on the final netlist belong to the sign-off pass and have
-not been run on a routed design.
+On the routed design of the first pass (``runs/routing_and_signoff.rst``)
+the four-state run found no control output unknown from E1 to E100 on the
+final netlist and the RTL, after it had found ``out_last`` unknown on the
+RTL before commit 6891464; the scan shift simulation shifted all eight
+chains of the final netlist; sign-off's gate simulation passed all runs on
+the synthesised and the final netlist from three random starts and from all
+ones. The clock check failed its insertion limit at SS (354.9 ps) and its
+skew limit at every corner (88.3, 72.2 and 63.4 ps at SS, TT and FF), with
+90.0% of flip-flops behind clock gates.

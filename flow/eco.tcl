@@ -29,6 +29,8 @@ puts [format "eco: before, setup at SS %.1f ps, hold at FF %.1f ps" $setup_befor
 proc pass_through {} {
   global flow_dir
   file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
+  # The copy keeps the source's date, which make would take as out of date
+  file mtime $flow_dir/5_3_eco.odb [clock seconds]
 }
 
 if {$setup_before >= 0 && $hold_before >= 0} {

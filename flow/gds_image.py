@@ -11,6 +11,7 @@ import re
 import pya
 
 SHOWN = re.compile(r"\bM[3-7] drawing$")
+COLOURS = {"3": 0x2ca02c, "4": 0x1f77b4, "5": 0xd62728, "6": 0x9467bd, "7": 0xff7f0e}
 
 view = pya.LayoutView()
 view.load_layout(input, True)
@@ -20,9 +21,15 @@ shown = 0
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
-    visible = bool(SHOWN.search(properties.name))
+    match = SHOWN.search(properties.name)
+    visible = bool(match)
     shown += visible
     properties.visible = visible
+    if visible:
+        colour = COLOURS[properties.name[match.start() + 1]]
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0
     view.set_layer_properties(iterator, properties)
     iterator.next()
 if shown == 0:

@@ -9,14 +9,11 @@ import re
 import subprocess
 import sys
 
-FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-MODELS    = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
-ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MACROS    = [os.path.join(ROOT, "sim/fakeram_256x128.sv"), os.path.join(ROOT, "sim/fakeregfile_64x64.sv")]
+from cell_models import MACROS, ROOT, write_models, write_stubs
+
 CHAINS    = 8
 PERIOD_NS = 10
 EXTRA     = 64        # cycles shifted beyond the longest chain
-CLOCK_Q   = "0.05"    # ns on every flop output
 
 
 def fail(message):
@@ -25,50 +22,6 @@ def fail(message):
     sys.exit(1)
 
 
-# ----------------------------------------------------------------------------
-# Cell models
-# ----------------------------------------------------------------------------
-
-# The kit ships RVT models only, and other flavours differ by name alone.
-# With zero delays a flop behind a clock gate or buffer would see its
-# neighbour's new value, so every flop output gets a small clock-to-output.
-def write_models(work):
-    sources = sorted(f for f in os.listdir(MODELS) if re.match(r"asap7sc7p5t_\w+_RVT_TT_\d+\.v$", f))
-    if not sources:
-        fail(f"no cell models in {MODELS}")
-    primitives_written = False
-    paths = []
-    for flavour in ("R", "L", "SL"):
-        for source in sources:
-            with open(os.path.join(MODELS, source)) as stream:
-                text = stream.read()
-            text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
-            text = re.sub(r"buf \((QN?), (int_fwire_IQN?)\);", rf"buf #{CLOCK_Q} (\1, \2);", text)
-            if primitives_written:
-                text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.MULTILINE | re.DOTALL)
-            primitives_written = primitives_written or "primitive" in text
-            path = os.path.join(work, source.replace("_RVT_", f"_{flavour}_"))
-            with open(path, "w") as stream:
-                stream.write(text)
-            paths.append(path)
-    return paths
-
-
-def write_stubs(work, netlist_text, model_paths):
-    defined = set()
-    for path in model_paths + MACROS:
-        with open(path) as stream:
-            defined.update(re.findall(r"^\s*module\s+(\w+)", stream.read(), re.MULTILINE))
-    used = set(re.findall(r"^\s*(\w+)\s+\S+\s*\(", netlist_text, re.MULTILINE)) - {"module"}
-    stubs = []
-    for cell in sorted(used - defined):
-        if not re.match(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$", cell):
-            fail(f"no model for cell {cell}")
-        stubs.append(f"module {cell};\nendmodule\n")
-    path = os.path.join(work, "physical_cells.v")
-    with open(path, "w") as stream:
-        stream.writelines(stubs)
-    return path
 
 
 # ----------------------------------------------------------------------------
@@ -207,8 +160,11 @@ with open(arguments.netlist) as stream:
     netlist_text = stream.read()
 top, ports = read_top(netlist_text)
 chains = read_chains(arguments.chains)
-models = write_models(arguments.work)
-stubs = write_stubs(arguments.work, netlist_text, models)
+try:
+    models = write_models(arguments.work)
+    stubs = write_stubs(arguments.work, netlist_text, models)
+except RuntimeError as error:
+    fail(str(error))
 bench = write_testbench(arguments.work, top, ports, chains)
 
 binary = os.path.join(arguments.work, "scan_shift.vvp")
