@@ -52,3 +52,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_panel_cycles"
 max    = 12000
+
+# Outline fixed at RTL freeze: 56% utilization, 1.4:1 (180.576 x 129.060 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 23306
