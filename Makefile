@@ -6,14 +6,14 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
-.PHONY: ci ci-layout cases unit bench early check signoff power-sources own-checks
+.PHONY: ci ci-layout cases unit broadcast-check bench early check signoff power-sources own-checks picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
-ci: cases unit
+ci: cases unit broadcast-check
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
 ci-layout: ci-place
@@ -36,6 +36,11 @@ unit:
 	tb/unit/run_fma.sh
 	tb/unit/run_reciprocal.sh
 
+# The broadcast-register argument of the specification (section 7.3) as an
+# assertion bound into every lane, over every bench run, on the RTL
+broadcast-check:
+	tb/run_broadcast_check.sh --work build/broadcast_check
+
 # ----------------------------------------------------------------------------
 # Sign-off groups on the sources
 # ----------------------------------------------------------------------------
@@ -48,11 +53,18 @@ early: build/flow/3_place.odb
 # ----------------------------------------------------------------------------
 # Full sign-off of the routed design
 # ----------------------------------------------------------------------------
-# Rebuilds what has changed, through the GDS, and runs every check in both
-# modes. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Rebuilds what has changed, through the GDS, runs every check of the
+# sign-off command in both modes and then the own checks (floorplan, scan
+# shift through all eight chains, four-state reset, clock insertion and
+# skew). Both always run; the target fails if either failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: build/flow/final.gds
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
+	@failed=""; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off command and own checks passed"
 
 # The feed points that sign-off reads are generated from the power grid and
 # committed; this target fails when the grid has moved them.
@@ -65,6 +77,10 @@ power-sources: build/flow/2_4_pdn.odb
 # ----------------------------------------------------------------------------
 check: build/flow/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb flow/setup.tcl flow/floorplan.tcl
+
+# Layout picture of the README: macros, cells coloured by unit, pins
+picture: build/flow/final.odb
+	openroad -python -exit -no_splash -threads 1 scripts/unit_picture.py build/flow/final.odb runs/final_layout.png
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed design
@@ -82,6 +98,7 @@ own-checks: build/flow/final.gds
 	  --work build/checks/shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory check-four-state || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
+	$(MAKE) --no-print-directory check-constant-registers || failed="$$failed constant-registers"; \
 	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 

@@ -24,8 +24,9 @@ FAULT_DB           ?= $(CLOCKS_DB)
 FAULT_CORNER       ?= TT
 CHECKS_OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: check-four-state check-clocks check-own-faults
+.PHONY: check-four-state check-clocks check-constant-registers check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
+.PHONY: check-fault-constant-bit
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -49,6 +50,11 @@ check-clocks:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-clocks failed at$$failed"; exit 1; fi
 
+# Stands in for the sign-off rtl points on the FMA's constant stage-2 bits
+# (signoff/pending, rtl:registers): a SAT proof on the RTL.
+check-constant-registers:
+	@python3 scripts/constant_registers.py --work $(CHECKS_DIR)/constant_registers
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -64,7 +70,8 @@ endef
 
 BAD_DIR := $(CHECKS_DIR)/bad
 
-check-own-faults: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
+check-own-faults: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
+                  check-fault-constant-bit
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -114,3 +121,10 @@ check-fault-missing:
 	  $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(BAD_DIR)/missing_db.log 2>&1; \
 	  echo $$? > $(BAD_DIR)/missing_db.log.status
 	$(call expect_failure,missing-database,$(BAD_DIR)/missing_db.log,^run +cannot check: .*missing\.odb not found.*FAIL$$)
+
+# Bit 200 of the same rows, which is not constant, claimed constant 1
+check-fault-constant-bit:
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/constant_registers.py --bits 200:200 --work $(BAD_DIR)/constant_bit \
+	  > $(BAD_DIR)/constant_bit.log 2>&1; echo $$? > $(BAD_DIR)/constant_bit.log.status
+	$(call expect_failure,constant-bit,$(BAD_DIR)/constant_bit.log,^constant +s2_rows bits 200:200 .*counterexample.*FAIL$$)

@@ -37,6 +37,10 @@ export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Flip-flops keep the RTL's names, bit indices and state encoding, so that
+# the netlist compares with the RTL register by register (see the script).
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
+
 # Ripple adders from the stock map and Yosys's generic ABC pass both cost
 # about 150 ps at 800 MHz on multipliers, so the mapping is left to ABC's
 # delay script alone.

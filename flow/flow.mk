@@ -72,7 +72,7 @@ ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.sha256: $(FLOW_RTL) flow/config.mk flow/flow.mk flow/synth_report.tcl flow/aoraki_lu.sdc flow-force
+$(FLOW_DIR)/1_synth.sha256: $(FLOW_RTL) flow/config.mk flow/flow.mk flow/synth_canonicalize.tcl flow/synth_report.tcl flow/aoraki_lu.sdc flow-force
 	$(flow_hash)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256

@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ============================================================================
+# constant_registers.py: proof that FMA stage-2 register bits are constant
+# ============================================================================
+# The sign-off rtl check leaves 104 registers of the RTL unpaired:
+# s2_rows[226:201] of each lane's FMA (bits 74:49 of s2_rows[2]), which
+# have no reset, are loaded only when stage 2 runs, and whose next state is
+# the constant 1 (the folded sign-extension constants of the Booth rows).
+# Synthesis removes them and ties their fan-out to 1. This check stands in
+# for those points: with every flip-flop of lu_fma cut, Yosys's SAT solver
+# proves that the stage-2 input level_4[HIGH:LOW] equals the given constant
+# for every state and input.
+#
+# Usage: constant_registers.py [--bits 226:201] [--value 1] [--work DIR]
+# Exit 0 when proved; 1 when the solver finds a counterexample, or when
+# Yosys fails, or when its log lacks the proof's success line.
+import argparse
+import pathlib
+import subprocess
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--bits", default="226:201")
+parser.add_argument("--value", default="1", choices=["0", "1"])
+parser.add_argument("--work", default="build/checks/constant_registers")
+args = parser.parse_args()
+
+high, low = (int(x) for x in args.bits.split(":"))
+width = high - low + 1
+work = pathlib.Path(args.work)
+work.mkdir(parents=True, exist_ok=True)
+
+# The clock gate cell is a black box; the flip-flops are deleted, so that
+# their outputs become free inputs of the proof.
+stub = work / "icg_stub.v"
+stub.write_text("(* blackbox *) module ICGx1_ASAP7_75t_R(output GCLK, input CLK, input ENA, input SE); endmodule\n")
+script = work / "prove.ys"
+script.write_text(f"""read_slang --top lu_fma --compat=vcs --ignore-assertions -D SYNTHESIS rtl/lu_fma.sv rtl/lu_clock_gate.sv {stub}
+hierarchy -top lu_fma
+proc
+flatten
+opt_clean
+delete t:$dff t:$adff t:$sdff t:$dffe t:$aldff
+delete t:ICGx1_ASAP7_75t_R
+sat -verify -prove level_4[{high}:{low}] {width}'b{args.value * width}
+""")
+log = work / "prove.log"
+result = subprocess.run(["yosys", "-q", "-l", str(log), str(script)],
+                        stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+text = log.read_text() if log.exists() else ""
+claim = f"s2_rows bits {high}:{low} (level_4[{high}:{low}]) constant {args.value}"
+if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS!" in text:
+    print(f"constant   {claim}: proved   PASS")
+    sys.exit(0)
+if "model found: FAIL!" in text:
+    print(f"constant   {claim}: counterexample in {log}   FAIL")
+else:
+    print(f"constant   {claim}: cannot check, yosys exit {result.returncode}, see {log}   FAIL")
+sys.exit(1)
