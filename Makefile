@@ -53,15 +53,19 @@ early: build/flow/3_place.odb
 # ----------------------------------------------------------------------------
 # Full sign-off of the routed design
 # ----------------------------------------------------------------------------
-# Rebuilds what has changed, through the GDS, runs every check of the
-# sign-off command in both modes and then the own checks (floorplan, scan
-# shift through all eight chains, four-state reset, clock insertion and
-# skew). Both always run; the target fails if either failed.
+# Rebuilds what has changed, through the GDS and the leakage ECO, runs every
+# check of the sign-off command in both modes on the closure's database
+# (signoff/aoraki_lu.toml) and on the ECO's (signoff/aoraki_lu_eco.toml),
+# and then the own checks (floorplan, scan shift through all eight chains,
+# four-state reset, clock insertion and skew, the FMA's constant bits, the
+# Vt mix). Every part always runs; the target fails if any failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: build/flow/final.gds
+ECO_CONFIG   := signoff/aoraki_lu_eco.toml
+signoff: build/flow/final.gds build/eco/final.gds
 	@failed=""; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:aoraki_lu"; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:aoraki_lu_eco"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed"
@@ -88,17 +92,19 @@ picture: build/flow/final.odb
 # Utilization is judged on the placed scan-inserted netlist, before the tree
 # and repair; the rest on the final database and netlist. Every check runs,
 # and the target fails if any of them failed.
-own-checks: build/flow/final.gds
+own-checks: build/flow/final.gds build/eco/final.gds
 	@failed=""; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb \
 	  flow/setup.tcl flow/floorplan.tcl || failed="$$failed floorplan-placed"; \
-	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/final.odb \
+	openroad -python -exit -no_splash scripts/check_floorplan.py build/eco/final.odb \
 	  flow/setup.tcl flow/floorplan.tcl --util-informative || failed="$$failed floorplan-final"; \
-	python3 scripts/scan_shift_sim.py build/flow/final.v build/flow/scan_chains.txt \
+	python3 scripts/scan_shift_sim.py build/eco/final.v build/flow/scan_chains.txt \
 	  --work build/checks/shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory check-four-state || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory check-clocks || failed="$$failed clocks"; \
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLIST=build/eco/final.v || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory check-clocks CLOCKS_DB=build/eco/final.odb || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-constant-registers || failed="$$failed constant-registers"; \
+	openroad -python -exit -no_splash scripts/vt_mix.py build/eco/final.odb --check \
+	  --out build/checks/vt_mix.txt || failed="$$failed vt-mix"; \
 	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 
@@ -109,3 +115,4 @@ own-checks: build/flow/final.gds
 -include flow/backend.mk
 -include flow/route.mk
 -include checks/own_checks.mk
+-include eco/eco.mk

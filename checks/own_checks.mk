@@ -71,7 +71,7 @@ endef
 BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
-                  check-fault-constant-bit
+                  check-fault-constant-bit eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its

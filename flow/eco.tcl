@@ -4,28 +4,92 @@
 # Setup at SS and hold at FF are judged on parasitics extracted from the
 # detailed routes. Where either is negative, repair_timing edits the
 # netlist, only the new and resized cells are legalized, the wires of every
-# net whose pins changed are removed, and those nets are routed again. With
-# nothing to repair the database passes through unchanged.
+# net whose pins changed are removed, and those nets are routed again with
+# the detailed route stage's settings. With nothing to repair the database
+# passes through unchanged.
+#
+# The script runs in two roles, chosen by ECO_STEP:
+#   (unset)   the stage: edits, routes, writes 5_3_eco.odb, then extracts it
+#   extract   a session of its own that reads ECO_DB, extracts it and writes
+#             ECO_SPEF, or reads ECO_SPEF if it exists, and prints the worst
+#             slacks; the constraints are FLOW_SDC where set
+# Extraction rewrites the wires in memory (flow/eco_route.tcl), so the
+# session that routes never extracts before it has written its database.
+# In a session with the two corners of flow/corners.tcl, extract_parasitics
+# leaves the timing without wire parasitics (every wire capacitance reads
+# 0), so its result is written as SPEF and read back with read_spef, which
+# serves both corners.
 
 source flow/corners.tcl
+source flow/eco_route.tcl
 set ::clock_tree_built 1
+
+proc eco_print_slack {label} {
+  puts [format "eco: %s, setup at SS %.1f ps, hold at FF %.1f ps, hold at SS %.1f ps" $label \
+    [eco_worst max ss] [eco_worst min ff] [eco_worst min ss]]
+}
+
+# ----------------------------------------------------------------------------
+# Role: parasitics and slack of a database, in a session of its own
+# ----------------------------------------------------------------------------
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  open_stage $::env(ECO_DB)
+  set_propagated_clock [all_clocks]
+  if {![file exists $::env(ECO_SPEF)]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+  }
+  read_spef $::env(ECO_SPEF)
+  set constraints flow/aoraki_lu.sdc
+  if {[info exists ::env(FLOW_SDC)]} {
+    set constraints $::env(FLOW_SDC)
+  }
+  eco_print_slack "[file tail $::env(ECO_DB)] with [file tail $constraints]"
+  exit
+}
+
+# Runs the extraction role on a database, with the flow's constraints or
+# one mode's
+proc eco_measure {db spef {constraints ""}} {
+  global env
+  set saved [array get env]
+  set env(ECO_STEP) extract
+  set env(ECO_DB) $db
+  set env(ECO_SPEF) $spef
+  if {$constraints ne ""} {
+    set env(FLOW_SDC) $constraints
+  }
+  set failed [catch {exec openroad -no_init -no_splash -threads $env(NUM_CORES) -exit flow/eco.tcl \
+    |& grep -E "^eco:|ERROR|Error" >@ stdout} message]
+  array unset env ECO_*
+  array unset env FLOW_SDC
+  array set env $saved
+  if {$failed} {
+    error "eco: measurement of $db failed: $message"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Role: the stage
+# ----------------------------------------------------------------------------
+set start [clock seconds]
+set spef_before $flow_dir/5_3_eco_before.spef
+file delete -force $spef_before
+eco_measure 5_2_detail_route.odb $spef_before
+foreach mode {func shift} {
+  eco_measure 5_2_detail_route.odb $spef_before constraints/$mode.sdc
+}
+
 open_stage 5_2_detail_route.odb
 set_propagated_clock [all_clocks]
-
+read_spef $spef_before
+file delete $spef_before
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage 5_3_eco_before
+set setup_before [eco_worst max ss]
+set hold_before  [expr {min([eco_worst min ff], [eco_worst min ss])}]
+eco_print_slack "before, read from SPEF"
 
-proc worst {delay corner} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] 0]
-  return [get_property $path slack]
-}
-set setup_before [worst max ss]
-set hold_before  [worst min ff]
-puts [format "eco: before, setup at SS %.1f ps, hold at FF %.1f ps" $setup_before $hold_before]
-
-# A database written after extract_parasitics has lost the router's patches,
-# so an unchanged database is passed on as the router wrote it.
 proc pass_through {} {
   global flow_dir
   file copy -force $flow_dir/5_2_detail_route.odb $flow_dir/5_3_eco.odb
@@ -39,79 +103,59 @@ if {$setup_before >= 0 && $hold_before >= 0} {
   exit
 }
 
-# The repair below is switched off. In its one run (runs/routing_and_signoff.rst)
-# repair_timing mended hold with 189 cells, but the router, started in a
-# session that read the routed database, reported 833,375 markers 40% into
-# its first pass, against 17,074 after the first pass of the full route.
-# Until the rerouting of the changed nets works, the database passes
-# through with the slack printed above.
-set eco_repair 0
-if {!$eco_repair} {
-  puts "eco: repair switched off; setup and hold left as measured"
-  pass_through
-  exit
-}
+# ----------------------------------------------------------------------------
+# Vt swaps
+# ----------------------------------------------------------------------------
+# Swaps between Vt flavours of one size keep every pin and wire, so misses
+# that they mend need no routing (flow/eco_route.tcl, eco_vt_repair).
+set swaps [eco_vt_repair]
+set setup_vt [eco_worst max ss]
+set hold_vt  [eco_worst_hold]
+puts [format "eco: %d Vt swaps, setup at SS %.1f ps, hold %.1f ps" $swaps $setup_vt $hold_vt]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Repair with new cells and routing
 # ----------------------------------------------------------------------------
-# Every placed cell is locked, so the legalizer moves only what repair adds
-# or resizes; the masters are kept to find the resized ones afterwards.
-set masters [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The incremental global route starts before the edits, so that it records
+# the nets they touch; repair_timing then removes the wires of the nets it
+# changes. Layer adjustments are not set: the incremental grid of a routed
+# database takes its capacity from the tracks left free by the wires, and
+# ignores them.
+if {$setup_vt < 0 || $hold_vt < 0} {
+  set snapshot [eco_snapshot]
+  set locked [eco_lock]
+  global_route -start_incremental
+  if {$setup_vt < 0} {
+    repair_timing -setup -repair_tns 100 -verbose
   }
-}
+  repair_timing -hold -hold_margin 2 -verbose
+  detailed_placement
+  eco_unlock $locked
+  check_placement -verbose
 
-global_route -start_incremental
-if {$setup_before < 0} {
-  repair_timing -setup -repair_tns 100 -verbose
-}
-repair_timing -hold -hold_margin 2 -verbose
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  set change [eco_changed_nets $snapshot]
+  set nets [dict get $change nets]
+  set destroyed [eco_destroy_wires $nets]
+  puts "eco: [dict get $change added] cells added, [dict get $change changed] resized or moved,\
+    [dict get $change removed] removed; [llength $nets] nets to route again, $destroyed wires removed"
 
-# Wires of the nets on new or resized cells are removed and routed again
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  set drc_report $flow_dir/reports/5_3_eco.drc.rpt
+  set markers [eco_reroute $drc_report [dict get $change insts]]
+  puts "eco: $markers router markers left"
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $changed cells new or resized, [dict size $touched] nets to route again"
-# A session that starts from the routed database counts the detailed wires
-# in the grid's usage, so the incremental route reports congestion
-# (GRT-0116) where the design has none; it is allowed, and the router works
-# from the guides of the rerouted nets.
-global_route -end_incremental -allow_congestion
-# As in the detailed route stage, the router stops after six passes
-detailed_route -output_drc $flow_dir/reports/5_3_eco.drc.rpt -or_seed 1 -droute_end_iter 6 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches
 close_stage 5_3_eco.odb
+puts "eco: database written after [expr {([clock seconds] - $start) / 60}] min"
+set spef_after $flow_dir/5_3_eco.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef_after
+read_spef $spef_after
 report_stage 5_3_eco
-puts [format "eco: after, setup at SS %.1f ps, hold at FF %.1f ps" [worst max ss] [worst min ff]]
+eco_print_slack "after, extracted"
+foreach mode {func shift} {
+  eco_measure 5_3_eco.odb $spef_after constraints/$mode.sdc
+}

@@ -20,9 +20,13 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $flow_dir/final.v
 # ----------------------------------------------------------------------------
 # Extracted timing at SS (setup) and FF (hold)
 # ----------------------------------------------------------------------------
-# ASAP7 has one set of extraction rules, used at both corners.
+# ASAP7 has one set of extraction rules, used at both corners. In a session
+# with two corners, extract_parasitics leaves the timer without wire
+# parasitics (every wire capacitance reads 0), so the result is written as
+# SPEF and read back, which serves both corners.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final.spef
+read_spef $flow_dir/final.spef
 report_stage final
 
 set file $flow_dir/reports/final.hold.rpt

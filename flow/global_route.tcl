@@ -29,7 +29,10 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_route_before
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+# Hold at 10 ps of margin: after a repair with 5 ps here, sign-off read
+# -0.6 ps at SS on scan_in[6] (first routed run), so the extracted routes
+# were at least 5.6 ps worse than the global routes on that path.
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_global_route.congestion.rpt
