@@ -4,7 +4,7 @@
 
 .PHONY: cts route
 
-$(eval $(call flow_stage,4_1_cts,cts,$(FLOW_DIR)/3_place.odb,flow/backend.mk))
+$(eval $(call flow_stage,4_1_cts,cts,$(FLOW_DIR)/3_place.odb,flow/backend.mk flow/cts_balance.tcl))
 $(eval $(call flow_stage,4_2_cts_repair,cts_repair,$(FLOW_DIR)/4_1_cts.odb,flow/backend.mk flow/corners.tcl))
 $(eval $(call flow_stage,5_1_global_route,global_route,$(FLOW_DIR)/4_2_cts_repair.odb,flow/backend.mk flow/corners.tcl flow/layout_image.py))
 

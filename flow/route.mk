@@ -5,7 +5,7 @@
 # Detailed routing runs on more threads than the other stages. The count is
 # recorded in the stage's hash through this file, which is one of its
 # inputs, since the router's result depends on it.
-ROUTE_THREADS := 10
+ROUTE_THREADS := 12
 
 .PHONY: detail-route
 
