@@ -62,7 +62,7 @@ early: build/flow/3_place.odb
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 ECO_CONFIG   := signoff/aoraki_lu_eco.toml
-signoff: build/flow/final.gds build/eco/final.gds
+signoff: build/flow/final.gds build/eco/final.gds views
 	@failed=""; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:aoraki_lu"; \
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:aoraki_lu_eco"; \
@@ -116,3 +116,4 @@ own-checks: build/flow/final.gds build/eco/final.gds
 -include flow/route.mk
 -include checks/own_checks.mk
 -include eco/eco.mk
+-include flow/views.mk

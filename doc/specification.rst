@@ -13,8 +13,10 @@ Aoraki-LU factors a tall binary32 panel of up to 256 rows and 16 columns
 with partial pivoting, in left-looking Crout order. One engine sits in each
 compute tile of an HPC accelerator and factors panels while the tile's matrix
 unit does the trailing update. It is one flat block, ``aoraki_lu``, in ASAP7
-at 800 MHz (SS, 0.63 V, 100 C), with four FMA lanes, eight SRAM macros and
-about 50,000 placed cells.
+at 800 MHz (SS, 0.63 V, 100 C), with four FMA lanes and eight SRAM macros.
+The plan of about 50,000 placed cells is corrected to the four-lane
+synthesis, about 59,000 logic cells before scan, clock tree and repair
+(section 3.1.1).
 
 A panel arrives column by column on the input stream and is stored in four
 panel RAMs. Each column is brought into the column RAMs and updated against
@@ -132,6 +134,51 @@ below; the run record of the first synthesis has the figures.
 |                 | lu_column_ram,  | ICGx1_ASAP7_75t_R                                |        |
 |                 | lu_clock_gate   |                                                  |        |
 +-----------------+-----------------+--------------------------------------------------+--------+
+
+3.1.1 Corrected size plan
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The estimates above came before the first synthesis. The lane count stays
+at four: at two lanes the throughput goal fails (19,829 cycles per panel
+against 12,000). The plan is therefore corrected to the four-lane synthesis
+of the frozen RTL (``make synth``, flow of commit 991c7db, report
+``build/flow/reports/1_synth.cells.rpt``). The layout adds cells that no
+unit owns; they are planned and counted apart, since they follow from the
+clock tree, the hold margins of the RAMs and the repair, not from the
+function.
+
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Part                        | Cells     | Area um2  | Note                                      |
++=============================+===========+===========+===========================================+
+| Lane (x4), FMA included     | 11,827 to | 1,538 to  | FMA 5,655 to 5,785 cells, running maximum |
+|                             | 11,971    | 1,554     | 215                                       |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Permutation table           | 5,104     | 607.5     |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Reciprocal                  | 2,023     | 242.6     |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Sequencer                   | 1,237     | 150.7     |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Pivot reduction             | 1,075     | 140.5     |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Egress                      | 1,050     | 150.1     |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Ingress                     | 757       | 102.1     |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Synthesis, all units        | 58,898    | 7,574.7   | the planned logic size                    |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Scan                        | 0 added   | about +8% | flip-flops swapped in place to scan       |
+|                             |           |           | flip-flops, eight scan-in buffers         |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Clock tree                  | about     |           | tree buffers; counted apart               |
+|                             | 1,000     |           |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Hold and repair buffers     | counted   |           | from the routed run; counted apart        |
+|                             | apart     |           |                                           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+
+The README sets the measured cell count against the synthesis figure, with
+the tree, hold and repair buffers counted apart.
 
 The MSB-first winner search of *A VLSI Design for Scalable High-Speed
 Digital Winner-Take-All Circuit* (section II.1, the algorithm for the SDWTA)
@@ -348,12 +395,28 @@ x = 80 um, clear of C2.
 6.1 Power grid
 --------------
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid has
-rails on M1 and M2, M5 straps over the macros (whose supply pins are on M4),
-M6 and M7 straps at a pitch that leaves most of their tracks to signals, and
-an M8 and M9 mesh over the whole core. The tile feeds the engine at its M9
-straps. The static drop budget is 3% of the supply per rail, with 3 mW for
-each panel RAM and 2 mW for each column RAM.
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid is sized
+from the currents of the sign-off workload at SS (``flow/pdn.tcl`` gives each
+width, pitch and cut count with its reason): a panel RAM draws 5.3 mW
+(8.5 mA per rail: 2.3 mW from its Liberty view and the stated 3 mW), a
+column RAM 6.5 mW (10.3 mA: 4.5 mW and the stated 2 mW), the standard cells
+about 15 mW in all. The static drop budget is 3% of the supply per rail
+(18.9 mV at SS), shared between the M9 straps and M8 mesh (up to 6 mV), a
+RAM's own grid (up to 4 mV) and the rails with their via stacks (up to
+3 mV).
+
+* Rails on M1 and M2 along the rows reach M5 straps (0.12 um every 5.4 um
+  per net) by via stacks of the strap's width. The stacks stop at M5, so
+  M3 and M4 lose 0.09 um at each and M5 and M6 keep their tracks for pin
+  access and signals.
+* M6 and M7 straps (0.288 um every 10.8 um per net) take the M5 straps up
+  to an M8 mesh (1.5 um every 5 um) and the M9 straps (1.4 um every 20 um),
+  where the tile feeds the engine every 40 um along each strap.
+* Each RAM has a grid of its own, sized for its current across its M4
+  supply bars: M5 straps of 0.216 um (every 1.08 um on a column RAM, every
+  2.16 um on a panel RAM), M6 straps every 5.6 um and M7 straps every 2.16
+  or 4.32 um, with arrays of square cuts (the kit's wide-strap vias with one
+  long cut are not used, since a drop solver counts such a cut as one).
 
 6.2 Clock
 ---------
@@ -413,8 +476,27 @@ Closure uses LVT as the base flavour (flip-flops and clock buffers) with
 SLVT where timing needs it. Synthesis maps logic to all three flavours, so
 RVT cells already make up most of the logic (63% of standard cells at the
 first placement, with 15% SLVT). SLVT stays at or below 35% of standard cells at
-every stage. After timing closes, a leakage ECO swaps cells to RVT by slack
-on the frozen routed database until RVT is at least 30% of standard cells.
+every stage. After timing closes, a leakage ECO (``eco/``, ``make eco``)
+swaps cells to a higher Vt by slack (SLVT to LVT, then LVT to RVT) on the
+frozen routed database; RVT is at least 30% and SLVT at most 35% of standard
+cells afterwards (``scripts/vt_mix.py --check``). A swap keeps the cell's
+footprint, pins and wires, so the ECO needs no routing. Clock buffers, clock
+gates, cells on clock nets and the flip-flops keep their masters, so the
+tree's arrivals do not move. The ECO has its own sign-off configuration
+(``signoff/aoraki_lu_eco.toml``) whose ``[frozen]`` table holds logic,
+placement, pins, outline, ports and clock tree to the closure's database.
+
+Margins. Each endpoint keeps 1 ps of setup slack and 6 ps of hold slack, or,
+where it had less at the start, loses none. They come from the slack of
+every endpoint (18,013 per mode) in the ECO's timing sessions against
+sign-off's timing of the same database (``make eco-margins``, on the first
+routed database): sessions with one corner each, as the ECO's checks run
+them, equalled sign-off within 0.005 ps in both modes at SS, TT and FF; the
+session that holds SS and FF together, where the swaps are chosen, was
+optimistic by up to 0.20 ps in setup at SS and up to 5.81 ps in hold at FF.
+The margins are those differences, rounded up. Every swap list is then
+judged again in six one-corner sessions (each mode at SS, TT and FF), which
+put back any swap that breaks a check.
 
 7. Verification
 ===============

@@ -104,6 +104,11 @@ $(ECO_DIR)/swaps.tsv: $(ECO_DIR)/swaps.func.tsv eco/check.tcl $(ECO_SESSION) con
 $(ECO_DIR)/final.odb: $(ECO_DIR)/swaps.tsv eco/write.tcl eco/session.tcl $(ECO_START)
 	$(call eco_run,write,eco/write.tcl,ECO_SWAPS=$<)
 
+# The ECO moves no wire, so the parasitics of its database are the start's
+$(ECO_DIR)/final.spef: $(ECO_SPEF)
+	@mkdir -p $(ECO_DIR)
+	cp $(ECO_SPEF) $@
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------

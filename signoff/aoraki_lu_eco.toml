@@ -68,3 +68,25 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped to scan flops and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# 'make views' writes them into build/views from the ECO's database
+# (flow/views.mk, flow/views.tcl); 'make views-commit' copies these into
+# views/. The committed ones must equal a rebuild.
+[[rebuilt]]
+committed = "views/aoraki_lu.lef"
+built     = "build/views/aoraki_lu.lef"
+
+[[rebuilt]]
+committed = "views/aoraki_lu_SS.lib"
+built     = "build/views/aoraki_lu_SS.lib"
+
+[[rebuilt]]
+committed = "views/aoraki_lu_TT.lib"
+built     = "build/views/aoraki_lu_TT.lib"
+
+[[rebuilt]]
+committed = "views/aoraki_lu_FF.lib"
+built     = "build/views/aoraki_lu_FF.lib"
