@@ -92,3 +92,11 @@ value at commit 6891464, and on the routed design of the first pass no
 control output is unknown after reset, on the RTL or the final netlist.
 Sign-off's gate simulation from three random starts and from all ones
 passed every run on both netlists (``runs/routing_and_signoff.rst``).
+
+In run c1 (``runs/closure.rst``) the same four-state run passed again on the
+leakage ECO's netlist, gate simulation passed 24 of 24 runs, and the scan
+shift simulation passed all eight chains of the ECO's netlist. The
+broadcast-register argument behind the surviving control mutant 97 is an
+assertion bound into every lane and checked over every bench run
+(``tb/lu_broadcast_check.sv``, ``make broadcast-check``, in CI); it fails on
+an RTL copy whose broadcast register is also loaded while a pass starts.

@@ -170,11 +170,12 @@ function.
 | Scan                        | 0 added   | about +8% | flip-flops swapped in place to scan       |
 |                             |           |           | flip-flops, eight scan-in buffers         |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Clock tree                  | about     |           | tree buffers; counted apart               |
-|                             | 1,000     |           |                                           |
+| Clock tree                  | 1,460     |           | tree buffers of run c1 (runs/closure.rst) |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Hold and repair buffers     | counted   |           | from the routed run; counted apart        |
-|                             | apart     |           |                                           |
+| scan_en tree                | 399       |           | buffers per bank stripe, run c1           |
++-----------------------------+-----------+-----------+-------------------------------------------+
+| Hold buffers                | 3,976     |           | run c1: 3,839 after the tree (2,473 on    |
+|                             |           |           | scan SI hops), 137 on the global routes   |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 
 The README sets the measured cell count against the synthesis figure, with
@@ -422,8 +423,19 @@ RAM's own grid (up to 4 mV) and the rails with their via stacks (up to
 ---------
 
 The clock enters on the south edge near the middle, clear of C2. The tree is
-built on the registers, and the macro clock pins are hung on it after the
-tree. The plan is about 300 ps of insertion and 40 ps of skew at SS.
+built by levels (``flow/cts.tcl``, ``flow/cts_balance.tcl``): the subtree
+below each clock gate and each group of free flip-flops is built first;
+every clock gate, free group and RAM clock buffer then becomes a top sink
+with its own delay to the flip-flops below it; a top tree drives the top
+sinks with no delay at its root, and delay pads before the early top sinks
+bring every flip-flop to one planned arrival. A clock gate thus leads its
+flip-flops by its own delay and subtree only, so its enable keeps most of
+the period. The RAM clock pins are planned about 35 ps ahead of the
+flip-flop mean: their inputs need 50 ps of hold at every corner, and the
+read paths out of them gain the lead. The plan is at most 300 ps of
+insertion and 40 ps of skew at every corner; the routed tree of run c1
+(``runs/closure.rst``) has 267.2 ps and 35.8 ps at SS, 26.9 ps of skew at
+TT and 25.0 ps at FF, with 1,460 tree buffers.
 
 Clock nets route on M4 to M7, signals on M2 to M7. M2 and M3 carry most of
 the signal wiring (44% and 53% of their global-route capacity) and lose

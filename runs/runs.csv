@@ -11,3 +11,11 @@ droute-2,2026-12-23,before 6891464,5_2_detail_route (stopped),4,66739,9009.9,,,,
 route-2,2026-12-23,1d31357 without the repair margins,5_1_global_route,4,66215,8972.9,-53.3,-726.5,,0,,13.3,reciprocal remainder paths 59 ps slower than at placement
 route-3,2026-12-23,1d31357,5_1_global_route,4,66253,8975.7,3.8,0.0,0.0 (FF after repair),0,,13.3,60 ps post-tree setup margin; setup and hold repair on the global routes (38 hold buffers)
 droute-3,2026-12-23,1d31357,5_2_detail_route (stopped),4,66253,8975.7,,,,,24 after pass 5 and 6,13.3,pass 7 unchanged after 9 min while memory grew to 34 GB
+eco-trial,2026-12-24,before 48dbf23,5_3_eco on the first routed database,4,66353,8983.0,3.5,,1.7 (FF func),,20 (the grid's via-stack markers of the input),13.3,ECO reroute on unextracted wires: 100 hold buffers and one Vt swap; router 66 min on 5 threads; 22 GB
+pdn-trial,2026-12-24,before 48dbf23,2_4_pdn to 5_1_global_route; ir on the first routed database regridded,4,,,3.8 (before GR repair),,,0,,,grid from the currents: IR 1.10% VDD / 1.31% VSS (from 7.0% / 5.9%); stacks stop at M5
+synth-names,2026-12-24,991c7db,1_synth,4,58898,7574.7,362.7,0.0,,,,18.8,arrays as flip-flop words and RTL state encoding kept; rtl check 204 points (from 2,493) on the scan-swapped netlist
+c1-place,2026-12-24,7043bd3,3_place,4,56372,8020.2,126.8,0.0,,,,14.1,new grid; scan_en tree per bank stripe
+c1-cts,2026-12-24,7043bd3,4_2_cts_repair,4,62085,8650.7,112.3,0.0,9.5 (FF),,,13.3,tree by levels: spread 12.0 ps and latest 279.3 ps at SS (placement estimate); 3839 hold buffers (2473 scan SI hops)
+c1-route,2026-12-24,7043bd3,5_1_global_route,4,62222,8660.7,56.1,0.0,,0,,13.3,137 hold buffers on the global routes (10 ps margin)
+c1-droute,2026-12-24,7043bd3,5_2_detail_route,4,62222,8660.7,,,,,0 after pass 5,13.3,markers 19664 / 2572 / 1890 / 72 / 14 / 0; 73 min on 12 threads; 22 GB
+c1-final,2026-12-24,7043bd3,final,4,62222,8660.7,91.9,0.0,1.8 (FF); 13.3 (SS),,,13.3,ECO stage: nothing to repair (extracted: setup SS +91.9 ps; hold FF +1.8 ps; shift hold FF +7.5 ps)

@@ -1,14 +1,14 @@
 name,figure,value
 aoraki_lu,bench_panel_cycles,11138
-aoraki_lu,cell_area_um2,8975.71
+aoraki_lu,cell_area_um2,8660.71
 aoraki_lu,core_area_um2,22971.9
 aoraki_lu,die_area_um2,23305.1
 aoraki_lu,excepted_endpoints,0
 aoraki_lu,exceptions,2
-aoraki_lu,hold_slack_ns,-0.007763
+aoraki_lu,hold_slack_ns,0.001997
 aoraki_lu,period_ns,1.25
-aoraki_lu,power_mw,62.4774
-aoraki_lu,setup_slack_ns,-0.006546
-aoraki_lu,synth_cells,59028
-aoraki_lu,timed_endpoints,36026
-aoraki_lu,wire_length_um,408378
+aoraki_lu,power_mw,62.138
+aoraki_lu,setup_slack_ns,0.091876
+aoraki_lu,synth_cells,58898
+aoraki_lu,timed_endpoints,35994
+aoraki_lu,wire_length_um,380069

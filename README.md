@@ -6,56 +6,59 @@
 
 Aoraki-LU is an FP32 LU panel-factorization engine for an HPC accelerator's
 compute tile. It factors panels of up to 256 x 16 with partial pivoting in
-left-looking Crout order, with four FMA lanes, eight SRAM macros and 66,253
+left-looking Crout order, with four FMA lanes, eight SRAM macros and 62,222
 placed standard cells, in ASAP7 at 800 MHz. Panels arrive and leave on
-128-bit valid/ready streams. The design is **not signed off**: it is routed,
-streamed to GDS and judged by `signoff` in both modes at SS, TT and FF, and
-the sign-off verdict is SIGNOFF OPEN, with the misses listed in
-`signoff/pending` and in the table below.
+128-bit valid/ready streams. The design is **not signed off**: the routed
+engine and its leakage ECO are judged by `signoff` in both modes at SS, TT
+and FF, and both verdicts are SIGNOFF OPEN with two misses each, slew and
+the rtl check, listed in `signoff/pending` and in the table below. Timing,
+routing, DRC, LVS, IR drop and the own clock checks pass.
 
-![Routed engine, M3 to M7: panel RAMs along the north edge, column RAMs along the south](runs/final_layout.png)
+![Engine by unit: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/final_layout.png)
 
 ## Targets and results
 
-The RTL is frozen at commit 6891464. The figures below come from the flow
-and sign-off configuration of commit 53189da (the layout of the first pass,
-`runs/routing_and_signoff.rst`): sign-off figures from `signoff run
-signoff/aoraki_lu.toml --record` on `build/flow/final.odb` and
-`final.gds`, own-check figures from `make own-checks` on the same database.
-Figures with a RAM pin in them rest on the RAMs' typical-only views and are
-estimates.
+The RTL is frozen at commit 6891464. The figures come from run c1
+(`runs/closure.rst`): the flow of commit 7043bd3 from synthesis to the final
+database, the leakage ECO, views and sign-off configurations of the commit
+that records them. Sign-off figures are from `signoff run
+signoff/aoraki_lu.toml --record` on `build/flow/final.odb` and from
+`signoff/aoraki_lu_eco.toml` on the ECO's `build/eco/final.odb`; own-check
+figures from `make own-checks`. Figures with a RAM pin in them rest on the
+RAMs' typical-only views and are estimates.
 
-| Target                              | Limit                 | Result                           | State  |
-|-------------------------------------|-----------------------|----------------------------------|--------|
-| 256 x 16 panel, load to trailer     | 12,000 cycles         | 11,138 cycles                    | met    |
-| column turnaround                   | 24 cycles             | 14 cycles                        | met    |
-| bench runs, bit-exact to the model  | all pass              | 12 of 12, RTL and both netlists  | met    |
-| mutants caught, all / control       | 26 of 30 / 14 of 20   | 30 of 30 / 17 of 20              | met    |
-| line / branch coverage              | 90% / 90%             | 99.6% / 99.5%                    | met    |
-| setup at SS, func (800 MHz)         | 0 ps                  | -6.5 ps (1 clock-gate enable)    | open   |
-| setup at SS, shift (100 MHz)        | 0 ps                  | +6,934.7 ps                      | met    |
-| hold at FF, both modes              | 0 ps                  | -7.8 ps (44 RAM inputs)          | open   |
-| hold at SS and TT, both modes       | 0 ps                  | -0.6 ps (scan_in[6])             | open   |
-| slew                                | 0.32 ns               | 0.382 ns, 21 to 36 pins          | open   |
-| router markers, DRC beyond stock    | 0 / 0                 | 24 (5 shorts) / 0                | open   |
-| LVS                                 | clean                 | the router's 5 shorts            | open   |
-| static IR drop per rail             | 3%                    | VDD 7.0%, VSS 5.9% (estimate)    | open   |
-| final netlist against the RTL (rtl) | proved                | 2,493 of 8,600 registers differ  | open   |
-| clock insertion at SS (own check)   | 300 ps                | 354.9 ps                         | open   |
-| clock skew, every corner (own)      | 40 ps                 | 88.3 / 72.2 / 63.4 ps SS/TT/FF   | open   |
-| flip-flops behind clock gates (own) | at least 80%          | 90.0%                            | met    |
-| standard cells                      | about 50,000          | 66,253 placed (59,028 synthesis) | over   |
-| utilization (scan-inserted, placed) | 56%                   | 55.1%                            | met    |
-| outline aspect ratio                | 1.4:1                 | 1.399:1, die 180.576 x 129.060   | met    |
-| SLVT share of standard cells        | at most 35%           | 13.3%                            | met    |
-| scan chains (own shift simulation)  | 8, lengths within 1   | 1,039 to 1,040, all shift        | met    |
-| control outputs after reset (own)   | never unknown         | none unknown, RTL and netlist    | met    |
-| power at SS, workload               | none                  | 62.5 mW (estimate)               | -      |
-| RVT share after the leakage ECO     | at least 30%          | not run                          | open   |
+| Target                              | Limit                 | Result                            | State  |
+|-------------------------------------|-----------------------|-----------------------------------|--------|
+| 256 x 16 panel, load to trailer     | 12,000 cycles         | 11,138 cycles                     | met    |
+| column turnaround                   | 24 cycles             | 14 cycles                         | met    |
+| bench runs, bit-exact to the model  | all pass              | 12 of 12, RTL and both netlists   | met    |
+| mutants caught, all / control       | 26 of 30 / 14 of 20   | 30 of 30 / 17 of 20               | met    |
+| line / branch coverage              | 90% / 90%             | 99.6% / 99.5%                     | met    |
+| setup at SS, func (800 MHz)         | 0 ps                  | +91.9 ps                          | met    |
+| hold, both modes, every corner      | 0 ps                  | +2.0 ps (FF)                      | met    |
+| slew                                | 0.32 ns               | 0.373 ns; 19 / 14 / 32 pins SS/TT/FF | open |
+| router markers, DRC beyond stock    | 0 / 0                 | 0 / 0                             | met    |
+| LVS                                 | clean                 | clean                             | met    |
+| static IR drop per rail             | 3%                    | VDD 1.10%, VSS 1.31% (estimate)   | met    |
+| final netlist against the RTL (rtl) | proved                | 542 of 8,748 registers, through 109 unpaired | open |
+| equivalence with synthesis (equiv)  | proved                | proved                            | met    |
+| clock insertion at SS (own check)   | 300 ps                | 267.2 ps                          | met    |
+| clock skew, every corner (own)      | 40 ps                 | 35.8 / 26.9 / 25.0 ps SS/TT/FF    | met    |
+| flip-flops behind clock gates (own) | at least 80%          | 90.1%                             | met    |
+| cells against the corrected plan    | 58,898 at synthesis   | 62,222 placed, of which 1,460 tree, 3,976 hold and 399 scan_en buffers | -  |
+| utilization (scan-inserted, placed) | 56%                   | 55.0%                             | met    |
+| outline                             | 23,306 um2, 1.4:1     | 23,305.1 um2, 1.399:1             | met    |
+| SLVT share, closure / after ECO     | at most 35%           | 13.3% / 0.6%                      | met    |
+| RVT share after the leakage ECO     | at least 30%          | 83.4% (65.4% before)              | met    |
+| leakage at SS / TT, before and after the ECO | none         | 1.850 / 1.142 mW to 1.399 / 1.070 mW | -  |
+| scan chains (own shift simulation)  | 8, lengths within 1   | 1,038 to 1,039, all shift         | met    |
+| control outputs after reset (own)   | never unknown         | none unknown, RTL and netlist     | met    |
+| power at SS, workload               | none                  | 62.1 mW (estimate)                | -      |
 
-The die is 23,305.1 um2 and the core 179.496 x 127.980 um (22,971.9 um2).
-The design is flat, with no hardened block, so no flat-timing script is
-needed.
+The core is 179.496 x 127.980 um (22,971.9 um2). The design is flat, with no
+hardened block, so no flat-timing script is needed at this level; the
+Liberty models of the hand-off views are compared with flat timing of the
+block by `make check-liberty`.
 
 ## Use
 
@@ -64,24 +67,31 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It checks the reference model and regenerates the cases, runs the unit tests
-of the FMA and the reciprocal, runs `signoff run signoff/aoraki_lu.toml
---only lock,design,bench,coverage,mutants`, takes the design from RTL through
+of the FMA and the reciprocal and the broadcast-register assertion over
+every bench run, runs `signoff run signoff/aoraki_lu.toml --only
+lock,design,bench,coverage,mutants`, takes the design from RTL through
 detailed placement, runs `signoff run --early` on the placed database and
 holds it to the floorplan and scan targets (`scripts/check_floorplan.py`).
 It takes about 12 to 25 minutes on 15 cores.
 
 Other targets:
 
-- `make signoff`: the flow from RTL to GDS (about 1 h 40 min, most of it in
-  detailed routing), then `signoff run` with every check in both modes;
-  `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`;
+- `make signoff`: the flow from RTL to GDS (about 1 h 50 min, most of it in
+  detailed routing), the leakage ECO and the views, then `signoff run` on
+  both configurations with every check in both modes, then the own checks;
+  it fails if any part fails. `SIGNOFF_ARGS=--record` renews
+  `runs/signoff.csv`;
+- `make eco`: the leakage ECO (`eco/`) on the final database, with the Vt
+  mix and leakage before and after under `build/eco/reports`;
 - `make views`: GDS, LEF, Liberty at SS, TT and FF (one session each), the
-  final netlist, SPEF and the constraints of both modes, under `build/views`;
-- `make own-checks`: floorplan, scan shift, four-state reset and clock
-  checks on the routed design; `make check-own-faults` shows each failing
-  on a bad input;
-- `make synth`, `make place`, `make cts`, `make route`, `make gds`,
-  `make bench`, `make unit`, `make power-sources`.
+  netlist, SPEF and the constraints of both modes, from the ECO's database,
+  under `build/views`; `make views-commit` copies the LEF and Liberty files
+  into `views/`; `make check-liberty` compares the models with flat timing;
+- `make own-checks`: floorplan, scan shift, four-state reset, clock,
+  constant-register and Vt-mix checks; `make check-own-faults` shows each
+  failing on a bad input;
+- `make synth`, `make place`, `make cts`, `make gds`, `make bench`,
+  `make unit`, `make power-sources`, `make picture`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with slang, Verilator,
@@ -89,41 +99,44 @@ Icarus Verilog, KLayout and Python 3 (standard library only).
 
 ## Documents
 
-- `doc/specification.rst`: function, arithmetic, architecture, schedule,
-  floorplan, clocking, reset, scan, Vt plan, verification and the RTL freeze
+- `doc/specification.rst`: function, arithmetic, architecture and the
+  corrected size plan, schedule, floorplan, power grid, clocking, reset,
+  scan, Vt plan and leakage ECO, verification and the RTL freeze
 - `doc/interface.rst`: ports, packets, status and reset as seen outside
-- `doc/integration.rst`: notes for the compute tile
+- `doc/integration.rst`: notes for the compute tile, with the pin table
 - `doc/design_review.rst`: review findings and what covers each
 - `runs/`: the run table (`runs.csv`), the sign-off figures
-  (`signoff.csv`), a record of each deciding run, and the first sign-off's
-  verdict and worst paths (`runs/signoff_first_pass/`)
+  (`signoff.csv`), a record of each deciding run (`closure.rst` for run
+  c1), the verdicts and worst paths (`runs/closure_signoff/`), the IR map
+  (`ir_map.png`), and the leakage ECO's Vt mix and leakage
+  (`runs/leakage_eco/`)
 
 ## Closed and open
 
 Closed: the specification, the reference model and its cases, the full RTL
 at four lanes, frozen at 6891464, the testbench with its mutants and
-coverage (in CI), the constraints of both modes, and one complete pass from
-RTL to GDS and a sign-off verdict: scan in eight chains with port buffers,
-a clock tree with the RAM clocks hung on it, setup and hold repair after the
-tree and on the global routes, detailed routing, fill, GDS, hand-off views
-and the project's own checks.
+coverage (in CI), the constraints of both modes, and the routed engine with
+setup and hold met in both modes at every corner, no router marker, DRC and
+LVS clean, IR drop under 1.4%, a clock tree within the specification's
+insertion and skew at every corner, a designed `scan_en` tree, the ECO stage
+on the routed database (Vt swaps first, then new cells with rerouting), the
+leakage ECO with its own sign-off configuration, and the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at SS on one clock-gate enable, and hold at the RAM inputs at FF
-  and on one scan input; the ECO stage (`flow/eco.tcl`) measures them but its
-  rerouting does not yet work, so its repair is switched off;
-- 24 router markers, 5 of them shorts, beside the grid's M2-to-M7 via
-  stacks, which the router left after six passes;
-- static IR drop at the column RAMs, from the RAM grid;
-- the slew of `scan_en` branches;
-- the rtl check's 2,493 registers, not yet read (gatesim and equiv pass);
-- the clock tree's insertion delay and skew (own check), raised by five
-  delay buffers at the register tree's root;
-- the leakage ECO;
-- the cell count, 33% over the plan's 50,000 after the tree and hold repair
-  (7,900 hold buffers);
+- slew: 19 to 32 pins over 0.32 ns on functional nets (worst 0.373 ns at
+  SS); `repair_design` runs only at placement, so nets lengthened by the
+  routes are not repaired;
+- rtl: 542 register next states, all through 109 unpaired RTL registers:
+  104 FMA stage-2 bits that are constant 1 and that synthesis removes
+  (proved constant by `make check-constant-registers`; the command pairs a
+  removed constant-0 register but not a constant-1 one,
+  `tests/cases/rtl_constant_register`), and 5 merged registers that it
+  paired on the synthesis netlist but not on the routed one;
+- 3,976 hold buffers, 2,473 of them on scan SI hops; the chains are not
+  yet ordered by the tree's leaf groups;
 - three control mutants survive; by hand simulation none changes a port in
-  any run (specification section 7.3);
+  any run (specification section 7.3); mutant 97's pipeline-depth argument
+  is now an assertion checked in every bench run (`make broadcast-check`);
 - the RAMs have typical-only Liberty views, so every timing, power and
   drop figure that includes a RAM is an estimate.
