@@ -313,70 +313,67 @@ before any logic (``doc/specification.rst``, section 4).
 9. Figures of the present run
 =============================
 
-The present run is the routed run of commit 53189da's flow, in
-``build/flow`` (``final.odb``, ``final.v``, ``final.spef``), whose first
-sign-off is recorded in ``runs/routing_and_signoff.rst``. After a new
-layout, run the generators again and replace the figures of section 9.3.
+The present run is run c1 (``runs/closure.rst``): the flow of commit
+7043bd3 to ``build/flow/final.odb`` and the leakage ECO's
+``build/eco/final.odb``, which the views are written from. The ECO swaps
+Vt flavours only, so pins, wires and parasitics are the closure's. After a
+new layout, run the generators again and replace the figures of
+section 9.3.
 
 9.1 Pins and supply grid
 ------------------------
 
-Written by ``openroad -python -exit -no_splash scripts/pin_table.py
-build/flow/final.odb doc/generated/pins.rst``.
+Written by ``make pin-table`` (``scripts/pin_table.py`` on
+``build/eco/final.odb``).
 
 .. include:: generated/pins.rst
 
 9.2 Clock, port timing and the timing models
 --------------------------------------------
 
-Written by ``scripts/check_liberty.tcl`` with ``CHECK_RST`` set to
-``doc/generated/timing_views.rst``, on ``build/flow/final.v``,
-``build/flow/final.spef`` and the timing models built from them by
-``flow/views.tcl``.
+Written by ``make check-liberty`` (``scripts/check_liberty.tcl`` with
+``CHECK_RST`` set to ``doc/generated/timing_views.rst``) on the views'
+netlist, SPEF and timing models; the include names the run it was made on.
 
 .. include:: generated/timing_views.rst
 
-9.3 From the clock check and the first sign-off
------------------------------------------------
+9.3 From the clock check and sign-off
+-------------------------------------
 
-The clock check is ``scripts/check_clocks.tcl`` on ``build/flow/final.odb``
-with ``final.spef`` and ``constraints/func.sdc`` (with its BUFx4 driver on
+The clock check is ``scripts/check_clocks.tcl`` on ``build/eco/final.odb``
+with the SPEF and ``constraints/func.sdc`` (with its BUFx4 driver on
 ``clk``, derates removed), one corner per session
-(``build/checks/clocks_SS.log``, ``_TT.log``, ``_FF.log``). Sign-off
-figures are from ``runs/routing_and_signoff.rst``.
+(``build/checks/clocks_SS.log``, ``_TT.log``, ``_FF.log``). Sign-off figures
+are from ``runs/closure.rst``.
 
 +-----------------------------------------+---------------------------------------------------+
-| Figure                                  | Present run                                       |
+| Figure                                  | Run c1                                            |
 +=========================================+===================================================+
-| latest clock at a flip-flop (clock      | SS 354.9 ps, TT 264.1 ps, FF 213.5 ps; plan 300   |
+| latest clock at a flip-flop (clock      | SS 267.2 ps, TT 203.5 ps, FF 169.4 ps; plan 300   |
 | check)                                  | ps                                                |
 +-----------------------------------------+---------------------------------------------------+
-| mean of the latest arrivals at the      | SS 313.0 ps, TT 228.2 ps, FF 180.6 ps             |
+| mean of the latest arrivals at the      | SS 260.5 ps, TT 197.2 ps, FF 161.9 ps             |
 | flip-flops (clock check)                |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| skew, latest late less earliest early   | SS 88.3 ps, TT 72.2 ps, FF 63.4 ps; plan 40 ps    |
+| skew, latest late less earliest early   | SS 35.8 ps, TT 26.9 ps, FF 25.0 ps; plan 40 ps    |
 | arrival at a flip-flop (clock check)    |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| clock latency, skew, port skew at SS    | 306.5 ps mean, 76.7 ps, 33.4 ps                   |
-| (sign-off)                              |                                                   |
+| mean arrival that the func budgets      | SS 251.8 ps, TT 187.6 ps, FF 150.6 ps             |
+| count from (``aoraki_lu.func.sdc``      |                                                   |
+| header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the func budgets      | SS 306.5 ps, TT 221.1 ps, FF 172.4 ps; reference  |
-| count from (``aoraki_lu.func.sdc``      | flip-flop                                         |
-| header)                                 | ``u_sequencer/zero_flags[10]$_SDFFE_PP0P_`` at    |
-|                                         | 306.6, 221.2 and 172.5 ps                         |
+| mean arrival that the shift budgets     | SS 255.0 ps, TT 190.5 ps, FF 153.1 ps, with       |
+| count from (``aoraki_lu.shift.sdc``     | ``scan_en`` high                                  |
+| header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the shift budgets     | SS 326.8 ps, TT 237.2 ps, FF 186.4 ps, with       |
-| count from (``aoraki_lu.shift.sdc``     | ``scan_en`` high; reference flip-flop             |
-| header)                                 | ``g_lane[3].u_lane/op2[0][14]$_SDFFCE_PN0P_``     |
+| RAM clock pins against the flip-flop    | 30 to 40 ps ahead at SS, about 22 ps at TT        |
+| mean (clock check)                      |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| static IR drop (sign-off)               | VDD 7.0% (44.2 mV), VSS 5.9%, at column RAM C2,   |
-|                                         | against 3%                                        |
+| static IR drop (sign-off)               | VDD 1.10% (7.0 mV, column RAM C0), VSS 1.31%      |
+|                                         | (8.3 mV, column RAM C2), against 3%               |
 +-----------------------------------------+---------------------------------------------------+
-| power at SS, workload (sign-off)        | 62.5 mW, of which 47.2 mW the RAMs' stated power  |
+| power at SS, workload (sign-off)        | 62.1 mW (estimate: the RAMs' views are typical)   |
 +-----------------------------------------+---------------------------------------------------+
-| hold at FF (sign-off)                   | -7.8 ps on 44 RAM input endpoints                 |
-+-----------------------------------------+---------------------------------------------------+
-| worst setup and hold slack at SS with   | -6.546 ps and -0.602 ps with either file, and the |
-| ``aoraki_lu.func.sdc`` against          | same slack at each of ten ports compared          |
-| ``constraints/func.sdc`` (OpenSTA)      |                                                   |
+| worst setup at SS and hold (sign-off,   | +91.9 ps and +2.0 ps                              |
+| closure database)                       |                                                   |
 +-----------------------------------------+---------------------------------------------------+

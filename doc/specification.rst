@@ -625,6 +625,19 @@ Each was seen to fail on a bad input, as listed below.
 | unit tests of the FMA and the  | a corrupted expected result                            |
 | reciprocal                     |                                                        |
 +--------------------------------+--------------------------------------------------------+
+| ``scripts/constant_registers`` | bit 200 of the FMA's stage-2 rows claimed constant     |
+| ``.py``                        | (the solver finds a counterexample)                    |
++--------------------------------+--------------------------------------------------------+
+| ``scripts/vt_mix.py --check``  | a database with every RVT cell made LVT (RVT 0%), one  |
+|                                | with every second RVT cell made SLVT (SLVT 46.2%), a   |
+|                                | missing database                                       |
++--------------------------------+--------------------------------------------------------+
+| ``tb/lu_broadcast_check.sv``   | an RTL copy whose sequencer also loads the broadcast   |
+| (``make broadcast-check``)     | register while a pass starts (12 of 12 runs fail)      |
++--------------------------------+--------------------------------------------------------+
+| ``scripts/check_liberty.tcl``  | an SS model with one setup arc raised by 30 ps, a      |
+|                                | missing and an unreadable Liberty file                 |
++--------------------------------+--------------------------------------------------------+
 
 On the routed design of the first pass (``runs/routing_and_signoff.rst``)
 the four-state run found no control output unknown from E1 to E100 on the
@@ -634,4 +647,8 @@ chains of the final netlist; sign-off's gate simulation passed all runs on
 the synthesised and the final netlist from three random starts and from all
 ones. The clock check failed its insertion limit at SS (354.9 ps) and its
 skew limit at every corner (88.3, 72.2 and 63.4 ps at SS, TT and FF), with
-90.0% of flip-flops behind clock gates.
+90.0% of flip-flops behind clock gates. On run c1 (``runs/closure.rst``)
+every own check passed on the leakage ECO's database and netlist: clock
+insertion 267.2 ps at SS and skew 35.8, 26.9 and 25.0 ps at SS, TT and FF,
+90.1% gated; all eight chains shift; no control output unknown; the FMA's
+constant bits proved; RVT 83.4% and SLVT 0.6% of standard cells.

@@ -60,3 +60,36 @@ only, so their 1.031 mW is the same at both corners; in
 The standard cells' share at SS fell from 0.819 to 0.368 mW (-55%). The
 flip-flops (all LVT, kept for the clock tree) and the RAMs now hold most of
 what is left.
+
+Sign-off of the ECO
+===================
+
+``signoff run signoff/aoraki_lu_eco.toml -j 8 --record`` on
+``build/eco/final.odb`` and ``final.gds`` (the lines are in
+``runs/closure_signoff/verdict_eco.txt``)::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  frozen       26 of 26 items passed, 235 s
+    OPEN  rtl          5 of 6 items passed, 799 s
+    SIGNOFF OPEN aoraki_lu_eco (not signed off): 28 passed; open: rtl, electrical; not applicable: antenna, levels, faults, record
+
+Setup at SS +1.0 ps and hold +6.9 ps (sign-off figures), power 61.2 mW
+against 62.1 mW before. Slew: 17, 14 and 26 pins over 0.32 ns at SS, TT and
+FF, against 19, 14 and 32 on the closure's database, the worst pins the
+same. ``[frozen]`` kept logic, placement, pins, pin order, outline, ports,
+clock tree and every wire layer from V0 to V9.
+
+Liberty models against flat timing
+==================================
+
+``scripts/check_liberty.tcl`` on the views written from the ECO's database
+(``make views``: one session per corner), against flat timing of the views'
+netlist and SPEF, one corner a session; the result text is in
+``leakage_eco/check_liberty.txt``::
+
+    check_liberty: PASS (7644 figures within 2.0 ps)
+
+The ``driver_*`` rows, with a BUFx4 on each input, are information: they
+show the model's limits for a driven input (up to 15.5 ps at SS on
+``in_data``), which the integration notes (section 7) state.

@@ -34,9 +34,12 @@ RAMs' typical-only views and are estimates.
 | bench runs, bit-exact to the model  | all pass              | 12 of 12, RTL and both netlists   | met    |
 | mutants caught, all / control       | 26 of 30 / 14 of 20   | 30 of 30 / 17 of 20               | met    |
 | line / branch coverage              | 90% / 90%             | 99.6% / 99.5%                     | met    |
-| setup at SS, func (800 MHz)         | 0 ps                  | +91.9 ps                          | met    |
-| hold, both modes, every corner      | 0 ps                  | +2.0 ps (FF)                      | met    |
-| slew                                | 0.32 ns               | 0.373 ns; 19 / 14 / 32 pins SS/TT/FF | open |
+| setup at SS, func (800 MHz)         | 0 ps                  | +91.9 ps; after the ECO +1.0 ps   | met    |
+| hold, both modes, every corner      | 0 ps                  | +2.0 ps; after the ECO +6.9 ps    | met    |
+| slew                                | 0.32 ns               | 0.373 ns; 19 / 14 / 32 pins SS/TT/FF, after the ECO 17 / 14 / 26 | open |
+| leakage ECO unchanged ([frozen])    | logic, placement, pins, outline, clock tree | 26 of 26 items | met |
+| committed views equal a rebuild     | LEF, Liberty SS/TT/FF | 4 of 4                            | met    |
+| Liberty models against flat timing  | 2 ps                  | 7,644 of 7,644 figures within 2 ps (0.00 ps printed) | met |
 | router markers, DRC beyond stock    | 0 / 0                 | 0 / 0                             | met    |
 | LVS                                 | clean                 | clean                             | met    |
 | static IR drop per rail             | 3%                    | VDD 1.10%, VSS 1.31% (estimate)   | met    |
@@ -53,7 +56,7 @@ RAMs' typical-only views and are estimates.
 | leakage at SS / TT, before and after the ECO | none         | 1.850 / 1.142 mW to 1.399 / 1.070 mW | -  |
 | scan chains (own shift simulation)  | 8, lengths within 1   | 1,038 to 1,039, all shift         | met    |
 | control outputs after reset (own)   | never unknown         | none unknown, RTL and netlist     | met    |
-| power at SS, workload               | none                  | 62.1 mW (estimate)                | -      |
+| power at SS, workload               | none                  | 62.1 mW; after the ECO 61.2 mW (estimates) | - |
 
 The core is 179.496 x 127.980 um (22,971.9 um2). The design is flat, with no
 hardened block, so no flat-timing script is needed at this level; the
