@@ -192,8 +192,17 @@ Sign-off of ``signoff/aoraki_lu.toml`` on it (``--record``; the lines are in
     SIGNOFF FAIL aoraki_lu (not signed off): 22 passed; failed: routing, ir, lvs, slack; open: rtl, electrical
 
 routing, ir, lvs and slack failed only because their pending rows no longer
-matched a miss; the rows were removed. Setup at SS +91.9 ps, hold +2.0 ps,
-IR 1.31%, power 62.1 mW, no router marker, DRC and LVS clean.
+matched a miss; the rows were removed, and those four checks run again with
+the new list (``--only slack,lvs,routing,ir``) passed::
+
+    PASS  lvs          7 of 7 items passed, 129 s
+    PASS  slack        36 of 36 items passed, 220 s
+    PASS  routing      6 of 6 items passed, 380 s
+    PASS  ir           2 of 2 items passed, 452 s
+
+The verdict with the present list is therefore SIGNOFF OPEN, with rtl and
+electrical open. Setup at SS +91.9 ps, hold +2.0 ps, IR 1.31%, power
+62.1 mW, no router marker, DRC and LVS clean.
 
 8. Open
 =======
