@@ -30,6 +30,8 @@ report_stage 4_2_cts_before
 # than placement does (55 and 59 ps in the two runs of
 # runs/routing_and_signoff.rst), so setup is repaired to a 60 ps margin here.
 repair_timing -setup -setup_margin 60 -repair_tns 100 -verbose
+# The cells before hold repair, so that the hold buffers can be counted by
+# the endpoints that they serve (report below)
 set before_hold [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_hold $inst 1

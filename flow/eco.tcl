@@ -2,9 +2,10 @@
 # eco.tcl: timing ECO on the routed database, with extracted parasitics
 # ============================================================================
 # Setup at SS and hold at FF are judged on parasitics extracted from the
-# detailed routes. Where either is negative, repair_timing edits the
-# netlist, only the new and resized cells are legalized, the wires of every
-# net whose pins changed are removed, and those nets are routed again with
+# detailed routes. Where either is negative, or a pin breaks a slew or load
+# limit, repair_timing or repair_design edits the netlist, only the new and
+# resized cells are legalized, the wires of every net whose pins changed
+# are removed, and those nets are routed again with
 # the detailed route stage's settings. With nothing to repair the database
 # passes through unchanged.
 #
@@ -89,6 +90,11 @@ report_stage 5_3_eco_before
 set setup_before [eco_worst max ss]
 set hold_before  [expr {min([eco_worst min ff], [eco_worst min ss])}]
 eco_print_slack "before, read from SPEF"
+# Slew and load limits (the Liberty's, at both corners), counted on the
+# extracted routes: placement and global routing repair them with margins,
+# and what the detailed routes still break is repaired here.
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, $electrical_before pins over the slew or load limit"
 
 proc pass_through {} {
   global flow_dir
@@ -97,7 +103,7 @@ proc pass_through {} {
   file mtime $flow_dir/5_3_eco.odb [clock seconds]
 }
 
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   puts "eco: nothing to repair"
   pass_through
   exit
@@ -121,10 +127,13 @@ puts [format "eco: %d Vt swaps, setup at SS %.1f ps, hold %.1f ps" $swaps $setup
 # changes. Layer adjustments are not set: the incremental grid of a routed
 # database takes its capacity from the tracks left free by the wires, and
 # ignores them.
-if {$setup_vt < 0 || $hold_vt < 0} {
+if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0} {
   set snapshot [eco_snapshot]
   set locked [eco_lock]
   global_route -start_incremental
+  if {$electrical_before > 0} {
+    repair_design -slew_margin 5 -cap_margin 5 -verbose
+  }
   if {$setup_vt < 0} {
     repair_timing -setup -repair_tns 100 -verbose
   }
@@ -156,6 +165,7 @@ write_spef $spef_after
 read_spef $spef_after
 report_stage 5_3_eco
 eco_print_slack "after, extracted"
+puts "eco: after, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over the slew or load limit"
 foreach mode {func shift} {
   eco_measure 5_3_eco.odb $spef_after constraints/$mode.sdc
 }

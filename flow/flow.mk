@@ -92,7 +92,7 @@ do-synth:
 # Floorplan, power and placement (OpenROAD)
 # ----------------------------------------------------------------------------
 SCAN_SWAP   := $(wildcard flow/scan_swap.tcl)
-SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
+SCAN_STITCH := $(wildcard flow/scan_stitch.tcl) flow/scan_enable.tcl
 
 $(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_DIR)/1_synth.v,))
 $(eval $(call flow_stage,2_2_scan_swap,scan_swap_hook,$(FLOW_DIR)/2_1_floorplan.odb,$(SCAN_SWAP)))

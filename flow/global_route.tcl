@@ -23,11 +23,15 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports
 # ----------------------------------------------------------------------------
 # Repair on the routed estimate
 # ----------------------------------------------------------------------------
-# Setup at SS and hold at FF again, on the global routes' parasitics; the
+# Slew, setup at SS and hold at FF again, on the global routes' parasitics; the
 # nets of moved and new cells are then routed again.
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before
 global_route -start_incremental
+# Slew and load again on the routes' estimate, with a margin below the
+# Liberty limit of 320 ps; until run c1 the design was repaired only at
+# placement, and sign-off read 19 pins over the limit at SS (0.373 ns).
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 # Hold at 10 ps of margin: after a repair with 5 ps here, sign-off read
 # -0.6 ps at SS on scan_in[6] (first routed run), so the extracted routes

@@ -18,7 +18,11 @@ foreach region [$block getRegions] {
 }
 
 estimate_parasitics -placement
-repair_design -verbose
+# Slew and load with margins below the Liberty limits (slew 320 ps): the
+# routes come out longer than the placement estimate, and the first routed
+# runs left 14 to 32 pins up to 0.373 ns at sign-off (run c1), among them
+# the 59-pin net column[0] of the sequencer, at 0.344 ns at FF.
+repair_design -slew_margin 20 -cap_margin 10 -verbose
 report_floating_nets
 
 report_stage 3_4_resize

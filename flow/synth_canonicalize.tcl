@@ -23,3 +23,14 @@ memory_map
 # ingress's state and the sequencer's phase and middle_state registers
 # one-hot, under the same names but with more bits of another meaning.
 setattr -set fsm_encoding {"none"} w:*
+
+# Keep every flip-flop of the RTL. Yosys otherwise merges registers of equal
+# next state into one flip-flop: the lane's s1_booth_one[12] into
+# s1_booth_negative[11] (both the multiplier's hidden bit), the reciprocal's
+# value_fraction[0] into divisor_triple[0], and 20 more in the sequencer,
+# the banks and the lanes. The sign-off rtl check left two of these groups
+# unpaired on the routed netlist (5 RTL registers). Kept, every RTL register
+# has a flip-flop of its own name; the cost was 24 flip-flops (8,332 against
+# 8,308) and 174 cells in a trial synthesis. Registers with a constant next
+# state and no reset are still removed: keep does not stop opt_dff there.
+setattr -set keep 1 t:$*dff* t:$*dffe* t:$*ff*

@@ -26,8 +26,6 @@ export VIEWS_DIR
 
 .PHONY: views views-commit check-liberty pin-table
 
-# flow/route.mk still holds an older recipe of this target, which this one
-# replaces (make warns that it overrides it).
 views: $(VIEWS_DIR)/views.done
 	@echo "views: $(VIEWS_DIR), from $(VIEW_SOURCE)/final.odb"
 
