@@ -141,7 +141,8 @@ below; the run record of the first synthesis has the figures.
 The estimates above came before the first synthesis. The lane count stays
 at four: at two lanes the throughput goal fails (19,829 cycles per panel
 against 12,000). The plan is therefore corrected to the four-lane synthesis
-of the frozen RTL (``make synth``, flow of commit 991c7db, report
+of the frozen RTL (``make synth``, flow of commit 0fba1f3, which keeps
+every RTL flip-flop, report
 ``build/flow/reports/1_synth.cells.rpt``). The layout adds cells that no
 unit owns; they are planned and counted apart, since they follow from the
 clock tree, the hold margins of the RAMs and the repair, not from the
@@ -150,14 +151,14 @@ function.
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Part                        | Cells     | Area um2  | Note                                      |
 +=============================+===========+===========+===========================================+
-| Lane (x4), FMA included     | 11,827 to | 1,538 to  | FMA 5,655 to 5,785 cells, running maximum |
-|                             | 11,971    | 1,554     | 215                                       |
+| Lane (x4), FMA included     | 11,811 to | 1,530 to  | FMA 5,716 to 5,751 cells, running maximum |
+|                             | 11,996    | 1,549     | 215                                       |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Permutation table           | 5,104     | 607.5     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Reciprocal                  | 2,023     | 242.6     |                                           |
+| Reciprocal                  | 2,013     | 240.9     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Sequencer                   | 1,237     | 150.7     |                                           |
+| Sequencer                   | 1,329     | 161.0     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Pivot reduction             | 1,075     | 140.5     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
@@ -165,7 +166,7 @@ function.
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Ingress                     | 757       | 102.1     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Synthesis, all units        | 58,898    | 7,574.7   | the planned logic size                    |
+| Synthesis, all units        | 59,072    | 7,573.0   | the planned logic size                    |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Scan                        | 0 added   | about +8% | flip-flops swapped in place to scan       |
 |                             |           |           | flip-flops, eight scan-in buffers         |

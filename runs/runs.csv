@@ -19,3 +19,13 @@ c1-cts,2026-12-24,7043bd3,4_2_cts_repair,4,62085,8650.7,112.3,0.0,9.5 (FF),,,13.
 c1-route,2026-12-24,7043bd3,5_1_global_route,4,62222,8660.7,56.1,0.0,,0,,13.3,137 hold buffers on the global routes (10 ps margin)
 c1-droute,2026-12-24,7043bd3,5_2_detail_route,4,62222,8660.7,,,,,0 after pass 5,13.3,markers 19664 / 2572 / 1890 / 72 / 14 / 0; 73 min on 12 threads; 22 GB
 c1-final,2026-12-24,7043bd3,final,4,62222,8660.7,91.9,0.0,1.8 (FF); 13.3 (SS),,,13.3,ECO stage: nothing to repair (extracted: setup SS +91.9 ps; hold FF +1.8 ps; shift hold FF +7.5 ps)
+synth-keep,2026-12-24,before 0fba1f3,1_synth; rtl check on the scan-swapped netlist,4,59072,7573.0,,,,,,,every RTL flip-flop kept (24 more than 8308); rtl check: 204 of 8769 points; only the 104 constant FMA bits unpaired (the 5 merged registers paired)
+c2t-limit,2026-12-24,before 0fba1f3,3_place,4,56753,8077.0,95.2,0.0,,,,13.1,improve_placement -max_displacement 10: 95.2 ps at 3_place; run c2 without the limit, otherwise the same: 97.8 ps (c1: 126.8 ps, before the kept flip-flops and the repair margins); setup +20.3 ps at global route (c1: +56.1); limit dropped as a suspect before c2 showed it cost 2.6 ps
+c2t-tree,2026-12-24,before 0fba1f3,5_1_global_route,4,61837,8659.4,20.3,0.0,,0,,12.7,tree of 0fba1f3 on the c2t-limit placement: 3077 hold buffers after the tree (RAM 0; SI 2597; functional 240; mixed 240) + 123; skew SS 28.7 / FF 22.1 ps and insertion 278.9 ps (placement estimate); 10 slew nets repaired at GR
+c2t-tree-c1,2026-12-24,before 0fba1f3,5_1_global_route,4,62646,8723.1,18.8,0.0,,0,,12.5,tree of run c1 on the same placement: 3891 hold buffers after the tree (RAM 374; SI 2484; functional 693; mixed 340) + 123; skew SS 30.3 / FF 21.8 ps and insertion 281.2 ps (placement estimate)
+eco-slew-trial,2026-12-24,before 0fba1f3,5_3_eco on the c1 routed database (stopped),4,,,91.9,,1.8 (FF),,,,slew repair in the ECO stage: 19 pins over the limit; repair_design 13 buffers in 8 nets and 1 resize; 24 nets to reroute; stopped in the router's first pass after 21 min (20 GB) to free memory for run c2
+c2-place,2026-12-24,0fba1f3,3_place,4,56753,8077.0,97.8,0.0,,,,13.1,clean checkout; every RTL flip-flop kept; repair_design margins
+c2-cts,2026-12-24,0fba1f3,4_2_cts_repair,4,61908,8668.5,77.7,0.0,9.6 (FF),,,12.6,1452 tree buffers; 3277 hold buffers (SI 2724; functional 264; mixed 289; RAM 0)
+c2-route,2026-12-24,0fba1f3,5_1_global_route,4,62099,8684.0,12.1,0.0,,0,,12.6,slew repair 30 buffers + 12 resizes in 21 nets; 161 hold buffers
+c2-droute,2026-12-24,0fba1f3,5_2_detail_route,4,62099,8684.0,,,,,0 after pass 7,12.6,markers 19071 / 2746 / 1996 / 74 / 8 / 8 / 0; 66 min on 12 threads; 23.1 GB
+c2-final,2026-12-24,686eb0d,final and sign-off,4,62099,8684.0,58.3,0.0,3.6,,,12.6,SIGNOFF OPEN (rtl tool row) for both configurations; electrical passes; own clock check fails at SS (skew 41.6 ps); ECO +1.2 ps setup; RVT 83.5%

@@ -6,26 +6,28 @@
 
 Aoraki-LU is an FP32 LU panel-factorization engine for an HPC accelerator's
 compute tile. It factors panels of up to 256 x 16 with partial pivoting in
-left-looking Crout order, with four FMA lanes, eight SRAM macros and 62,222
+left-looking Crout order, with four FMA lanes, eight SRAM macros and 62,099
 placed standard cells, in ASAP7 at 800 MHz. Panels arrive and leave on
-128-bit valid/ready streams. The design is **not signed off**: the routed
-engine and its leakage ECO are judged by `signoff` in both modes at SS, TT
-and FF, and both verdicts are SIGNOFF OPEN with two misses each, slew and
-the rtl check, listed in `signoff/pending` and in the table below. Timing,
-routing, DRC, LVS, IR drop and the own clock checks pass.
+128-bit valid/ready streams. The design is **not signed off** and release
+1.0 is not tagged: in run c2, from a clean checkout, both sign-off verdicts
+(the routed engine and its leakage ECO) are SIGNOFF OPEN with one item open,
+the rtl check, whose pending row is a 'tool:' row, and the own clock check
+fails at SS (skew 41.6 ps against 40 ps). Timing, slew, routing, DRC, LVS
+and IR drop pass.
 
 ![Engine by unit: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/final_layout.png)
 
 ## Targets and results
 
-The RTL is frozen at commit 6891464. The figures come from run c1
-(`runs/closure.rst`): the flow of commit 7043bd3 from synthesis to the final
-database, the leakage ECO, views and sign-off configurations of the commit
-that records them. Sign-off figures are from `signoff run
-signoff/aoraki_lu.toml --record` on `build/flow/final.odb` and from
-`signoff/aoraki_lu_eco.toml` on the ECO's `build/eco/final.odb`; own-check
-figures from `make own-checks`. Figures with a RAM pin in them rest on the
-RAMs' typical-only views and are estimates.
+The RTL is frozen at commit 6891464. The figures come from run c2
+(`runs/release.rst`): the flow of commit 0fba1f3 from a clean checkout to the
+final database, the leakage ECO and the views, then `make signoff
+SIGNOFF_ARGS=--record` at commit 686eb0d (which adds only those views and
+the pending list). Sign-off figures are from `signoff/aoraki_lu.toml` on
+`build/flow/final.odb` and `signoff/aoraki_lu_eco.toml` on
+`build/eco/final.odb`; own-check figures from `make own-checks`. Figures
+with a RAM pin in them rest on the RAMs' typical-only views and are
+estimates.
 
 | Target                              | Limit                 | Result                            | State  |
 |-------------------------------------|-----------------------|-----------------------------------|--------|
@@ -34,29 +36,29 @@ RAMs' typical-only views and are estimates.
 | bench runs, bit-exact to the model  | all pass              | 12 of 12, RTL and both netlists   | met    |
 | mutants caught, all / control       | 26 of 30 / 14 of 20   | 30 of 30 / 17 of 20               | met    |
 | line / branch coverage              | 90% / 90%             | 99.6% / 99.5%                     | met    |
-| setup at SS, func (800 MHz)         | 0 ps                  | +91.9 ps; after the ECO +1.0 ps   | met    |
-| hold, both modes, every corner      | 0 ps                  | +2.0 ps; after the ECO +6.9 ps    | met    |
-| slew                                | 0.32 ns               | 0.373 ns; 19 / 14 / 32 pins SS/TT/FF, after the ECO 17 / 14 / 26 | open |
+| setup at SS, func (800 MHz)         | 0 ps                  | +58.3 ps; after the ECO +1.2 ps   | met    |
+| hold, both modes, every corner      | 0 ps                  | +3.6 ps; after the ECO +6.5 ps    | met    |
+| slew                                | 0.32 ns               | no pin over the limit, both configurations | met |
 | leakage ECO unchanged ([frozen])    | logic, placement, pins, outline, clock tree | 26 of 26 items | met |
 | committed views equal a rebuild     | LEF, Liberty SS/TT/FF | 4 of 4                            | met    |
 | Liberty models against flat timing  | 2 ps                  | 7,644 of 7,644 figures within 2 ps (0.00 ps printed) | met |
 | router markers, DRC beyond stock    | 0 / 0                 | 0 / 0                             | met    |
 | LVS                                 | clean                 | clean                             | met    |
-| static IR drop per rail             | 3%                    | VDD 1.10%, VSS 1.31% (estimate)   | met    |
-| final netlist against the RTL (rtl) | proved                | 542 of 8,748 registers, through 109 unpaired | open |
+| static IR drop per rail             | 3%                    | VDD 1.10%, VSS 1.31% (run c1; estimate) | met    |
+| final netlist against the RTL (rtl) | proved                | all through the 104 constant-1 FMA bits ('tool:' row) | open |
 | equivalence with synthesis (equiv)  | proved                | proved                            | met    |
-| clock insertion at SS (own check)   | 300 ps                | 267.2 ps                          | met    |
-| clock skew, every corner (own)      | 40 ps                 | 35.8 / 26.9 / 25.0 ps SS/TT/FF    | met    |
-| flip-flops behind clock gates (own) | at least 80%          | 90.1%                             | met    |
-| cells against the corrected plan    | 58,898 at synthesis   | 62,222 placed, of which 1,460 tree, 3,976 hold and 399 scan_en buffers | -  |
-| utilization (scan-inserted, placed) | 56%                   | 55.0%                             | met    |
+| clock insertion at SS (own check)   | 300 ps                | 275.4 ps                          | met    |
+| clock skew, every corner (own)      | 40 ps                 | 41.6 / 32.8 / 30.5 ps SS/TT/FF    | missed at SS |
+| flip-flops behind clock gates (own) | at least 80%          | 89.9%                             | met    |
+| cells against the corrected plan    | 59,072 at synthesis   | 62,099 placed, of which 1,452 tree, 3,438 hold and 399 scan_en buffers | -  |
+| utilization (scan-inserted, placed) | 56%                   | 55.0% (run c1)                    | met    |
 | outline                             | 23,306 um2, 1.4:1     | 23,305.1 um2, 1.399:1             | met    |
-| SLVT share, closure / after ECO     | at most 35%           | 13.3% / 0.6%                      | met    |
-| RVT share after the leakage ECO     | at least 30%          | 83.4% (65.4% before)              | met    |
-| leakage at SS / TT, before and after the ECO | none         | 1.850 / 1.142 mW to 1.399 / 1.070 mW | -  |
-| scan chains (own shift simulation)  | 8, lengths within 1   | 1,038 to 1,039, all shift         | met    |
+| SLVT share, closure / after ECO     | at most 35%           | 12.6% / 0.7%                      | met    |
+| RVT share after the leakage ECO     | at least 30%          | 83.5% (66.2% before)              | met    |
+| leakage at SS / TT, before and after the ECO | none         | 1.822 / 1.138 mW to 1.403 / 1.071 mW (estimates) | -  |
+| scan chains (own shift simulation)  | 8, lengths within 1   | 1,041 to 1,042, all shift         | met    |
 | control outputs after reset (own)   | never unknown         | none unknown, RTL and netlist     | met    |
-| power at SS, workload               | none                  | 62.1 mW; after the ECO 61.2 mW (estimates) | - |
+| power at SS, workload               | none                  | 62.1 mW; after the ECO 61.3 mW (estimates) | - |
 
 The core is 179.496 x 127.980 um (22,971.9 um2). The design is flat, with no
 hardened block, so no flat-timing script is needed at this level; the
@@ -110,7 +112,7 @@ Icarus Verilog, KLayout and Python 3 (standard library only).
 - `doc/design_review.rst`: review findings and what covers each
 - `runs/`: the run table (`runs.csv`), the sign-off figures
   (`signoff.csv`), a record of each deciding run (`closure.rst` for run
-  c1), the verdicts and worst paths (`runs/closure_signoff/`), the IR map
+  c1, `release.rst` for run c2, with `runs/release/`), the verdicts and worst paths (`runs/closure_signoff/`), the IR map
   (`ir_map.png`), and the leakage ECO's Vt mix and leakage
   (`runs/leakage_eco/`)
 
@@ -119,27 +121,27 @@ Icarus Verilog, KLayout and Python 3 (standard library only).
 Closed: the specification, the reference model and its cases, the full RTL
 at four lanes, frozen at 6891464, the testbench with its mutants and
 coverage (in CI), the constraints of both modes, and the routed engine with
-setup and hold met in both modes at every corner, no router marker, DRC and
-LVS clean, IR drop under 1.4%, a clock tree within the specification's
-insertion and skew at every corner, a designed `scan_en` tree, the ECO stage
-on the routed database (Vt swaps first, then new cells with rerouting), the
-leakage ECO with its own sign-off configuration, and the hand-off views.
+setup, hold and slew met in both modes at every corner, no router marker,
+DRC and LVS clean, IR drop under 1.4% (run c1; ir passes in run c2), a
+designed `scan_en` tree, the ECO stage on the routed database (Vt swaps,
+then new cells for timing, slew and load, with rerouting), the leakage ECO
+with its own sign-off configuration, and the hand-off views.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- slew: 19 to 32 pins over 0.32 ns on functional nets (worst 0.373 ns at
-  SS); `repair_design` runs only at placement, so nets lengthened by the
-  routes are not repaired;
-- rtl: 542 register next states, all through 109 unpaired RTL registers:
-  104 FMA stage-2 bits that are constant 1 and that synthesis removes
-  (proved constant by `make check-constant-registers`; the command pairs a
-  removed constant-0 register but not a constant-1 one,
-  `tests/cases/rtl_constant_register`), and 5 merged registers that it
-  paired on the synthesis netlist but not on the routed one;
-- 3,976 hold buffers, 2,473 of them on scan SI hops; the chains are not
-  yet ordered by the tree's leaf groups;
+- rtl ('tool:' row in `signoff/pending`): every reported difference comes
+  through 104 FMA stage-2 bits that are constant 1 and that synthesis
+  removes (proved constant by `make check-constant-registers`); the command
+  pairs a removed constant-0 register but not a constant-1 one
+  (`tests/cases/rtl_constant_register`). Every other RTL register now has a
+  flip-flop of its own name;
+- own clock check: skew 41.6 ps at SS against 40 ps in run c2 (35.8 ps with
+  the tree of run c1); `make signoff` fails on it;
+- release 1.0: not tagged, for the two items above;
+- 3,438 hold buffers, 2,724 of them on scan SI hops; the chains are not
+  ordered by the tree's leaf groups;
 - three control mutants survive; by hand simulation none changes a port in
   any run (specification section 7.3); mutant 97's pipeline-depth argument
-  is now an assertion checked in every bench run (`make broadcast-check`);
+  is an assertion checked in every bench run (`make broadcast-check`);
 - the RAMs have typical-only Liberty views, so every timing, power and
   drop figure that includes a RAM is an estimate.
