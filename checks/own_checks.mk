@@ -50,8 +50,8 @@ check-clocks:
 	done; \
 	if [ -n "$$failed" ]; then echo "check-clocks failed at$$failed"; exit 1; fi
 
-# Stands in for the sign-off rtl points on the FMA's constant stage-2 bits
-# (signoff/pending, rtl:registers): a SAT proof on the RTL.
+# The FMA's stage-2 row 0, bits 74:49, is wired to 1 in the RTL in place of
+# registers: a SAT proof on the RTL that the product logic gives 1 there.
 check-constant-registers:
 	@python3 scripts/constant_registers.py --work $(CHECKS_DIR)/constant_registers
 
@@ -122,9 +122,9 @@ check-fault-missing:
 	  echo $$? > $(BAD_DIR)/missing_db.log.status
 	$(call expect_failure,missing-database,$(BAD_DIR)/missing_db.log,^run +cannot check: .*missing\.odb not found.*FAIL$$)
 
-# Bit 200 of the same rows, which is not constant, claimed constant 1
+# Bit 200 of the same level, which is not constant, claimed constant 1
 check-fault-constant-bit:
 	@mkdir -p $(BAD_DIR)
 	@python3 scripts/constant_registers.py --bits 200:200 --work $(BAD_DIR)/constant_bit \
 	  > $(BAD_DIR)/constant_bit.log 2>&1; echo $$? > $(BAD_DIR)/constant_bit.log.status
-	$(call expect_failure,constant-bit,$(BAD_DIR)/constant_bit.log,^constant +s2_rows bits 200:200 .*counterexample.*FAIL$$)
+	$(call expect_failure,constant-bit,$(BAD_DIR)/constant_bit.log,^constant +level_4 bits 200:200 .*counterexample.*FAIL$$)

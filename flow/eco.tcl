@@ -2,12 +2,13 @@
 # eco.tcl: timing ECO on the routed database, with extracted parasitics
 # ============================================================================
 # Setup at SS and hold at FF are judged on parasitics extracted from the
-# detailed routes. Where either is negative, or a pin breaks a slew or load
-# limit, repair_timing or repair_design edits the netlist, only the new and
-# resized cells are legalized, the wires of every net whose pins changed
-# are removed, and those nets are routed again with
-# the detailed route stage's settings. With nothing to repair the database
-# passes through unchanged.
+# detailed routes. The clock skew is first trimmed by Vt swaps of clock
+# cells (flow/clock_trim.tcl), which move no wire. Where setup or hold is
+# then negative, or a pin breaks a slew or load limit, repair_timing or
+# repair_design edits the netlist, only the new and resized cells are
+# legalized, the wires of every net whose pins changed are removed, and
+# those nets are routed again with the detailed route stage's settings.
+# With nothing to trim or repair the database passes through unchanged.
 #
 # The script runs in two roles, chosen by ECO_STEP:
 #   (unset)   the stage: edits, routes, writes 5_3_eco.odb, then extracts it
@@ -81,15 +82,39 @@ foreach mode {func shift} {
   eco_measure 5_2_detail_route.odb $spef_before constraints/$mode.sdc
 }
 
+# Clock skew trim on the extracted routes (flow/clock_trim.tcl), in a
+# session of its own at SS; its Vt swaps are applied below
+set trim_list $flow_dir/5_3_clock_trim.txt
+file delete -force $trim_list
+if {[catch {exec env TRIM_DB=5_2_detail_route.odb TRIM_SPEF=$spef_before TRIM_OUT=$trim_list \
+      openroad -no_init -no_splash -threads $env(NUM_CORES) -exit flow/clock_trim.tcl \
+      |& grep -E "^clock_trim:|ERROR|Error" >@ stdout} message] || ![file exists $trim_list]} {
+  error "eco: clock trim failed: $message"
+}
+
 open_stage 5_2_detail_route.odb
 set_propagated_clock [all_clocks]
 read_spef $spef_before
 file delete $spef_before
 set block [ord::get_db_block]
 report_stage 5_3_eco_before
+
+# Swaps of clock cells between Vt flavours of one footprint: no wire moves
+set trim_swaps 0
+set handle [open $trim_list]
+foreach line [split [read $handle] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line cell master
+  replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+  incr trim_swaps
+}
+close $handle
+puts "eco: $trim_swaps clock cells swapped by the skew trim"
 set setup_before [eco_worst max ss]
 set hold_before  [expr {min([eco_worst min ff], [eco_worst min ss])}]
-eco_print_slack "before, read from SPEF"
+eco_print_slack "before, read from SPEF, after the skew trim"
 # Slew and load limits (the Liberty's, at both corners), counted on the
 # extracted routes: placement and global routing repair them with margins,
 # and what the detailed routes still break is repaired here.
@@ -103,7 +128,7 @@ proc pass_through {} {
   file mtime $flow_dir/5_3_eco.odb [clock seconds]
 }
 
-if {$setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+if {$trim_swaps == 0 && $setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
   puts "eco: nothing to repair"
   pass_through
   exit

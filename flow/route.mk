@@ -16,7 +16,7 @@ do-detail-route: export NUM_CORES := $(ROUTE_THREADS)
 detail-route: $(FLOW_DIR)/5_2_detail_route.odb
 
 # The timing ECO runs the router again with its thread count
-$(eval $(call flow_stage,5_3_eco,eco,$(FLOW_DIR)/5_2_detail_route.odb,flow/route.mk flow/corners.tcl flow/eco_route.tcl constraints/shift.sdc))
+$(eval $(call flow_stage,5_3_eco,eco,$(FLOW_DIR)/5_2_detail_route.odb,flow/route.mk flow/corners.tcl flow/eco_route.tcl flow/clock_trim.tcl constraints/func.sdc constraints/shift.sdc))
 do-eco: FLOW_THREADS := $(ROUTE_THREADS)
 do-eco: export NUM_CORES := $(ROUTE_THREADS)
 

@@ -299,18 +299,30 @@ module lu_fma (
     level_4[2] = level_3[3];
   end
 
-  // Stage 2 registers
+  // Stage 2 registers. Bits 74:49 of the first row are 1 for every input
+  // and state (the folded sign-extension constants of the Booth rows; the
+  // proof is scripts/constant_registers.py), so they are wired to 1 and not
+  // registered.
   operation_t  s2_operation;
-  logic [75:0] s2_rows [3];
+  logic        s2_row_0_top;
+  logic [48:0] s2_row_0_low;
+  logic [75:0] s2_row_0;
+  logic [75:0] s2_row_1;
+  logic [75:0] s2_row_2;
   logic [23:0] s2_addend;
   logic [6:0]  s2_shift;
 
   always_ff @(posedge stage_clock[2]) begin
     s2_operation <= s1_operation;
-    s2_rows      <= level_4;
+    s2_row_0_top <= level_4[0][75];
+    s2_row_0_low <= level_4[0][48:0];
+    s2_row_1     <= level_4[1];
+    s2_row_2     <= level_4[2];
     s2_addend    <= s1_addend;
     s2_shift     <= s1_shift;
   end
+
+  assign s2_row_0 = {s2_row_0_top, 26'h3ff_ffff, s2_row_0_low};
 
   // ==========================================================================
   // Stage 3: addend alignment, compression to 2 rows
@@ -324,8 +336,8 @@ module lu_fma (
   assign aligned     = {s2_addend, 74'd0} >> s2_shift;
   assign addend_term = {2'b00, aligned[97:24]} ^ {76{s2_operation.subtract}};
 
-  assign level_5[0] = csa_sum(s2_rows[0], s2_rows[1], s2_rows[2]);
-  assign level_5[1] = csa_carry(s2_rows[0], s2_rows[1], s2_rows[2]);
+  assign level_5[0] = csa_sum(s2_row_0, s2_row_1, s2_row_2);
+  assign level_5[1] = csa_carry(s2_row_0, s2_row_1, s2_row_2);
   assign level_6[0] = csa_sum(level_5[0], level_5[1], addend_term);
   assign level_6[1] = csa_carry(level_5[0], level_5[1], addend_term);
 

@@ -2,13 +2,12 @@
 # ============================================================================
 # constant_registers.py: proof that FMA stage-2 register bits are constant
 # ============================================================================
-# The sign-off rtl check leaves 104 registers of the RTL unpaired:
-# s2_rows[226:201] of each lane's FMA (bits 74:49 of s2_rows[2]), which
-# have no reset, are loaded only when stage 2 runs, and whose next state is
-# the constant 1 (the folded sign-extension constants of the Booth rows).
-# Synthesis removes them and ties their fan-out to 1. This check stands in
-# for those points: with every flip-flop of lu_fma cut, Yosys's SAT solver
-# proves that the stage-2 input level_4[HIGH:LOW] equals the given constant
+# Bits 74:49 of the first stage-2 row of each lane's FMA, level_4[0][74:49]
+# (level_4[226:201] as Yosys flattens the array), are 1 for every input and
+# state: they are the folded sign-extension constants of the Booth rows.
+# rtl/lu_fma.sv therefore wires them to 1 instead of registering them. This
+# check proves that the wiring is right: with every flip-flop of lu_fma cut,
+# Yosys's SAT solver proves that level_4[HIGH:LOW] equals the given constant
 # for every state and input.
 #
 # Usage: constant_registers.py [--bits 226:201] [--value 1] [--work DIR]
@@ -48,7 +47,7 @@ log = work / "prove.log"
 result = subprocess.run(["yosys", "-q", "-l", str(log), str(script)],
                         stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
 text = log.read_text() if log.exists() else ""
-claim = f"s2_rows bits {high}:{low} (level_4[{high}:{low}]) constant {args.value}"
+claim = f"level_4 bits {high}:{low} constant {args.value}"
 if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS!" in text:
     print(f"constant   {claim}: proved   PASS")
     sys.exit(0)
