@@ -125,8 +125,16 @@ dict for {clock flops} $scan_clocks {
 puts "scan_stitch: $flop_count scan flip-flops on [dict size $scan_clocks] clock nets, $gated_clocks behind clock gates tested by scan_en"
 
 # ----------------------------------------------------------------------------
-# Order by a Hilbert curve over the core
+# Order by clock domain, then by a Hilbert curve over the core
 # ----------------------------------------------------------------------------
+# Hold on a scan hop is judged with on-chip variation on the clock paths of
+# both flip-flops below their last common cell (the common part is credited
+# back). Flip-flops of one clock gate share its subtree, and neighbours on
+# the die within it share leaf buffers. The chains therefore run through
+# each clock domain (a clock gate's output net, or the clock net of the
+# free flip-flops) in Hilbert order before they move to the next, and
+# only the hops between domains lose the common part of the tree. Domains
+# follow one another in the Hilbert order of their first flip-flop.
 
 # The curve runs from the south-west corner to the south-east corner, and
 # neighbours along it are neighbours on the die.
@@ -170,10 +178,15 @@ foreach inst $scan_flops {
   set y [expr {min(max($y, 0), $grid - 1)}]
   lappend keyed [list [scan_hilbert_index 10 $x $y] [$inst getName] $inst]
 }
-set ordered {}
+set by_domain [dict create]
 foreach entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {
-  lappend ordered [lindex $entry 2]
+  dict lappend by_domain [[[lindex $entry 2] findITerm CLK] getNet] [lindex $entry 2]
 }
+set ordered {}
+dict for {clock flops} $by_domain {
+  lappend ordered {*}$flops
+}
+puts "scan_stitch: [dict size $by_domain] clock domains, each stitched in one run"
 
 # ----------------------------------------------------------------------------
 # Stitch

@@ -29,3 +29,6 @@ c2-cts,2026-12-24,0fba1f3,4_2_cts_repair,4,61908,8668.5,77.7,0.0,9.6 (FF),,,12.6
 c2-route,2026-12-24,0fba1f3,5_1_global_route,4,62099,8684.0,12.1,0.0,,0,,12.6,slew repair 30 buffers + 12 resizes in 21 nets; 161 hold buffers
 c2-droute,2026-12-24,0fba1f3,5_2_detail_route,4,62099,8684.0,,,,,0 after pass 7,12.6,markers 19071 / 2746 / 1996 / 74 / 8 / 8 / 0; 66 min on 12 threads; 23.1 GB
 c2-final,2026-12-24,686eb0d,final and sign-off,4,62099,8684.0,58.3,0.0,3.6,,,12.6,SIGNOFF OPEN (rtl tool row) for both configurations; electrical passes; own clock check fails at SS (skew 41.6 ps); ECO +1.2 ps setup; RVT 83.5%
+c2-trim,2026-12-24,0ddb51e,5_3_eco on run c2's 5_2_detail_route.odb (6 threads),4,62099,8684.0,58.4,0.0,5.6,,,12.6,clock skew trim: 2 clock buffers L to SL (737 and 318 flip-flops below); own clock check on the result: skew 34.0 / 26.8 / 27.1 ps at SS / TT / FF (was 41.6 / 32.8 / 30.5); hold at FF 5.6 ps unchanged; no repair or routing
+rtl-c3-synth,2026-12-24,0ddb51e,1_synth and 2_2_scan_swap; rtl check only,4,58835,,,,,,,,FMA stage-2 row 0 bits 74:49 wired to 1: signoff rtl PASS (6 of 6) on the scan-swapped synthesis netlist; no pending row needed
+c3t-stitch,2026-12-24,0ddb51e + stitch by clock domain,4_2_cts_repair from run c3's 3_2_global_place.odb (3 threads),4,59458,8487.8,90.7,0.0,10.0,,,12.9,chains run through each of the 128 clock domains in Hilbert order: hold buffers after the tree 3356 -> 891 (scan inputs 2579 -> 421; mixed 326 -> 34; RAM inputs 40 -> 0; functional 411 -> 436); scan wire 11023 -> 19522 um
