@@ -327,7 +327,11 @@ The period is 1,250 ps. Less 30 ps of setup uncertainty and 5% OCV on data
 and clock paths, about 1,080 ps remain for clock-to-output, logic and setup.
 The FMA takes six stages: Booth recoding and exponent difference, two
 compressor stages, alignment and final compression, addition with
-leading-zero anticipation, and normalization with rounding. Every macro
+leading-zero anticipation, and normalization with rounding. Bits 74:49 of
+the first of the three rows that leave the compressor stages are 1 for every
+input (the folded sign-extension constants of the Booth rows), so they are
+wired to 1 and not registered at stage 2; ``scripts/constant_registers.py``
+proves the constant on the RTL (``make check-constant-registers``). Every macro
 output is registered in its lane before any logic, and every macro input
 comes from a register. The multiplier and reciprocal broadcasts are
 registered in the middle of the die and again at each lane.
@@ -626,7 +630,7 @@ Each was seen to fail on a bad input, as listed below.
 | unit tests of the FMA and the  | a corrupted expected result                            |
 | reciprocal                     |                                                        |
 +--------------------------------+--------------------------------------------------------+
-| ``scripts/constant_registers`` | bit 200 of the FMA's stage-2 rows claimed constant     |
+| ``scripts/constant_registers`` | bit 200 of the FMA's stage-2 input claimed constant    |
 | ``.py``                        | (the solver finds a counterexample)                    |
 +--------------------------------+--------------------------------------------------------+
 | ``scripts/vt_mix.py --check``  | a database with every RVT cell made LVT (RVT 0%), one  |
