@@ -8,7 +8,9 @@
 # repair_design edits the netlist, only the new and resized cells are
 # legalized, the wires of every net whose pins changed are removed, and
 # those nets are routed again with the detailed route stage's settings.
-# With nothing to trim or repair the database passes through unchanged.
+# Router markers that the detailed route stage left are taken up by the
+# same reroute. With nothing to trim, repair or reroute the database passes
+# through unchanged.
 #
 # The script runs in two roles, chosen by ECO_STEP:
 #   (unset)   the stage: edits, routes, writes 5_3_eco.odb, then extracts it
@@ -120,6 +122,10 @@ eco_print_slack "before, read from SPEF, after the skew trim"
 # and what the detailed routes still break is repaired here.
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $electrical_before pins over the slew or load limit"
+# The detailed route stage stops after a fixed number of passes; markers
+# that it leaves are taken up by the router of the reroute round below
+set markers_before [eco_marker_count $flow_dir/reports/5_2_detail_route.drc.rpt]
+puts "eco: before, $markers_before router markers left by the detailed route stage"
 
 proc pass_through {} {
   global flow_dir
@@ -128,7 +134,7 @@ proc pass_through {} {
   file mtime $flow_dir/5_3_eco.odb [clock seconds]
 }
 
-if {$trim_swaps == 0 && $setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0} {
+if {$trim_swaps == 0 && $setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $markers_before == 0} {
   puts "eco: nothing to repair"
   pass_through
   exit
@@ -152,7 +158,7 @@ puts [format "eco: %d Vt swaps, setup at SS %.1f ps, hold %.1f ps" $swaps $setup
 # changes. Layer adjustments are not set: the incremental grid of a routed
 # database takes its capacity from the tracks left free by the wires, and
 # ignores them.
-if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0} {
+if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0 || $markers_before > 0} {
   set snapshot [eco_snapshot]
   set locked [eco_lock]
   global_route -start_incremental
