@@ -141,24 +141,24 @@ below; the run record of the first synthesis has the figures.
 The estimates above came before the first synthesis. The lane count stays
 at four: at two lanes the throughput goal fails (19,829 cycles per panel
 against 12,000). The plan is therefore corrected to the four-lane synthesis
-of the frozen RTL (``make synth``, flow of commit 0fba1f3, which keeps
-every RTL flip-flop, report
-``build/flow/reports/1_synth.cells.rpt``). The layout adds cells that no
-unit owns; they are planned and counted apart, since they follow from the
-clock tree, the hold margins of the RAMs and the repair, not from the
-function.
+of the RTL (``make synth``, flow of commit 93bcd98, which keeps every RTL
+flip-flop, report ``build/flow/reports/1_synth.cells.rpt``; the RTL of
+commit 0ddb51e, whose FMA constant bits are wired). The layout adds cells
+that no unit owns; they are planned and counted apart, since they follow
+from the clock tree, the hold margins of the RAMs and the repair, not from
+the function.
 
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Part                        | Cells     | Area um2  | Note                                      |
 +=============================+===========+===========+===========================================+
-| Lane (x4), FMA included     | 11,811 to | 1,530 to  | FMA 5,716 to 5,751 cells, running maximum |
-|                             | 11,996    | 1,549     | 215                                       |
+| Lane (x4), FMA included     | 11,731 to | 1,519 to  | FMA 5,636 to 5,879 cells, running maximum |
+|                             | 12,121    | 1,566     | 215                                       |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Permutation table           | 5,104     | 607.5     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Reciprocal                  | 2,013     | 240.9     |                                           |
+| Reciprocal                  | 2,000     | 239.5     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Sequencer                   | 1,329     | 161.0     |                                           |
+| Sequencer                   | 1,276     | 155.3     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Pivot reduction             | 1,075     | 140.5     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
@@ -166,7 +166,7 @@ function.
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Ingress                     | 757       | 102.1     |                                           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Synthesis, all units        | 59,072    | 7,573.0   | the planned logic size                    |
+| Synthesis, all units        | 58,835    | 7,546.0   | the planned logic size                    |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 | Scan                        | 0 added   | about +8% | flip-flops swapped in place to scan       |
 |                             |           |           | flip-flops, eight scan-in buffers         |
@@ -362,6 +362,10 @@ die area is 23,305.1 um2, the core area 22,971.9 um2, and the free core
 14,587.6 um2, which the frozen netlist fills to 56.2%. The script now keeps
 these sizes and only prints what a later netlist would give. A later RTL
 change needs a reason from a report, a review finding or a failing test.
+One has come since: commit 0ddb51e wires the FMA's 104 constant stage-2
+bits (section 4), which the rtl check of run c2 left unpaired; synthesis
+had removed those registers already, and the bench, coverage and mutants
+ran again on it with the same results.
 
 +---------------------------------------------+-----------+
 | Quantity                                    | Value     |
@@ -442,6 +446,24 @@ insertion and 40 ps of skew at every corner; the routed tree of run c1
 (``runs/closure.rst``) has 267.2 ps and 35.8 ps at SS, 26.9 ps of skew at
 TT and 25.0 ps at FF, with 1,460 tree buffers.
 
+The skew so counted includes the gap between one pin's late and early
+arrival, which is 15 to 22 ps at SS even with the derates removed, since
+the Liberty pin capacitances have separate minimum and maximum values (run
+c2, read from ``report_checks`` on the routed database): the tree's own
+spread of late arrivals must stay near 20 ps. The tree is built on
+placement estimates, and the detailed routes move its arrivals by several
+ps (run c2: 28.7 ps of skew estimated at global route, 41.6 ps routed). The
+ECO stage (``flow/eco.tcl``) therefore trims the skew on the extracted
+routes: ``flow/clock_trim.tcl`` reads them at SS as the clock check does and
+swaps clock buffers and gates between Vt flavours of one footprint, a cell
+above the latest flip-flop one flavour faster, a cell above the earliest one
+slower, cells high in the tree first, none with a RAM clock pin below it,
+each kept only if it lowers the skew, until the skew is at most 36 ps. A
+swap moves no pin or wire, so nothing is routed again; hold and setup are
+judged after it. On run c2's routed database two swaps (L to SL at the
+roots of 737 and 318 flip-flops) took the skew from 41.6 / 32.8 / 30.5 ps at
+SS / TT / FF to 34.0 / 26.8 / 27.1 ps with hold unchanged (trial c2-trim).
+
 Clock nets route on M4 to M7, signals on M2 to M7. M2 and M3 carry most of
 the signal wiring (44% and 53% of their global-route capacity) and lose
 tracks to pin access and the rails, while M4 to M7 are wider and less
@@ -482,9 +504,18 @@ gates open. Reset is tested at exactly 4 cycles.
 
 Every register bank with an enable sits behind ``lu_clock_gate``, an
 ICGx1_ASAP7_75t_R whose test enable is ``scan_en``. After synthesis the
-flip-flops are swapped to SDFH scan flops and stitched by location into
-eight chains whose lengths differ by at most one. The SDFH cell has only an
-inverted output, so every chain inverts at each stage.
+flip-flops are swapped to SDFH scan flops and stitched into eight chains
+whose lengths differ by at most one (``flow/scan_stitch.tcl``, on the global
+placement). The order runs through one clock domain (a clock gate's output,
+or the free flip-flops on ``clk``) at a time, in Hilbert order over the die
+within it, so that neighbours in a chain share the gate's subtree and mostly
+a leaf buffer. Hold on a scan hop is judged with on-chip variation on the two
+clock paths below their last shared cell only, so a hop between domains or
+leaf groups needs delay where a hop within one does not: on one global
+placement, ordering by location alone left 2,579 hold buffers on scan inputs
+after the tree, and this order 421 (``runs/runs.csv``, trial c3t-stitch).
+The SDFH cell has only an inverted output, so every chain inverts at each
+stage.
 
 6.5 Threshold voltage
 ---------------------

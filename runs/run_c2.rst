@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release.rst: run c2, from a clean checkout, and the state of release 1.0
+.. run_c2.rst: run c2, from a clean checkout (the release attempt before run c4)
 .. ===========================================================================
 
 ==========================================
@@ -57,7 +57,7 @@ rows of ``runs.csv``:
 |                   |         |          | slew or load limit                 |
 +-------------------+---------+----------+------------------------------------+
 
-Sign-off (``runs/release/verdicts.txt``)::
+Sign-off (``runs/run_c2/verdicts.txt``)::
 
     SIGNOFF OPEN aoraki_lu (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN aoraki_lu_eco (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, levels, faults, record
@@ -72,7 +72,7 @@ constant-0 one (signoff 1.6d). Setup at SS +58.3 ps (after the leakage ECO
 61.3 mW, estimates), cell area 8,684.0 um2, wire 382,203 um
 (``runs/signoff.csv``).
 
-Own checks (``runs/release/own_checks.txt``, ``runs/release/clocks.txt``):
+Own checks (``runs/run_c2/own_checks.txt``, ``runs/run_c2/clocks.txt``):
 floorplan, scan shift (8 chains of 1,041 or 1,042), four-state, constant
 registers and Vt mix pass; **the clock check fails at SS**: skew 41.6 ps
 against 40 ps (TT 32.8, FF 30.5 ps); insertion 275.4 ps at SS, 89.9% gated.

@@ -32,3 +32,6 @@ c2-final,2026-12-24,686eb0d,final and sign-off,4,62099,8684.0,58.3,0.0,3.6,,,12.
 c2-trim,2026-12-24,0ddb51e,5_3_eco on run c2's 5_2_detail_route.odb (6 threads),4,62099,8684.0,58.4,0.0,5.6,,,12.6,clock skew trim: 2 clock buffers L to SL (737 and 318 flip-flops below); own clock check on the result: skew 34.0 / 26.8 / 27.1 ps at SS / TT / FF (was 41.6 / 32.8 / 30.5); hold at FF 5.6 ps unchanged; no repair or routing
 rtl-c3-synth,2026-12-24,0ddb51e,1_synth and 2_2_scan_swap; rtl check only,4,58835,,,,,,,,FMA stage-2 row 0 bits 74:49 wired to 1: signoff rtl PASS (6 of 6) on the scan-swapped synthesis netlist; no pending row needed
 c3t-stitch,2026-12-24,0ddb51e + stitch by clock domain,4_2_cts_repair from run c3's 3_2_global_place.odb (3 threads),4,59458,8487.8,90.7,0.0,10.0,,,12.9,chains run through each of the 128 clock domains in Hilbert order: hold buffers after the tree 3356 -> 891 (scan inputs 2579 -> 421; mixed 326 -> 34; RAM inputs 40 -> 0; functional 411 -> 436); scan wire 11023 -> 19522 um
+c3-route,2026-12-24,0ddb51e,5_1_global_route,4,62115,8679.9,54.1,0.0,,0,,12.3,clean clone; synthesis 58835 cells; hold buffers after the tree 3356 (SI 2579; functional 411; mixed 326; RAM inputs 40); 20 slew buffers in 15 nets and 136 hold buffers at global route
+c3-droute,2026-12-24,0ddb51e,5_2_detail_route,4,62115,8679.9,57.5,0.0,-6.2,,3 after pass 6,12.3,markers 19872 / 2559 / 2160 / 130 / 14 / 6 / 3; 64 min on 12 threads; 22.5 GB; hold at FF -6.2 ps on the extracted routes
+c3-eco,2026-12-24,0ddb51e,5_3_eco (stopped),4,62117,,62.9,,-1.7,,,12.3,skew trim 50.5 -> 36.0 ps at SS with 8 clock-cell swaps; 1 Vt swap and 2 hold buffers; the reroute round (24 GB) was stopped to keep memory for run c4's detailed route: run c3 ends here
