@@ -35,3 +35,9 @@ c3t-stitch,2026-12-24,0ddb51e + stitch by clock domain,4_2_cts_repair from run c
 c3-route,2026-12-24,0ddb51e,5_1_global_route,4,62115,8679.9,54.1,0.0,,0,,12.3,clean clone; synthesis 58835 cells; hold buffers after the tree 3356 (SI 2579; functional 411; mixed 326; RAM inputs 40); 20 slew buffers in 15 nets and 136 hold buffers at global route
 c3-droute,2026-12-24,0ddb51e,5_2_detail_route,4,62115,8679.9,57.5,0.0,-6.2,,3 after pass 6,12.3,markers 19872 / 2559 / 2160 / 130 / 14 / 6 / 3; 64 min on 12 threads; 22.5 GB; hold at FF -6.2 ps on the extracted routes
 c3-eco,2026-12-24,0ddb51e,5_3_eco (stopped),4,62117,,62.9,,-1.7,,,12.3,skew trim 50.5 -> 36.0 ps at SS with 8 clock-cell swaps; 1 Vt swap and 2 hold buffers; the reroute round (24 GB) was stopped to keep memory for run c4's detailed route: run c3 ends here
+c4-place,2026-12-24,93bcd98,3_place,4,56656,8062.8,114.2,0.0,,,,12.9,clean clone; synthesis 58835 cells; chains by clock domain (19522 um of scan wire)
+c4-cts,2026-12-24,93bcd98,4_2_cts_repair,4,59458,8487.8,90.7,0.0,10.0,,,12.9,1340 tree buffers and 571 tree loads; hold buffers after the tree 891 (scan inputs 421; functional 436; mixed 34; RAM inputs 0)
+c4-route,2026-12-24,93bcd98,5_1_global_route,4,59570,8497.4,48.5,0.0,,0,,12.9,22 slew buffers in 17 nets; 90 hold buffers
+c4-droute,2026-12-24,93bcd98,5_2_detail_route,4,59570,8497.4,65.9,0.0,4.7,,0 after pass 6,12.9,markers 19735 / 2708 / 1894 / 66 / 7 / 7 / 0; 86 min on 12 threads (beside run c3's ECO for 20 min); 22.7 GB
+c4-eco,2026-12-24,524530c,5_3_eco,4,59570,8497.4,67.1,0.0,3.4,,,12.9,skew trim 44.4 -> 35.6 ps at SS with 16 clock-cell swaps; nothing else to repair; no routing
+c4-final,2026-12-24,f8da454,final and sign-off,4,59570,8497.4,67.1,0.0,3.4,,0,12.9,SIGNOFF FAIL for both configurations on rtl alone (4 FMA stage-5 clock-gate enables; 23 netlist registers unpaired); every other check passes; own checks all pass (skew 35.6 / 30.1 / 29.1 ps); leakage ECO 11162 swaps; RVT 82.5% SLVT 0.8%

@@ -1,0 +1,120 @@
+.. ===========================================================================
+.. release.rst: run c4, from a clean checkout, and the state of release 1.0
+.. ===========================================================================
+
+==========================================
+Run record: run c4 from a clean checkout
+==========================================
+
+1. What was run
+===============
+
+A clean clone of commit 93bcd98 ran ``make build/flow/5_1_global_route.odb``
+and then, once run c3's detailed route had ended, ``make build/eco/final.gds
+views``; before the ECO stage started the clone was brought to 524530c, which
+changes only ``flow/eco.tcl`` (a reroute when the detailed route stage leaves
+router markers; c4's left none, so the change had no effect on this run).
+The flow of this run is therefore that of 524530c. Its views were committed
+(f8da454: LEF and the three Liberty files changed), the clone was brought to
+f8da454, and ``make signoff SIGNOFF_ARGS=--record`` ran on the built files
+(34 min 19 s), then ``make pin-table``, ``make picture``, ``make
+check-liberty`` and ``make eco``. Changes against run c2 (``run_c2.rst``),
+each judged first on a trial row of ``runs.csv``:
+
+* the RTL (0ddb51e): the FMA's 104 constant stage-2 bits, which run c2's rtl
+  check left unpaired, are wired to 1 instead of registered; the unit test
+  (39,492 vectors), bench, coverage and mutants ran again with unchanged
+  results (survivors 92, 97 and 107), and the rtl check passed (6 of 6) on
+  the scan-swapped synthesis netlist (row rtl-c3-synth);
+* a clock skew trim in the ECO stage (``flow/clock_trim.tcl``): Vt swaps of
+  clock cells on the extracted routes at SS; on run c2's routed database two
+  swaps took the skew from 41.6 / 32.8 / 30.5 ps to 34.0 / 26.8 / 27.1 ps at
+  SS / TT / FF (row c2-trim);
+* scan chains through one clock domain at a time (``flow/scan_stitch.tcl``):
+  hold buffers after the tree 3,356 to 891 on run c3's global placement
+  (row c3t-stitch).
+
+Run c3 (0ddb51e, the first two changes only) was stopped in its ECO stage,
+whose reroute held 24 GB beside run c4's detailed route (rows c3-*). Its
+routed skew before the trim was 50.5 ps at SS, and 8 swaps took it to 36.0.
+
+2. Figures
+==========
+
++-------------------+---------+----------+------------------------------------+
+| Stage             | Cells   | Area um2 | Note                               |
++===================+=========+==========+====================================+
+| 1_synth           | 58,835  | 7,546.0  | c2: 59,072                         |
++-------------------+---------+----------+------------------------------------+
+| 3_place           | 56,656  | 8,062.8  | setup +114.2 ps                    |
++-------------------+---------+----------+------------------------------------+
+| 4_2_cts_repair    | 59,458  | 8,487.8  | 1,340 tree buffers and 571 tree    |
+|                   |         |          | loads; 891 hold buffers: scan      |
+|                   |         |          | inputs 421, functional 436, mixed  |
+|                   |         |          | 34, RAM inputs 0 (c2: 3,277)       |
++-------------------+---------+----------+------------------------------------+
+| 5_1_global_route  | 59,570  | 8,497.4  | overflow 0; 22 slew buffers in 17  |
+|                   |         |          | nets; 90 hold buffers; setup +48.5 |
++-------------------+---------+----------+------------------------------------+
+| 5_2_detail_route  | 59,570  | 8,497.4  | markers 19,735 / 2,708 / 1,894 /   |
+|                   |         |          | 66 / 7 / 7 / 0; 86 min on 12       |
+|                   |         |          | threads, 22.7 GB                   |
++-------------------+---------+----------+------------------------------------+
+| 5_3_eco           | 59,570  | 8,497.4  | skew trim 44.4 to 35.6 ps at SS,   |
+|                   |         |          | 16 clock-cell swaps; setup SS      |
+|                   |         |          | +67.1, hold FF +3.4 ps; nothing to |
+|                   |         |          | repair or route                    |
++-------------------+---------+----------+------------------------------------+
+
+Sign-off (``runs/release/verdicts.txt``)::
+
+    SIGNOFF FAIL aoraki_lu (not signed off): 26 passed; failed: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL aoraki_lu_eco (not signed off): 28 passed; failed: rtl; not applicable: lock, antenna, levels, faults, record
+
+(lock is not applicable in the clone, which has no lock folder beside it;
+the pending list was empty for this run.) Every check but rtl passes in both
+configurations: setup at SS +67.1 ps (after the leakage ECO +1.0 ps), hold
++3.4 ps (after the ECO +5.5 ps), electrical, routing, DRC, LVS, IR drop
+1.31% (8.3 mV), gate simulation 24 of 24, equiv, crossings, the ECO's
+``[frozen]`` and ``[[rebuilt]]`` items. Power 62.1 mW (ECO 61.3 mW), cell
+area 8,497.4 um2, wire 388,693 um (``runs/signoff.csv``); the power and drop
+figures rest on the RAMs' typical-only views and are estimates.
+
+rtl fails with::
+
+    fail registers: 4 of 8653 registers' next states differ from the RTL: g_lane[0].u_lane.u_fma.g_gate[5].u_gate.enable, g_lane[1].u_lane.u_fma.g_gate[5].u_gate.enable, g_lane[2].u_lane.u_fma.g_gate[5].u_gate.enable, g_lane[3].u_lane.u_fma.g_gate[5].u_gate.enable
+    note: 23 registers of the final netlist have no partner: g_lane[0].u_lane.op2[0][0], g_lane[0].u_lane.update_stall, ...
+
+(all points in ``runs/release/rtl_points.txt``). The netlist's gate 5 takes
+its enable from ``valid[4]`` through an inverter from the flip-flop's QN, as
+the RTL does. The same check on run c4's databases: 2_2 (scan-swapped,
+before stitching) passes 6 of 6 (run c3's, same synthesis); 3_3 (stitched),
+3_place and 4_2_cts_repair fail with the same four points and 23 unpaired
+registers. Run c2's final netlist showed the same four points among its
+differences. Among the unpaired registers are ones read only by assertions
+(``u_sequencer.turnaround``) and flip-flops that synthesis named after an
+output port (``u_lane.update_stall``); whether any of them reaches gate 5's
+enable in the check's model was not read. The cause is not found. The item stands in ``signoff/pending`` as an open row (not a
+'tool:' row: no small case shows a fault of the command).
+
+Own checks (``runs/release/own_checks.txt``, ``runs/release/clocks.txt``):
+all pass. Floorplan (utilization 55.3% placed), scan shift (8 chains of
+1,041 or 1,042), four-state, constant bits, Vt mix; clock insertion 262.0 ps
+at SS, skew 35.6 / 30.1 / 29.1 ps at SS / TT / FF against 40, 89.9% gated.
+The RAM clock pins arrive 65 to 85 ps before the flip-flop mean at SS (the
+trim sped up the flip-flop branches only).
+
+Leakage ECO: 11,162 swaps, none put back by the six mode and corner
+checks; leakage SS 1.821 to 1.411 mW, TT 1.138 to 1.072 mW (RAM figures from
+the typical-only views: estimates); RVT 64.8% to 82.5%, SLVT 12.9% to 0.8%
+(``runs/leakage_eco/``). Liberty against flat timing: PASS, 7,644 figures
+within 2 ps (``runs/leakage_eco/check_liberty.txt``).
+
+3. Release 1.0
+==============
+
+Not released and not tagged: both verdicts fail on rtl, so ``signoff run
+--release`` cannot pass. Next: find why stitching changes the rtl check's
+result (the check on a netlist stitched with the dead and renamed registers
+left out of the chains, or with the flop names of the chain unchanged), fix
+it at its cause, and rerun ``make signoff`` from a clean checkout.
