@@ -100,3 +100,9 @@ broadcast-register argument behind the surviving control mutant 97 is an
 assertion bound into every lane and checked over every bench run
 (``tb/lu_broadcast_check.sv``, ``make broadcast-check``, in CI); it fails on
 an RTL copy whose broadcast register is also loaded while a pass starts.
+
+In run c4 (``runs/release.rst``) the four-state run passed on the leakage
+ECO's netlist and the RTL, gate simulation passed 24 of 24 runs, and the
+scan shift simulation passed all eight chains, which now run through one
+clock domain at a time. The first layout's clock tree cost about 7,900 hold
+buffers; run c4 has 891 after the tree and 90 on the global routes.

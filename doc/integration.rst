@@ -313,8 +313,8 @@ before any logic (``doc/specification.rst``, section 4).
 9. Figures of the present run
 =============================
 
-The present run is run c1 (``runs/closure.rst``): the flow of commit
-7043bd3 to ``build/flow/final.odb`` and the leakage ECO's
+The present run is run c4 (``runs/release.rst``): the flow of commit
+524530c to ``build/flow/final.odb`` and the leakage ECO's
 ``build/eco/final.odb``, which the views are written from. The ECO swaps
 Vt flavours only, so pins, wires and parasitics are the closure's. After a
 new layout, run the generators again and replace the figures of
@@ -344,36 +344,36 @@ The clock check is ``scripts/check_clocks.tcl`` on ``build/eco/final.odb``
 with the SPEF and ``constraints/func.sdc`` (with its BUFx4 driver on
 ``clk``, derates removed), one corner per session
 (``build/checks/clocks_SS.log``, ``_TT.log``, ``_FF.log``). Sign-off figures
-are from ``runs/closure.rst``.
+are from ``runs/release.rst`` and ``runs/signoff.csv``.
 
 +-----------------------------------------+---------------------------------------------------+
-| Figure                                  | Run c1                                            |
+| Figure                                  | Run c4                                            |
 +=========================================+===================================================+
-| latest clock at a flip-flop (clock      | SS 267.2 ps, TT 203.5 ps, FF 169.4 ps; plan 300   |
+| latest clock at a flip-flop (clock      | SS 262.0 ps, TT 199.7 ps, FF 166.6 ps; plan 300   |
 | check)                                  | ps                                                |
 +-----------------------------------------+---------------------------------------------------+
-| mean of the latest arrivals at the      | SS 260.5 ps, TT 197.2 ps, FF 161.9 ps             |
+| mean of the latest arrivals at the      | SS 255.1 ps, TT 193.5 ps, FF 159.3 ps             |
 | flip-flops (clock check)                |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| skew, latest late less earliest early   | SS 35.8 ps, TT 26.9 ps, FF 25.0 ps; plan 40 ps    |
+| skew, latest late less earliest early   | SS 35.6 ps, TT 30.1 ps, FF 29.1 ps; plan 40 ps    |
 | arrival at a flip-flop (clock check)    |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the func budgets      | SS 251.8 ps, TT 187.6 ps, FF 150.6 ps             |
+| mean arrival that the func budgets      | SS 246.6 ps, TT 184.1 ps, FF 148.2 ps             |
 | count from (``aoraki_lu.func.sdc``      |                                                   |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the shift budgets     | SS 255.0 ps, TT 190.5 ps, FF 153.1 ps, with       |
+| mean arrival that the shift budgets     | SS 247.2 ps, TT 185.5 ps, FF 149.9 ps, with       |
 | count from (``aoraki_lu.shift.sdc``     | ``scan_en`` high                                  |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| RAM clock pins against the flip-flop    | 30 to 40 ps ahead at SS, about 22 ps at TT        |
-| mean (clock check)                      |                                                   |
+| RAM clock pins against the flip-flop    | 65 to 85 ps ahead at SS, 45 to 60 ps at TT, 35 to |
+| mean (clock check)                      | 47 ps at FF                                       |
 +-----------------------------------------+---------------------------------------------------+
-| static IR drop (sign-off)               | VDD 1.10% (7.0 mV, column RAM C0), VSS 1.31%      |
-|                                         | (8.3 mV, column RAM C2), against 3%               |
+| static IR drop (sign-off)               | VDD 1.10% (7.0 mV), VSS 1.31% (8.3 mV), against   |
+|                                         | 3%                                                |
 +-----------------------------------------+---------------------------------------------------+
 | power at SS, workload (sign-off)        | 62.1 mW (estimate: the RAMs' views are typical)   |
 +-----------------------------------------+---------------------------------------------------+
-| worst setup at SS and hold (sign-off,   | +91.9 ps and +2.0 ps                              |
+| worst setup at SS and hold (sign-off,   | +67.1 ps and +3.4 ps                              |
 | closure database)                       |                                                   |
 +-----------------------------------------+---------------------------------------------------+

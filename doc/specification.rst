@@ -171,12 +171,13 @@ the function.
 | Scan                        | 0 added   | about +8% | flip-flops swapped in place to scan       |
 |                             |           |           | flip-flops, eight scan-in buffers         |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Clock tree                  | 1,460     |           | tree buffers of run c1 (runs/closure.rst) |
+| Clock tree                  | 1,911     |           | run c4 (runs/release.rst): 1,340 buffers  |
+|                             |           |           | and 571 balancing loads                   |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| scan_en tree                | 399       |           | buffers per bank stripe, run c1           |
+| scan_en tree                | 403       |           | buffers per bank stripe, run c4           |
 +-----------------------------+-----------+-----------+-------------------------------------------+
-| Hold buffers                | 3,976     |           | run c1: 3,839 after the tree (2,473 on    |
-|                             |           |           | scan SI hops), 137 on the global routes   |
+| Hold buffers                | 981       |           | run c4: 891 after the tree (421 on scan   |
+|                             |           |           | SI hops), 90 on the global routes         |
 +-----------------------------+-----------+-----------+-------------------------------------------+
 
 The README sets the measured cell count against the synthesis figure, with
@@ -442,9 +443,12 @@ flip-flops by its own delay and subtree only, so its enable keeps most of
 the period. The RAM clock pins are planned about 35 ps ahead of the
 flip-flop mean: their inputs need 50 ps of hold at every corner, and the
 read paths out of them gain the lead. The plan is at most 300 ps of
-insertion and 40 ps of skew at every corner; the routed tree of run c1
-(``runs/closure.rst``) has 267.2 ps and 35.8 ps at SS, 26.9 ps of skew at
-TT and 25.0 ps at FF, with 1,460 tree buffers.
+insertion and 40 ps of skew at every corner; the routed tree of run c4
+(``runs/release.rst``), after the trim below, has 262.0 ps of insertion at
+SS and 35.6, 30.1 and 29.1 ps of skew at SS, TT and FF, with 1,340 tree
+buffers and 571 balancing loads. The RAM clock pins arrive 65 to 85 ps
+before the flip-flop mean at SS there, since the trim speeds up flip-flop
+branches only.
 
 The skew so counted includes the gap between one pin's late and early
 arrival, which is 15 to 22 ps at SS even with the derates removed, since
@@ -462,7 +466,8 @@ each kept only if it lowers the skew, until the skew is at most 36 ps. A
 swap moves no pin or wire, so nothing is routed again; hold and setup are
 judged after it. On run c2's routed database two swaps (L to SL at the
 roots of 737 and 318 flip-flops) took the skew from 41.6 / 32.8 / 30.5 ps at
-SS / TT / FF to 34.0 / 26.8 / 27.1 ps with hold unchanged (trial c2-trim).
+SS / TT / FF to 34.0 / 26.8 / 27.1 ps with hold unchanged (trial c2-trim);
+in run c4, 16 swaps took it from 44.4 to 35.6 ps at SS.
 
 Clock nets route on M4 to M7, signals on M2 to M7. M2 and M3 carry most of
 the signal wiring (44% and 53% of their global-route capacity) and lose
@@ -687,4 +692,8 @@ skew limit at every corner (88.3, 72.2 and 63.4 ps at SS, TT and FF), with
 every own check passed on the leakage ECO's database and netlist: clock
 insertion 267.2 ps at SS and skew 35.8, 26.9 and 25.0 ps at SS, TT and FF,
 90.1% gated; all eight chains shift; no control output unknown; the FMA's
-constant bits proved; RVT 83.4% and SLVT 0.6% of standard cells.
+constant bits proved; RVT 83.4% and SLVT 0.6% of standard cells. On run c4
+(``runs/release.rst``) every own check passed again: clock insertion 262.0
+ps at SS and skew 35.6, 30.1 and 29.1 ps at SS, TT and FF, 89.9% gated; all
+eight chains shift; no control output unknown; the constant bits proved; RVT
+82.5% and SLVT 0.8%.

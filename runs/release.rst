@@ -35,7 +35,7 @@ each judged first on a trial row of ``runs.csv``:
   (row c3t-stitch).
 
 Run c3 (0ddb51e, the first two changes only) was stopped in its ECO stage,
-whose reroute held 24 GB beside run c4's detailed route (rows c3-*). Its
+whose reroute held 24 GB beside run c4's detailed route (the rows named c3 in ``runs.csv``). Its
 routed skew before the trim was 50.5 ps at SS, and 8 swaps took it to 36.0.
 
 2. Figures
