@@ -94,7 +94,11 @@ registers. Run c2's final netlist showed the same four points among its
 differences. Among the unpaired registers are ones read only by assertions
 (``u_sequencer.turnaround``) and flip-flops that synthesis named after an
 output port (``u_lane.update_stall``); whether any of them reaches gate 5's
-enable in the check's model was not read. The cause is not found. The item stands in ``signoff/pending`` as an open row (not a
+enable in the check's model was not read. A trial took those 23 registers out of their chain hops on
+run c4's stitched database (their successors' SI tied to ``scan_en`` as
+before stitching): the 23 were then paired, but the same four gate-5
+enables still differed (row rtl-unstitch23 of ``runs.csv``), so the
+unpaired registers are not the cause. The cause is not found. The item stands in ``signoff/pending`` as an open row (not a
 'tool:' row: no small case shows a fault of the command).
 
 Own checks (``runs/release/own_checks.txt``, ``runs/release/clocks.txt``):

@@ -41,3 +41,4 @@ c4-route,2026-12-24,93bcd98,5_1_global_route,4,59570,8497.4,48.5,0.0,,0,,12.9,22
 c4-droute,2026-12-24,93bcd98,5_2_detail_route,4,59570,8497.4,65.9,0.0,4.7,,0 after pass 6,12.9,markers 19735 / 2708 / 1894 / 66 / 7 / 7 / 0; 86 min on 12 threads (beside run c3's ECO for 20 min); 22.7 GB
 c4-eco,2026-12-24,524530c,5_3_eco,4,59570,8497.4,67.1,0.0,3.4,,,12.9,skew trim 44.4 -> 35.6 ps at SS with 16 clock-cell swaps; nothing else to repair; no routing
 c4-final,2026-12-24,f8da454,final and sign-off,4,59570,8497.4,67.1,0.0,3.4,,0,12.9,SIGNOFF FAIL for both configurations on rtl alone (4 FMA stage-5 clock-gate enables; 23 netlist registers unpaired); every other check passes; own checks all pass (skew 35.6 / 30.1 / 29.1 ps); leakage ECO 11162 swaps; RVT 82.5% SLVT 0.8%
+rtl-unstitch23,2026-12-24,c17a88a,rtl check on run c4's 3_3_scan_stitch.odb with 23 SI hops undone,4,56321,,,,,,,,the 23 registers that the rtl check left unpaired taken out of their chain hops (successor SI tied to scan_en): they pair; the 4 FMA gate-5 enable differences remain; the unpaired registers are not the cause
