@@ -58,7 +58,8 @@ early: build/flow/3_place.odb
 # (signoff/aoraki_lu.toml) and on the ECO's (signoff/aoraki_lu_eco.toml),
 # and then the own checks (floorplan, scan shift through all eight chains,
 # four-state reset, clock insertion and skew, the FMA's constant bits, the
-# Vt mix). Every part always runs; the target fails if any failed.
+# Vt mix, both final netlists in lockstep with the RTL). Every part always
+# runs; the target fails if any failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 ECO_CONFIG   := signoff/aoraki_lu_eco.toml
@@ -90,10 +91,16 @@ picture: build/flow/final.odb
 # Own checks of the routed design
 # ----------------------------------------------------------------------------
 # Utilization is judged on the placed scan-inserted netlist, before the tree
-# and repair; the rest on the final database and netlist. Every check runs,
-# and the target fails if any of them failed.
+# and repair; the rest on the final database and netlist. The lockstep runs
+# of both final netlists against the RTL go in the background (12
+# simulations) while the others run. Every check runs, and the target fails
+# if any of them failed.
 own-checks: build/flow/final.gds build/eco/final.gds
-	@failed=""; \
+	@failed=""; mkdir -p build/checks; \
+	python3 scripts/rtl_lockstep.py build/flow/final.v --jobs 6 --work build/checks/rtl_lockstep_flow \
+	  > build/checks/rtl_lockstep_flow.log 2>&1 & lockstep_flow=$$!; \
+	python3 scripts/rtl_lockstep.py build/eco/final.v --jobs 6 --work build/checks/rtl_lockstep_eco \
+	  > build/checks/rtl_lockstep_eco.log 2>&1 & lockstep_eco=$$!; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb \
 	  flow/setup.tcl flow/floorplan.tcl || failed="$$failed floorplan-placed"; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/eco/final.odb \
@@ -105,6 +112,8 @@ own-checks: build/flow/final.gds build/eco/final.gds
 	$(MAKE) --no-print-directory check-constant-registers || failed="$$failed constant-registers"; \
 	openroad -python -exit -no_splash scripts/vt_mix.py build/eco/final.odb --check \
 	  --out build/checks/vt_mix.txt || failed="$$failed vt-mix"; \
+	wait $$lockstep_flow || failed="$$failed rtl-lockstep-flow"; cat build/checks/rtl_lockstep_flow.log; \
+	wait $$lockstep_eco || failed="$$failed rtl-lockstep-eco"; cat build/checks/rtl_lockstep_eco.log; \
 	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
 

@@ -6,6 +6,7 @@
 #   make check-four-state [FOUR_STATE_NETLIST=build/flow/final.v]
 #   make check-clocks     [CLOCKS_DB=build/flow/final.odb] [CLOCKS_SPEF=build/flow/final.spef]
 #                         [CLOCKS_CORNERS="SS TT FF"] [CLOCKS_SDC=constraints/func.sdc]
+#   make check-rtl-lockstep [LOCKSTEP_NETLIST=build/eco/final.v] [LOCKSTEP_JOBS=7]
 #   make check-own-faults [FAULT_NETLIST=...] [FAULT_DB=...] [FAULT_CORNER=TT]
 #
 # CLOCKS_SPEF=none uses placement estimates instead of extracted parasitics.
@@ -22,11 +23,13 @@ CLOCKS_CORNERS     ?= SS TT FF
 FAULT_NETLIST      ?= $(FOUR_STATE_NETLIST)
 FAULT_DB           ?= $(CLOCKS_DB)
 FAULT_CORNER       ?= TT
+LOCKSTEP_NETLIST   ?= build/eco/final.v
+LOCKSTEP_JOBS      ?= 7
 CHECKS_OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: check-four-state check-clocks check-constant-registers check-own-faults
+.PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
-.PHONY: check-fault-constant-bit
+.PHONY: check-fault-constant-bit check-fault-lockstep
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -55,6 +58,16 @@ check-clocks:
 check-constant-registers:
 	@python3 scripts/constant_registers.py --work $(CHECKS_DIR)/constant_registers
 
+# The final netlist and the RTL side by side over every case of tests/cases,
+# with scan_en = 0 and random scan_in: every output and every RAM access is
+# compared in each cycle. It stands in for the sign-off command's rtl
+# registers item, whose verdict follows the scan flops' SI wiring
+# (signoff/pending). A simulation, not a proof.
+check-rtl-lockstep:
+	@mkdir -p $(CHECKS_DIR)
+	@set -o pipefail; python3 scripts/rtl_lockstep.py $(LOCKSTEP_NETLIST) --jobs $(LOCKSTEP_JOBS) \
+	  --work $(CHECKS_DIR)/rtl_lockstep | tee $(CHECKS_DIR)/rtl_lockstep.log
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -71,7 +84,7 @@ endef
 BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
-                  check-fault-constant-bit eco-vt-faults
+                  check-fault-constant-bit check-fault-lockstep eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -128,3 +141,15 @@ check-fault-constant-bit:
 	@python3 scripts/constant_registers.py --bits 200:200 --work $(BAD_DIR)/constant_bit \
 	  > $(BAD_DIR)/constant_bit.log 2>&1; echo $$? > $(BAD_DIR)/constant_bit.log.status
 	$(call expect_failure,constant-bit,$(BAD_DIR)/constant_bit.log,^constant +level_4 bits 200:200 .*counterexample.*FAIL$$)
+
+# Lane 0's FMA stage-5 clock gate enabled by valid[3] instead of valid[4],
+# run on the short case
+check-fault-lockstep:
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/rtl_lockstep.py --write-bad $(BAD_DIR)/lockstep.v $(FAULT_NETLIST)
+	@python3 scripts/rtl_lockstep.py $(BAD_DIR)/lockstep.v --cases short --seeds 1 --jobs 4 --work $(BAD_DIR)/rtl_lockstep \
+	  > $(BAD_DIR)/lockstep.log 2>&1; echo $$? > $(BAD_DIR)/lockstep.log.status
+	$(call expect_failure,lockstep,$(BAD_DIR)/lockstep.log,^outputs short\.in seed 1 +[1-9][0-9]* of [0-9]+ cycles differ; first at cycle .*FAIL$$)
+	@python3 scripts/rtl_lockstep.py $(BAD_DIR)/missing.v --cases short --work $(BAD_DIR)/rtl_lockstep \
+	  > $(BAD_DIR)/lockstep_missing.log 2>&1; echo $$? > $(BAD_DIR)/lockstep_missing.log.status
+	$(call expect_failure,lockstep-missing-netlist,$(BAD_DIR)/lockstep_missing.log,^inputs +not found: .*missing\.v.*FAIL$$)

@@ -679,6 +679,10 @@ Each was seen to fail on a bad input, as listed below.
 | ``scripts/check_liberty.tcl``  | an SS model with one setup arc raised by 30 ps, a      |
 |                                | missing and an unreadable Liberty file                 |
 +--------------------------------+--------------------------------------------------------+
+| ``scripts/rtl_lockstep.py``    | a netlist whose lane-0 FMA stage-5 clock gate is       |
+| (``make check-rtl-lockstep``)  | enabled by ``valid[3]`` instead of ``valid[4]``        |
+|                                | (outputs and RAM accesses differ), a missing netlist   |
++--------------------------------+--------------------------------------------------------+
 
 On the routed design of the first pass (``runs/routing_and_signoff.rst``)
 the four-state run found no control output unknown from E1 to E100 on the

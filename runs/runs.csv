@@ -42,3 +42,8 @@ c4-droute,2026-12-24,93bcd98,5_2_detail_route,4,59570,8497.4,65.9,0.0,4.7,,0 aft
 c4-eco,2026-12-24,524530c,5_3_eco,4,59570,8497.4,67.1,0.0,3.4,,,12.9,skew trim 44.4 -> 35.6 ps at SS with 16 clock-cell swaps; nothing else to repair; no routing
 c4-final,2026-12-24,f8da454,final and sign-off,4,59570,8497.4,67.1,0.0,3.4,,0,12.9,SIGNOFF FAIL for both configurations on rtl alone (4 FMA stage-5 clock-gate enables; 23 netlist registers unpaired); every other check passes; own checks all pass (skew 35.6 / 30.1 / 29.1 ps); leakage ECO 11162 swaps; RVT 82.5% SLVT 0.8%
 rtl-unstitch23,2026-12-24,c17a88a,rtl check on run c4's 3_3_scan_stitch.odb with 23 SI hops undone,4,56321,,,,,,,,the 23 registers that the rtl check left unpaired taken out of their chain hops (successor SI tied to scan_en): they pair; the 4 FMA gate-5 enable differences remain; the unpaired registers are not the cause
+rtl-tie-valid6,2026-12-24,23e70e7,rtl check on run c4's 3_3_scan_stitch.odb with the SI of each lane's FMA valid[6] flip-flop tied to scan_en,4,,,,,,,,,the four gate-5 enables still differ and the same 23 registers stay unpaired; 8653 registers compared
+rtl-tie-valid4,2026-12-24,23e70e7,rtl check on run c4's 3_3_scan_stitch.odb with the SI of each lane's FMA valid[4] flip-flop tied to scan_en,4,,,,,,,,,lane 1's gate-5 enable now agrees; lanes 0 2 3 still differ; 23 unpaired; 8657 registers compared
+rtl-tie-valid1to6,2026-12-24,23e70e7,rtl check on run c4's 3_3_scan_stitch.odb with the SI of the FMA valid[1] to valid[6] flip-flops (24 pins) tied to scan_en,4,,,,,,,,,lanes 0 and 1 now agree; lanes 2 and 3 still differ; 23 unpaired; 8661 registers compared
+rtl-untied-c4,2026-12-24,23e70e7,rtl check on run c4's final.odb with all 8332 SI pins tied to scan_en and nothing else changed,4,,,,,,,,,every item passes (the check then reports the pending row as having nothing under it); the stitched final.odb fails; with scan_en = 0 (the check's hold) no SI pin is read
+rtl-untied-c4-eco,2026-12-24,23e70e7,rtl check on run c4's leakage-ECO final.odb with all 8332 SI pins tied to scan_en and nothing else changed,4,,,,,,,,,every item passes; the stitched ECO database fails
