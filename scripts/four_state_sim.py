@@ -37,10 +37,10 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 import time
 
+from check_runner import finish as finish_results, run as run_tool, write_bad_input
 from cell_models import MACROS, ROOT, write_models, write_stubs
 
 ICG_MODEL = os.path.join(ROOT, "sim/ICGx1_ASAP7_75t_R.sv")
@@ -58,25 +58,6 @@ results = []
 def report(design, item, figure, passed):
     results.append(passed)
     print(f"{design:<8} {item:<18} {figure:<72} {'PASS' if passed else 'FAIL'}", flush=True)
-
-
-def finish():
-    failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    sys.exit(1 if failed or not results else 0)
-
-
-def run(command, log):
-    """Runs a tool; returns (ok, output). A time-out is a failure."""
-    try:
-        done = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT)
-    except subprocess.TimeoutExpired:
-        return False, f"time-out after {TIMEOUT} s: {' '.join(command[:3])}"
-    except OSError as error:
-        return False, f"cannot start {command[0]}: {error}"
-    with open(log, "w") as stream:
-        stream.write(done.stdout + done.stderr)
-    return done.returncode == 0, done.stdout + done.stderr
 
 
 # ----------------------------------------------------------------------------
@@ -166,12 +147,12 @@ def run_netlist(work, netlist, bench):
     models = write_models(work)
     stubs = write_stubs(work, text, models)
     binary = os.path.join(work, "netlist.vvp")
-    ok, output = run(["iverilog", "-g2012", "-o", binary, "-s", "four_state_tb", bench, netlist, stubs,
-                      *MACROS, *models], os.path.join(work, "netlist_compile.log"))
+    ok, output = run_tool(["iverilog", "-g2012", "-o", binary, "-s", "four_state_tb", bench, netlist, stubs,
+                      *MACROS, *models], os.path.join(work, "netlist_compile.log"), TIMEOUT)
     if not ok:
         report("netlist", "compile", "iverilog failed: " + (output.strip().splitlines() or ["?"])[-1][:60], False)
         return
-    ok, output = run(["vvp", "-n", binary], os.path.join(work, "netlist_sim.log"))
+    ok, output = run_tool(["vvp", "-n", binary], os.path.join(work, "netlist_sim.log"), TIMEOUT)
     if not ok:
         report("netlist", "simulation", "vvp failed: " + (output.strip().splitlines() or ["?"])[-1][:60], False)
         return
@@ -190,17 +171,17 @@ def run_rtl(work, bench):
               f"--blackboxed-module ICGx1_ASAP7_75t_R {' '.join(files)} {ICG_MODEL} {' '.join(MACROS)}; "
               f"setattr -unset init; hierarchy -top {TOP}; proc; bwmuxmap; opt_clean; "
               f"write_verilog -noattr {elaborated}")
-    ok, output = run(["yosys", "-q", "-m", "slang", "-p", script], os.path.join(work, "rtl_yosys.log"))
+    ok, output = run_tool(["yosys", "-q", "-m", "slang", "-p", script], os.path.join(work, "rtl_yosys.log"), TIMEOUT)
     if not ok:
         report("rtl", "elaborate", "yosys failed: " + (output.strip().splitlines() or ["?"])[-1][:60], False)
         return
     binary = os.path.join(work, "rtl.vvp")
-    ok, output = run(["iverilog", "-g2012", "-o", binary, "-s", "four_state_tb", bench, elaborated,
-                      ICG_MODEL, *MACROS], os.path.join(work, "rtl_compile.log"))
+    ok, output = run_tool(["iverilog", "-g2012", "-o", binary, "-s", "four_state_tb", bench, elaborated,
+                      ICG_MODEL, *MACROS], os.path.join(work, "rtl_compile.log"), TIMEOUT)
     if not ok:
         report("rtl", "compile", "iverilog failed: " + (output.strip().splitlines() or ["?"])[-1][:60], False)
         return
-    ok, output = run(["vvp", "-n", binary], os.path.join(work, "rtl_sim.log"))
+    ok, output = run_tool(["vvp", "-n", binary], os.path.join(work, "rtl_sim.log"), TIMEOUT)
     if not ok:
         report("rtl", "simulation", "vvp failed: " + (output.strip().splitlines() or ["?"])[-1][:60], False)
         return
@@ -285,19 +266,13 @@ parser.add_argument("--write-bad", metavar="OUT", help="write the bad netlist an
 arguments = parser.parse_args()
 
 if arguments.write_bad:
-    try:
-        os.makedirs(os.path.dirname(os.path.abspath(arguments.write_bad)), exist_ok=True)
-        write_bad(arguments.netlist, arguments.write_bad)
-    except (OSError, RuntimeError, KeyError) as error:
-        print(f"four_state_sim: cannot write the bad netlist: {error}")
-        sys.exit(1)
-    sys.exit(0)
+    write_bad_input("four_state_sim", write_bad, arguments.netlist, arguments.write_bad)
 
 started = time.time()
 missing = [path for path in (arguments.netlist, ICG_MODEL, *MACROS) if not os.path.isfile(path)]
 if missing:
     report("inputs", "files", f"not found: {' '.join(missing)}", False)
-    finish()
+    finish_results(results)
 os.makedirs(arguments.work, exist_ok=True)
 print(f"netlist  {arguments.netlist}")
 print(f"bench    rst_n low at R0 to R3, high from E0; outputs sampled 0.1 ns before E{FIRST} to "
@@ -310,4 +285,4 @@ for name, step in (("netlist", lambda: run_netlist(arguments.work, arguments.net
     except (OSError, RuntimeError, ValueError) as error:
         report(name, "run", f"cannot run: {error}", False)
 print(f"run time {time.time() - started:.0f} s")
-finish()
+finish_results(results)

@@ -49,6 +49,7 @@ import subprocess
 import sys
 import time
 
+from check_runner import finish as finish_results, run as run_tool, write_bad_input
 from cell_models import MACROS, ROOT
 
 LIBERTY    = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
@@ -69,25 +70,6 @@ results = []
 def report(item, figure, passed):
     results.append(passed)
     print(f"{item:<34} {figure:<78} {'PASS' if passed else 'FAIL'}", flush=True)
-
-
-def finish():
-    failed = results.count(False)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    sys.exit(1 if failed or not results else 0)
-
-
-def run(command, log, cwd=None):
-    """Runs a tool; returns (ok, output). A time-out is a failure."""
-    try:
-        done = subprocess.run(command, capture_output=True, text=True, timeout=TIMEOUT, cwd=cwd)
-    except subprocess.TimeoutExpired:
-        return False, f"time-out after {TIMEOUT} s: {' '.join(command[:3])}"
-    except OSError as error:
-        return False, f"cannot start {command[0]}: {error}"
-    with open(log, "w") as stream:
-        stream.write(done.stdout + done.stderr)
-    return done.returncode == 0, done.stdout + done.stderr
 
 
 def last_line(output):
@@ -487,13 +469,7 @@ parser.add_argument("--write-bad", metavar="OUT", help="write the bad netlist an
 arguments = parser.parse_args()
 
 if arguments.write_bad:
-    try:
-        os.makedirs(os.path.dirname(os.path.abspath(arguments.write_bad)), exist_ok=True)
-        write_bad(arguments.netlist, arguments.write_bad)
-    except (OSError, RuntimeError) as error:
-        print(f"rtl_lockstep: cannot write the bad netlist: {error}")
-        sys.exit(1)
-    sys.exit(0)
+    write_bad_input("rtl_lockstep", write_bad, arguments.netlist, arguments.write_bad)
 
 if arguments.cases:
     CASES = [os.path.join(ROOT, "tests/cases", f"{name}.in") for name in arguments.cases]
@@ -501,7 +477,7 @@ started = time.time()
 missing = [path for path in (arguments.netlist, *MACROS, *CASES) if not os.path.isfile(path)]
 if missing or not CASES:
     report("inputs", f"not found: {' '.join(missing) or 'tests/cases/*.in'}", False)
-    finish()
+    finish_results(results)
 os.makedirs(arguments.work, exist_ok=True)
 print(f"netlist  {arguments.netlist}")
 print(f"cases    {len(CASES)} from tests/cases, seeds {' '.join(map(str, arguments.seeds))}, "
@@ -512,10 +488,10 @@ try:
     macros = write_macros(arguments.work)
     bench = write_bench(arguments.work)
     binary = os.path.join(arguments.work, "obj", "Vlockstep_tb")
-    ok, output = run(["verilator", "--binary", "--timing", "--timescale", "1ns/10ps", "-Wno-fatal", "-Wno-lint",
+    ok, output = run_tool(["verilator", "--binary", "--timing", "--timescale", "1ns/10ps", "-Wno-fatal", "-Wno-lint",
                       "-Wno-style", "--build-jobs", str(arguments.jobs), "--top-module", "lockstep_tb",
                       "-Mdir", os.path.join(arguments.work, "obj"), ICG_MODEL, *macros, *rtl_files(),
-                      cells, gate, bench], os.path.join(arguments.work, "build.log"))
+                      cells, gate, bench], os.path.join(arguments.work, "build.log"), TIMEOUT)
     if not ok:
         raise RuntimeError("verilator failed: " + last_line(output))
     runs = [(index, seed) for seed in arguments.seeds for index in range(len(CASES))]
@@ -551,4 +527,4 @@ try:
 except (OSError, RuntimeError, ValueError, AttributeError) as error:
     report("run", f"cannot run: {error}", False)
 print(f"run time {time.time() - started:.0f} s")
-finish()
+finish_results(results)
