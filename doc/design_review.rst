@@ -106,3 +106,12 @@ ECO's netlist and the RTL, gate simulation passed 24 of 24 runs, and the
 scan shift simulation passed all eight chains, which now run through one
 clock domain at a time. The first layout's clock tree cost about 7,900 hold
 buffers; run c4 has 891 after the tree and 90 on the global routes.
+
+The sign-off command's rtl check fails on run c4's stitched netlists and
+passes on the same netlists with every scan input tied back to
+``scan_en`` (``runs/release.rst``, section 4); it stands as a 'tool:' row.
+In its place, ``scripts/rtl_lockstep.py`` (``make check-rtl-lockstep``, part
+of ``make own-checks``) runs each final netlist beside the RTL over every
+case with three seeds and random scan inputs: on run c4 no output and no RAM
+access differed in 400,274 compared cycles, on either netlist. It is a
+simulation, not a proof.

@@ -700,4 +700,8 @@ constant bits proved; RVT 83.4% and SLVT 0.6% of standard cells. On run c4
 (``runs/release.rst``) every own check passed again: clock insertion 262.0
 ps at SS and skew 35.6, 30.1 and 29.1 ps at SS, TT and FF, 89.9% gated; all
 eight chains shift; no control output unknown; the constant bits proved; RVT
-82.5% and SLVT 0.8%.
+82.5% and SLVT 0.8%. At commit 6d7e99c the lockstep run of both final netlists
+against the RTL (``scripts/rtl_lockstep.py``), which stands in for the
+sign-off command's rtl check (a 'tool:' row, ``runs/release.rst`` section
+4), found no difference in 400,274 compared cycles over every case with
+three seeds.

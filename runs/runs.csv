@@ -13,14 +13,14 @@ route-3,2026-12-23,1d31357,5_1_global_route,4,66253,8975.7,3.8,0.0,0.0 (FF after
 droute-3,2026-12-23,1d31357,5_2_detail_route (stopped),4,66253,8975.7,,,,,24 after pass 5 and 6,13.3,pass 7 unchanged after 9 min while memory grew to 34 GB
 eco-trial,2026-12-24,before 48dbf23,5_3_eco on the first routed database,4,66353,8983.0,3.5,,1.7 (FF func),,20 (the grid's via-stack markers of the input),13.3,ECO reroute on unextracted wires: 100 hold buffers and one Vt swap; router 66 min on 5 threads; 22 GB
 pdn-trial,2026-12-24,before 48dbf23,2_4_pdn to 5_1_global_route; ir on the first routed database regridded,4,,,3.8 (before GR repair),,,0,,,grid from the currents: IR 1.10% VDD / 1.31% VSS (from 7.0% / 5.9%); stacks stop at M5
-synth-names,2026-12-24,991c7db,1_synth,4,58898,7574.7,362.7,0.0,,,,18.8,arrays as flip-flop words and RTL state encoding kept; rtl check 204 points (from 2,493) on the scan-swapped netlist
+synth-names,2026-12-24,991c7db,1_synth,4,58898,7574.7,362.7,0.0,,,,18.8,"arrays as flip-flop words and RTL state encoding kept; rtl check 204 points (from 2,493) on the scan-swapped netlist"
 c1-place,2026-12-24,7043bd3,3_place,4,56372,8020.2,126.8,0.0,,,,14.1,new grid; scan_en tree per bank stripe
 c1-cts,2026-12-24,7043bd3,4_2_cts_repair,4,62085,8650.7,112.3,0.0,9.5 (FF),,,13.3,tree by levels: spread 12.0 ps and latest 279.3 ps at SS (placement estimate); 3839 hold buffers (2473 scan SI hops)
 c1-route,2026-12-24,7043bd3,5_1_global_route,4,62222,8660.7,56.1,0.0,,0,,13.3,137 hold buffers on the global routes (10 ps margin)
 c1-droute,2026-12-24,7043bd3,5_2_detail_route,4,62222,8660.7,,,,,0 after pass 5,13.3,markers 19664 / 2572 / 1890 / 72 / 14 / 0; 73 min on 12 threads; 22 GB
 c1-final,2026-12-24,7043bd3,final,4,62222,8660.7,91.9,0.0,1.8 (FF); 13.3 (SS),,,13.3,ECO stage: nothing to repair (extracted: setup SS +91.9 ps; hold FF +1.8 ps; shift hold FF +7.5 ps)
 synth-keep,2026-12-24,before 0fba1f3,1_synth; rtl check on the scan-swapped netlist,4,59072,7573.0,,,,,,,every RTL flip-flop kept (24 more than 8308); rtl check: 204 of 8769 points; only the 104 constant FMA bits unpaired (the 5 merged registers paired)
-c2t-limit,2026-12-24,before 0fba1f3,3_place,4,56753,8077.0,95.2,0.0,,,,13.1,improve_placement -max_displacement 10: 95.2 ps at 3_place; run c2 without the limit, otherwise the same: 97.8 ps (c1: 126.8 ps, before the kept flip-flops and the repair margins); setup +20.3 ps at global route (c1: +56.1); limit dropped as a suspect before c2 showed it cost 2.6 ps
+c2t-limit,2026-12-24,before 0fba1f3,3_place,4,56753,8077.0,95.2,0.0,,,,13.1,"improve_placement -max_displacement 10: 95.2 ps at 3_place; run c2 without the limit, otherwise the same: 97.8 ps (c1: 126.8 ps, before the kept flip-flops and the repair margins); setup +20.3 ps at global route (c1: +56.1); limit dropped as a suspect before c2 showed it cost 2.6 ps"
 c2t-tree,2026-12-24,before 0fba1f3,5_1_global_route,4,61837,8659.4,20.3,0.0,,0,,12.7,tree of 0fba1f3 on the c2t-limit placement: 3077 hold buffers after the tree (RAM 0; SI 2597; functional 240; mixed 240) + 123; skew SS 28.7 / FF 22.1 ps and insertion 278.9 ps (placement estimate); 10 slew nets repaired at GR
 c2t-tree-c1,2026-12-24,before 0fba1f3,5_1_global_route,4,62646,8723.1,18.8,0.0,,0,,12.5,tree of run c1 on the same placement: 3891 hold buffers after the tree (RAM 374; SI 2484; functional 693; mixed 340) + 123; skew SS 30.3 / FF 21.8 ps and insertion 281.2 ps (placement estimate)
 eco-slew-trial,2026-12-24,before 0fba1f3,5_3_eco on the c1 routed database (stopped),4,,,91.9,,1.8 (FF),,,,slew repair in the ECO stage: 19 pins over the limit; repair_design 13 buffers in 8 nets and 1 resize; 24 nets to reroute; stopped in the router's first pass after 21 min (20 GB) to free memory for run c2
@@ -47,3 +47,5 @@ rtl-tie-valid4,2026-12-24,23e70e7,rtl check on run c4's 3_3_scan_stitch.odb with
 rtl-tie-valid1to6,2026-12-24,23e70e7,rtl check on run c4's 3_3_scan_stitch.odb with the SI of the FMA valid[1] to valid[6] flip-flops (24 pins) tied to scan_en,4,,,,,,,,,lanes 0 and 1 now agree; lanes 2 and 3 still differ; 23 unpaired; 8661 registers compared
 rtl-untied-c4,2026-12-24,23e70e7,rtl check on run c4's final.odb with all 8332 SI pins tied to scan_en and nothing else changed,4,,,,,,,,,every item passes (the check then reports the pending row as having nothing under it); the stitched final.odb fails; with scan_en = 0 (the check's hold) no SI pin is read
 rtl-untied-c4-eco,2026-12-24,23e70e7,rtl check on run c4's leakage-ECO final.odb with all 8332 SI pins tied to scan_en and nothing else changed,4,,,,,,,,,every item passes; the stitched ECO database fails
+c4-signoff-6d7e99c,2026-12-24,6d7e99c,sign-off again on run c4's build (nothing rebuilt),4,59570,8497.4,67.1,0.0,3.4,,0,12.9,SIGNOFF OPEN for both configurations: rtl alone fails and stands under the 'tool:' rows; own checks all pass; lockstep of both final netlists against the RTL: 400274 cycles compared and no difference
+c4-release-bars,2026-12-24,6d7e99c,signoff run --release on the ECO configuration of run c4,4,59570,8497.4,1.0,0.0,5.5,,0,0.8,SIGNOFF FAIL: 29 passed; failed rtl (pending rows do not excuse a failure at a release)
