@@ -25,11 +25,12 @@ FAULT_DB           ?= $(CLOCKS_DB)
 FAULT_CORNER       ?= TT
 LOCKSTEP_NETLIST   ?= build/eco/final.v
 LOCKSTEP_JOBS      ?= 7
-CHECKS_OPENROAD    := openroad -no_init -no_splash -threads 4 -exit
+CHECKS_PERIOD_PS   ?= 1250
+CHECKS_OPENROAD    := env CORE_PERIOD_PS=$(CHECKS_PERIOD_PS) openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
-.PHONY: check-fault-constant-bit check-fault-lockstep
+.PHONY: check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -84,7 +85,8 @@ endef
 BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
-                  check-fault-constant-bit check-fault-lockstep eco-vt-faults
+                  check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks \
+                  eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -142,6 +144,23 @@ check-fault-constant-bit:
 	  > $(BAD_DIR)/constant_bit.log 2>&1; echo $$? > $(BAD_DIR)/constant_bit.log.status
 	$(call expect_failure,constant-bit,$(BAD_DIR)/constant_bit.log,^constant +level_4 bits 200:200 .*counterexample.*FAIL$$)
 
+# in_valid moved three M4 tracks along the west edge, clk moved from M5 to
+# M7, and a missing pin file
+FLOORPLAN_CHECK := openroad -python -exit -no_splash -threads 1 scripts/check_floorplan.py
+
+check-fault-pins:
+	@mkdir -p $(BAD_DIR)
+	@set -o pipefail; for kind in moved layer; do \
+	  $(FLOORPLAN_CHECK) $(FAULT_DB) --write-bad $$kind $(BAD_DIR)/pins_$$kind.odb 2>&1 | grep -v '^\[' || exit 1; \
+	  $(FLOORPLAN_CHECK) $(BAD_DIR)/pins_$$kind.odb flow/setup.tcl flow/floorplan.tcl --util-informative \
+	    > $(BAD_DIR)/pins_$$kind.log 2>&1; echo $$? > $(BAD_DIR)/pins_$$kind.log.status; \
+	done
+	$(call expect_failure,pin-moved,$(BAD_DIR)/pins_moved.log,^pin file +1 of [0-9]+ differ from .*: in_valid M4 west at .*FAIL$$)
+	$(call expect_failure,pin-layer,$(BAD_DIR)/pins_layer.log,^pin file +1 of [0-9]+ differ from .*: clk M7 south at .*FAIL$$)
+	@$(FLOORPLAN_CHECK) $(FAULT_DB) flow/setup.tcl flow/floorplan.tcl --util-informative --pin-file $(BAD_DIR)/missing.tsv \
+	  > $(BAD_DIR)/pins_missing.log 2>&1; echo $$? > $(BAD_DIR)/pins_missing.log.status
+	$(call expect_failure,pin-file-missing,$(BAD_DIR)/pins_missing.log,^pin file +cannot check: .*missing\.tsv.*FAIL$$)
+
 # Lane 0's FMA stage-5 clock gate enabled by valid[3] instead of valid[4],
 # run on the short case
 check-fault-lockstep:
@@ -153,3 +172,28 @@ check-fault-lockstep:
 	@python3 scripts/rtl_lockstep.py $(BAD_DIR)/missing.v --cases short --work $(BAD_DIR)/rtl_lockstep \
 	  > $(BAD_DIR)/lockstep_missing.log 2>&1; echo $$? > $(BAD_DIR)/lockstep_missing.log.status
 	$(call expect_failure,lockstep-missing-netlist,$(BAD_DIR)/lockstep_missing.log,^inputs +not found: .*missing\.v.*FAIL$$)
+
+# RTL copies patched from tests/faults: the reciprocal held 12 cycles before
+# its broadcast, every update pass waiting for the lanes to drain, and the
+# FMA started a cycle behind the lane's tag. Then a build in which the
+# sequencer checker is not bound.
+BOUND_FAULTS := sequencer_turnaround sequencer_gap lane_tag
+UNBOUND_DIR  := $(BAD_DIR)/unbound
+
+check-fault-bound-checks:
+	@mkdir -p $(BAD_DIR)
+	@for fault in $(BOUND_FAULTS); do \
+	  rm -rf $(BAD_DIR)/$$fault && mkdir -p $(BAD_DIR)/$$fault && cp -r rtl $(BAD_DIR)/$$fault/ && \
+	    patch -s -d $(BAD_DIR)/$$fault -p1 < tests/faults/$$fault.patch || exit 1; \
+	  tb/run_bound_checks.sh --rtl $(BAD_DIR)/$$fault/rtl --work $(BAD_DIR)/$$fault --jobs 4 \
+	    > $(BAD_DIR)/$$fault.log 2>&1; echo $$? > $(BAD_DIR)/$$fault.log.status; \
+	done
+	$(call expect_failure,sequencer-turnaround,$(BAD_DIR)/sequencer_turnaround.log,^run test=workload: FAIL.*column [0-9]+ turnaround of [0-9]+ cycles exceeds 24)
+	$(call expect_failure,sequencer-gap,$(BAD_DIR)/sequencer_gap.log,^run test=workload: FAIL.*idle issue cycle between update passes of column [0-9]+)
+	$(call expect_failure,lane-tag,$(BAD_DIR)/lane_tag.log,^run test=workload: FAIL.*lane [0-9] FMA result out of step with its tag)
+	@rm -rf $(UNBOUND_DIR) && mkdir -p $(UNBOUND_DIR)/tb $(UNBOUND_DIR)/tests
+	@cp -r design.json rtl sim $(UNBOUND_DIR)/ && cp tb/*.sv tb/run_bound_checks.sh $(UNBOUND_DIR)/tb/ && \
+	  ln -s $(CURDIR)/tests/cases $(UNBOUND_DIR)/tests/cases
+	@sed -i '/^bind /,$$d' $(UNBOUND_DIR)/tb/lu_sequencer_check.sv
+	@$(UNBOUND_DIR)/tb/run_bound_checks.sh --jobs 4 > $(BAD_DIR)/unbound.log 2>&1; echo $$? > $(BAD_DIR)/unbound.log.status
+	$(call expect_failure,checker-unbound,$(BAD_DIR)/unbound.log,^run test=workload: FAIL.*not bound: sequencer .log )

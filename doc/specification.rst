@@ -267,9 +267,9 @@ would issue its first x r four cycles late.
 
 The turnaround runs from the last updated element of a column leaving the FMA
 to the first scaling multiply entering it. It must not exceed 24 cycles. The
-design's figures are given below. RTL simulation with a unit smoke bench
-that watches the sequencer measures 14 cycles in every column, and an RTL
-assertion fires above 24.
+design's figures are given below. The sequencer checker that the testbench
+binds into the RTL (section 7.2) measures at most 14 cycles over every bench
+run and fails a run above 24.
 
 +------------------------------------------+--------+
 | Step                                     | Cycles |
@@ -366,7 +366,12 @@ change needs a reason from a report, a review finding or a failing test.
 One has come since: commit 0ddb51e wires the FMA's 104 constant stage-2
 bits (section 4), which the rtl check of run c2 left unpaired; synthesis
 had removed those registers already, and the bench, coverage and mutants
-ran again on it with the same results.
+ran again on it with the same results. A second takes out the 19 register
+bits that only assertions read, of which run c4's netlist kept 17 as scan
+flip-flops: the sequencer's turnaround and pass spacing registers, the
+lanes' stall flags and the FMA's sixth valid stage. They moved with their
+assertions into checkers that the testbench binds in (section 7.2), and
+the bench, coverage and mutants again gave the same results.
 
 +---------------------------------------------+-----------+
 | Quantity                                    | Value     |
@@ -398,7 +403,12 @@ south of the two middle stripes.
 The pins are placed by side. The ``in_*`` pins are on the west edge above
 C0, the ``out_*`` and ``status_*`` pins on the east edge below P3, and
 ``clk``, ``rst_n`` and ``scan_*`` on the south edge, with ``clk`` near
-x = 80 um, clear of C2.
+x = 80 um, clear of C2. Since release 1.0 every signal pin is fixed where
+that release has it. The floorplan script places each one at the layer,
+centre and size given in ``flow/pins.tsv``, which ``scripts/pin_file.py``
+generates from the release's abstract (``views/aoraki_lu.lef``), and it
+stops if the file and the netlist name different ports. The floorplan check
+compares every pin of the placed and the final database with the file.
 
 6. Power, clock and test
 ========================
@@ -603,10 +613,36 @@ per-panel cycle bound in every cycle. Its runs are listed below.
 |                           | each reset                                                 |
 +---------------------------+------------------------------------------------------------+
 
-The RTL carries three groups of assertions: the column turnaround of at
-most 24 cycles, no idle cycle between the update passes of a 256-row panel,
-and no read of a column RAM slot or panel RAM word with a write in flight.
-Each was seen to fire on a deliberately broken copy of the RTL.
+The RAM wrappers assert against a read of a column RAM slot or panel RAM
+word with a write in flight, which the sign-off bench runs with the RTL.
+Every assertion that needs registers of its own is held in a checker that
+the testbench binds into the RTL, so that no flip-flop of the design exists
+for verification alone. ``tb/run_bound_checks.sh`` (``make bound-checks``,
+in CI) builds the testbench once with every checker bound and runs every
+bench run. A run fails on a failed assertion, and also when a checker has
+not printed its binding. The sign-off bench may not reach inside the
+design, and the netlists have no module to bind to, so the checkers run on
+the RTL alone. The checkers are listed below.
+
++------------------------------+--------------+-----------------------------------------------+
+| Checker                      | Bound into   | Asserts                                       |
++==============================+==============+===============================================+
+| ``tb/lu_sequencer_check.sv`` | lu_sequencer | a column turnaround of at most 24 cycles, and |
+|                              |              | no idle issue cycle between the update passes |
+|                              |              | of a 256-row panel (the wait before pass 0    |
+|                              |              | and a bank still busy in its pass excepted)   |
++------------------------------+--------------+-----------------------------------------------+
+| ``tb/lu_lane_check.sv``      | lu_lane      | the FMA's result in step with the lane's      |
+|                              |              | operation tag                                 |
++------------------------------+--------------+-----------------------------------------------+
+| ``tb/lu_broadcast_check.sv`` | lu_lane      | the broadcast register's hand-over (section   |
+|                              |              | 7.3)                                          |
++------------------------------+--------------+-----------------------------------------------+
+
+Over the 12 runs the longest turnaround is 14 cycles, and 1,785 pass
+boundaries of 256-row panels (105 in each 256 x 16 panel) have no idle
+cycle. The RAM assertions were seen to fire on a deliberately broken copy
+of the RTL, and each checker on a patched copy (section 7.4).
 
 7.3 Mutants and coverage
 ------------------------
@@ -643,7 +679,9 @@ Each was seen to fail on a bad input, as listed below.
 | ``scripts/check_floorplan.py`` | a panel RAM moved 1 um off the north edge, a column    |
 |                                | RAM not mirrored, a cell in a halo, a broken chain, a  |
 |                                | signal wire on M8, a settings file with M8 as the top  |
-|                                | routing layer, a missing database                      |
+|                                | routing layer, a missing database, ``in_valid`` moved  |
+|                                | three tracks along its edge, ``clk`` on M7, a missing  |
+|                                | pin file                                               |
 +--------------------------------+--------------------------------------------------------+
 | ``scripts/scan_shift_sim.py``  | two chain entries swapped, a netlist with an open      |
 |                                | chain                                                  |
@@ -663,8 +701,8 @@ Each was seen to fail on a bad input, as listed below.
 |                                | their clock gates (gated share 74.6%), a missing       |
 |                                | database                                               |
 +--------------------------------+--------------------------------------------------------+
-| unit tests of the FMA and the  | a corrupted expected result                            |
-| reciprocal                     |                                                        |
+| unit tests of the FMA and the  | a corrupted expected result, and for the FMA a valid   |
+| reciprocal                     | chain that skips a stage                               |
 +--------------------------------+--------------------------------------------------------+
 | ``scripts/constant_registers`` | bit 200 of the FMA's stage-2 input claimed constant    |
 | ``.py``                        | (the solver finds a counterexample)                    |
@@ -674,7 +712,17 @@ Each was seen to fail on a bad input, as listed below.
 |                                | missing database                                       |
 +--------------------------------+--------------------------------------------------------+
 | ``tb/lu_broadcast_check.sv``   | an RTL copy whose sequencer also loads the broadcast   |
-| (``make broadcast-check``)     | register while a pass starts (12 of 12 runs fail)      |
+| (``make bound-checks``)        | register while a pass starts (12 of 12 runs fail)      |
++--------------------------------+--------------------------------------------------------+
+| ``tb/lu_sequencer_check.sv``   | an RTL copy whose sequencer holds the reciprocal 12    |
+| (``make bound-checks``)        | cycles before its broadcast (turnaround 27 cycles, 12  |
+|                                | of 12 runs fail), one whose update passes wait for the |
+|                                | lanes to drain (idle cycle, the 8 runs with 256-row    |
+|                                | panels fail), a build without its bind (12 of 12 runs  |
+|                                | fail)                                                  |
++--------------------------------+--------------------------------------------------------+
+| ``tb/lu_lane_check.sv``        | an RTL copy whose FMA starts one cycle behind the      |
+| (``make bound-checks``)        | lane's tag (12 of 12 runs fail)                        |
 +--------------------------------+--------------------------------------------------------+
 | ``scripts/check_liberty.tcl``  | an SS model with one setup arc raised by 30 ps, a      |
 |                                | missing and an unreadable Liberty file                 |
@@ -683,6 +731,11 @@ Each was seen to fail on a bad input, as listed below.
 | (``make check-rtl-lockstep``)  | enabled by ``valid[3]`` instead of ``valid[4]``        |
 |                                | (outputs and RAM accesses differ), a missing netlist   |
 +--------------------------------+--------------------------------------------------------+
+
+The patched RTL copies of the bound checkers are kept as patches in
+``tests/faults/``. ``make check-fault-bound-checks``, part of ``make
+check-own-faults``, applies each to a copy of ``rtl/`` and requires the
+expected failure.
 
 On the routed design of the first pass (``runs/routing_and_signoff.rst``)
 the four-state run found no control output unknown from E1 to E100 on the

@@ -161,42 +161,57 @@ foreach box [ram_boxes $width $height] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-proc port_names {pattern} {
-  return [lmap port [get_ports $pattern] {get_full_name $port}]
+# Every signal pin is fixed where release 1.0 has it, since the tile's wiring
+# is fixed at release. The file is generated from that release's LEF view.
+set pin_file flow/pins.tsv
+set stream [open $pin_file]
+set pins [dict create]
+foreach line [split [read $stream] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match "port\t*" $line]} {
+    continue
+  }
+  set fields [split $line \t]
+  if {[llength $fields] != 7} {
+    error "floorplan: $pin_file: unreadable line '$line'"
+  }
+  lassign $fields port layer edge x y width height
+  if {[dict exists $pins $port]} {
+    error "floorplan: $pin_file: $port twice"
+  }
+  dict set pins $port [list $layer $x $y $width $height]
+}
+close $stream
+
+# Netlist ports and file must name the same pins
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set missing {}
+foreach port $ports {
+  if {![dict exists $pins $port]} {
+    lappend missing $port
+  }
+}
+set extra {}
+foreach port [dict keys $pins] {
+  if {$port ni $ports} {
+    lappend extra $port
+  }
+}
+if {[llength $missing] || [llength $extra]} {
+  error "floorplan: $pin_file and the netlist differ: [llength $missing] ports missing from the file\
+    ([join [lrange $missing 0 5] {, }]), [llength $extra] not in the netlist ([join [lrange $extra 0 5] {, }])"
 }
 
-proc edge_of {bank master} {
-  global rams
-  set bounds [[dict get $rams $master $bank] getBBox]
-  return [lmap value [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]] {expr {$value / 1e3}}]
+# The location is the shape's centre
+dict for {port shape} $pins {
+  lassign $shape layer x y width height
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-
-# Stream in on the west edge above C0
-lassign [edge_of 0 fakeregfile_64x64] - - - c0_top
-set_io_pin_constraint -pin_names [port_names in_*] \
-  -region left:[expr {$c0_top + $halo}]-$die_height
-
-# Stream out and status on the east edge below P3
-lassign [edge_of 3 fakeram_256x128] - p3_bottom - -
-set_io_pin_constraint -pin_names [concat [port_names out_*] [port_names status_*]] \
-  -region right:0-[expr {$p3_bottom - $halo}]
-
-# Clock near x = 80 um on the south edge, on an M5 track and clear of C2
-lassign [edge_of 1 fakeregfile_64x64] - - c1_east -
-lassign [edge_of 2 fakeregfile_64x64] c2_west - - -
-set clock_x [expr {min(80.0, $c2_west - $halo - 2.0)}]
-set clock_x [expr {round(($clock_x - 0.012) / 0.048) * 0.048 + 0.012}]
-# The location is the pin's centre: half its length above the edge keeps the
-# whole shape inside the die (GRT-0036 otherwise)
-place_pin -pin_name clk -layer M5 -location "$clock_x 0.096" -pin_size {0.024 0.192}
-puts [format "floorplan: clk at x = %.3f um, between C1 (east %.3f) and C2 (west %.3f)" \
-  $clock_x $c1_east $c2_west]
-
-# Reset and test on the south edge between C1 and C2
-set_io_pin_constraint -pin_names [concat rst_n [port_names scan_*]] \
-  -region bottom:[expr {$c1_east + $halo}]-[expr {$c2_west - $halo}]
-
-place_pins -hor_layers M4 -ver_layers M5
+puts "floorplan: [dict size $pins] pins from $pin_file"
 
 # ----------------------------------------------------------------------------
 # Tie cells and first timing repair

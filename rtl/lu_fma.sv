@@ -11,7 +11,6 @@ module lu_fma (
   input  logic [31:0] in_a,
   input  logic [31:0] in_b,
   input  logic [31:0] in_c,
-  output logic        out_valid,
   output logic [31:0] out_result
 );
 
@@ -80,7 +79,7 @@ module lu_fma (
   // Valid chain and clock gates
   // ==========================================================================
 
-  logic [6:1] valid;
+  logic [5:1] valid;
   logic [6:1] stage_enable;
   logic [6:1] stage_clock;
 
@@ -88,11 +87,10 @@ module lu_fma (
     if (reset) begin
       valid <= '0;
     end else begin
-      valid <= {valid[5:1], in_valid};
+      valid <= {valid[4:1], in_valid};
     end
   end
 
-  assign out_valid    = valid[6];
   assign stage_enable = {valid[5:1], in_valid};
 
   for (genvar stage = 1; stage <= 6; stage++) begin : g_gate

@@ -45,14 +45,17 @@ module lu_lane #(
   output logic                  scan_done,
   output logic                  scale_drained,
   output logic                  drained,
+  // Read only by the schedule checker that the testbench binds in
   output logic                  update_issue,
   output logic                  update_stall,
   output logic                  pass_busy,
   output logic                  scale_enter,
+  // running maximum
   output logic                  best_valid,
   output logic [31:0]           best_value,
   output logic [7:0]            best_logical,
   output logic [7:0]            best_row,
+  // unload
   output logic [BANKS*32-1:0]   unload_word,
   // permutation table
   input  logic [BANKS-1:0]      u_valid,
@@ -164,7 +167,6 @@ module lu_lane #(
   op_t         t8;
   op_t         t9;
   logic [31:0] result;
-  logic        result_valid;
   logic [31:0] raw_hold;
 
   // ==========================================================================
@@ -937,7 +939,6 @@ module lu_lane #(
     logic next_first_pass;
     logic next_last_pass;
     logic scale_in_flight;
-    logic stall;
 
     assign next_first_pass = scale_mode;
     assign next_last_pass  = scale_mode ? scale_column == 4'd0 : 5'(pass_k) + 5'd2 == 5'(pass_column);
@@ -951,13 +952,12 @@ module lu_lane #(
                              (op2[g].valid && op2[g].kind != OP_UPDATE) ||
                              (pin_ce && pin_we) || (scale_mode && remaining != 7'd0);
 
-    assign stall = active_pass && active_left != 7'd0 && turn && write_next && !issue_block;
+    assign bank_stall[g] = active_pass && active_left != 7'd0 && turn && write_next && !issue_block;
 
     always_ff @(posedge clk) begin
       if (reset || panel_start) begin
         bank_done[g]   <= 1'b0;
         bank_scaling[g] <= 1'b0;
-        bank_stall[g]  <= 1'b0;
       end else begin
         if ((t9.valid && t9.bank == 1'(g) && t9.candidate && t9.last) ||
             (pass_start && start_last && active_left == 7'd0) || (load_scan_end[g])) begin
@@ -973,7 +973,6 @@ module lu_lane #(
                           (t7.valid && t7.bank == 1'(g) && t7.kind != OP_UPDATE) ||
                           (t8.valid && t8.bank == 1'(g) && t8.kind != OP_UPDATE) ||
                           scale_result;
-        bank_stall[g] <= stall;
       end
     end
 
@@ -1124,7 +1123,6 @@ module lu_lane #(
     .in_a       (operand_a),
     .in_b       (operand_b),
     .in_c       (operand_c),
-    .out_valid  (result_valid),
     .out_result (result)
   );
 
@@ -1306,10 +1304,5 @@ module lu_lane #(
   end
 
   assign scale_enter = t3.valid && t3.kind == OP_SCALE;
-
-  always_ff @(posedge clk) begin
-    assert (reset || result_valid == t9.valid)
-      else $error("lane %0d FMA result out of step with its tag", LANE);
-  end
 
 endmodule

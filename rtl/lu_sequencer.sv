@@ -22,6 +22,7 @@ module lu_sequencer #(
   input  logic [LANES-1:0]     lane_scan_done,
   input  logic [LANES-1:0]     lane_scale_drained,
   input  logic [LANES-1:0]     lane_drained,
+  // Read only by the schedule checker that the testbench binds in
   input  logic [LANES-1:0]     lane_update_issue,
   input  logic [LANES-1:0]     lane_update_stall,
   input  logic [LANES-1:0]     lane_pass_busy,
@@ -494,65 +495,6 @@ module lu_sequencer #(
         buffer_full[b]  <= buffer_count[b] == 2'd1;
       end
     end
-  end
-
-  // ==========================================================================
-  // Schedule checks
-  // ==========================================================================
-
-  // Turnaround: from the last candidate leaving the FMA to the first scaling
-  // multiply entering it, for every column with update passes.
-  logic [5:0] turnaround;
-  logic       turnaround_open;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      turnaround_open <= 1'b0;
-      turnaround      <= 6'd0;
-    end else if (reduce_start) begin
-      turnaround_open <= column != 4'd0;
-      turnaround      <= 6'd2;
-    end else if (turnaround_open) begin
-      if (|lane_scale_enter || pass_go) begin
-        turnaround_open <= 1'b0;
-      end
-      if (turnaround != 6'd63) begin
-        turnaround <= turnaround + 6'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (reset || !(turnaround_open && |lane_scale_enter) || turnaround <= 6'd24)
-      else $error("column %0d turnaround of %0d cycles exceeds 24", column, turnaround);
-  end
-
-  // Update passes of a full-height panel issue back to back. A cycle without
-  // an update issue, after every bank had finished its current pass, counts
-  // as idle unless it was a stall for a panel RAM write.
-  logic       gap_open;
-  logic [1:0] gap_idle;
-  logic       pass_busy_seen;
-
-  always_ff @(posedge clk) begin
-    if (reset || cmd_scale) begin
-      gap_open       <= 1'b0;
-      gap_idle       <= 2'd0;
-      pass_busy_seen <= 1'b0;
-    end else begin
-      pass_busy_seen <= |lane_pass_busy;
-      if (|lane_update_issue) begin
-        gap_open <= 1'b1;
-        gap_idle <= 2'd0;
-      end else if (!(|lane_update_stall) && !pass_busy_seen && gap_idle != 2'd3) begin
-        gap_idle <= gap_idle + 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    assert (reset || height != 9'd256 || !(gap_open && |lane_update_issue) || gap_idle == 2'd0)
-      else $error("idle issue cycle between update passes of column %0d", column);
   end
 
 endmodule

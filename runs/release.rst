@@ -205,3 +205,126 @@ Release 1.0 is tagged (v1.0) on the commit that adds this record. It is not
 signed off: both verdicts are SIGNOFF OPEN and the release bars fail, on the
 rtl check alone, which is wrong on this design (section 4) and for which the
 own lockstep check stands in.
+
+6. Worst paths of the release run
+=================================
+
+The paths below come from the sign-off at commit 6d7e99c (section 5). Its
+reports are kept outside the repository, in the run's clone under
+``build/signoff/aoraki_lu/`` and ``build/signoff/aoraki_lu_eco/``
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``). Both folders are from
+that run. Each ``report.json`` holds the verdict OPEN, with 26 and 28 checks
+passed as in ``verdicts_6d7e99c.txt``, whereas the run at f8da454 gave FAIL.
+The run at f8da454 wrote to the same folders, so its path reports were
+overwritten and are not kept. Its worst slacks, in ``runs/signoff.csv`` of
+commit c17a88a, equal those of the run at 6d7e99c to 1 fs in both
+configurations. The ``--release`` run of section 5 wrote a folder of its
+own, and its twelve setup and hold reports are identical to those of the
+ECO configuration here. Trimmed excerpts of every path are in
+``runs/release/worst_paths.txt``.
+
+The worst path of each configuration, mode and check is listed in the table
+below. Setup is taken at SS, with a period of 1,250 ps in func and 10,000 ps
+in shift. Hold is worst at FF in every case. At SS and TT the worst hold
+slack is +15.7 and +8.6 ps on the closure and +20.1 and +14.6 ps after the
+leakage ECO.
+
++----------+-------+-----------+----------+----------------------------------------------------------+
+| Database | Mode  | Check     | Slack ps | Path                                                     |
++==========+=======+===========+==========+==========================================================+
+| closure  | func  | setup, SS | +67.1    | ``u_sequencer/cmd_pass`` to the enable of                |
+|          |       |           |          | ``g_lane[0].u_lane/g_bank[0].u_gate_panel_pins/u_icg``   |
++----------+-------+-----------+----------+----------------------------------------------------------+
+| closure  | func  | hold, FF  | +3.4     | port ``scan_in[3]`` to the SI pin of                     |
+|          |       |           |          | ``g_lane[0].u_lane/g_bank[0].panel_a[64]``               |
++----------+-------+-----------+----------+----------------------------------------------------------+
+| closure  | shift | setup, SS | +6,838.0 | port ``in_data[6]`` to the enable of                     |
+|          |       |           |          | ``u_ingress/u_gate_tag/u_icg``                           |
++----------+-------+-----------+----------+----------------------------------------------------------+
+| closure  | shift | hold, FF  | +3.4     | the path of func, on ``scan_clk``                        |
++----------+-------+-----------+----------+----------------------------------------------------------+
+| ECO      | func  | setup, SS | +1.0     | ``u_reciprocal/value_fraction[0]`` to the D pin of       |
+|          |       |           |          | ``u_reciprocal/remainder[11]``                           |
++----------+-------+-----------+----------+----------------------------------------------------------+
+| ECO      | func  | hold, FF  | +5.5     | ``g_lane[3].u_lane/u_fma/s3_operation[15]`` to the D pin |
+|          |       |           |          | of ``g_lane[3].u_lane/u_fma/s4_operation[15]``           |
++----------+-------+-----------+----------+----------------------------------------------------------+
+| ECO      | shift | setup, SS | +6,785.7 | port ``in_data[6]`` to the enable of                     |
+|          |       |           |          | ``u_ingress/u_gate_tag/u_icg``                           |
++----------+-------+-----------+----------+----------------------------------------------------------+
+| ECO      | shift | hold, FF  | +5.5     | the path of func, on ``scan_clk``                        |
++----------+-------+-----------+----------+----------------------------------------------------------+
+
+On the closure the worst setup path runs from the sequencer's ``cmd_pass``
+flip-flop through 17 cells of lane 0 to the enable of the clock gate of bank
+0's panel RAM pins. It is launched at 270.4 ps and arrives at 1,265.1 ps.
+The clock gates are sinks of the tree's top levels, so the gate's clock
+arrives at 162.2 ps, 108.2 ps before the launch clock, and the gating check
+adds 54.7 ps of setup time. The largest stages are ``load_slew5037``
+(BUFx16f, fanout 59, 103.8 ps), ``_06782_`` (INVx1, 80.3 ps) and
+``_07695_`` (OR5x2, 78.4 ps)::
+
+    Startpoint: u_sequencer/cmd_pass$_SDFF_PP0_
+    Endpoint: g_lane[0].u_lane/g_bank[0].u_gate_panel_pins/u_icg
+                                            1.3322   data required time
+                                           -1.2651   data arrival time
+                                            0.0671   slack (MET)
+
+After the ECO the worst setup path lies in the reciprocal unit, from
+``value_fraction[0]`` through both digit stages (25 cells) to
+``remainder[11]``. Its slack of +1.0 ps sits at the ECO's setup margin of
+1 ps (``ECO_SETUP_MARGIN`` in ``eco/eco.mk``), which the Vt swaps may use
+up::
+
+    Startpoint: u_reciprocal/value_fraction[0]$_DFF_P_
+    Endpoint: u_reciprocal/remainder[11]$_SDFF_PP0_
+                                            1.4496   data required time
+                                           -1.4486   data arrival time
+                                            0.0010   slack (MET)
+
+The closure's worst hold path runs from port ``scan_in[3]`` through a hold
+buffer and the port buffer to a scan input in lane 0, 35.8 ps after the
+reference clock of its input delay (142.7 ps). After the ECO the worst hold
+path is inside lane 3's FMA, between stage registers behind two different
+clock gates. The capture clock arrives 38.5 ps after the launch clock
+(170.5 against 132.0 ps), against 57.4 ps of data path through two hold
+buffers and an inverter. Its slack was the same on the closure, because
+it was under the ECO's hold margin of 6 ps at the start and the ECO lets no
+such endpoint lose slack::
+
+    Startpoint: scan_in[3] (input port clocked by core_clk)
+    Endpoint: g_lane[0].u_lane/g_bank[0].panel_a[64]$_DFF_P_
+                                            0.1751   data required time
+                                           -0.1785   data arrival time
+                                            0.0034   slack (MET)
+
+    Startpoint: g_lane[3].u_lane/u_fma/s3_operation[15]$_DFF_P_
+    Endpoint: g_lane[3].u_lane/u_fma/s4_operation[15]$_DFF_P_
+                                            0.1838   data required time
+                                           -0.1894   data arrival time
+                                            0.0055   slack (MET)
+
+In shift the worst setup path starts at port ``in_data[6]``, whose input
+delay is 2,500 ps, and ends at the enable of the ingress tag clock gate.
+The hold reports of shift list the same paths with the same figures as
+those of func. Both clocks are defined on port ``clk`` with a hold
+uncertainty of 10 ps, and the hold check does not depend on the period.
+
+The slack at the four endpoints above is given for both databases in the
+table below, from the per-endpoint slacks that the sign-off command writes
+beside its reports (``sta.tsv``).
+
++--------------------------------------------------------+-----------+---------+-------+
+| Endpoint                                               | Check     | Closure | ECO   |
++========================================================+===========+=========+=======+
+| ``g_lane[0].u_lane/g_bank[0].u_gate_panel_pins/u_icg`` | setup, SS | +67.1   | +7.4  |
++--------------------------------------------------------+-----------+---------+-------+
+| ``u_reciprocal/remainder[11]``, D                      | setup, SS | +85.2   | +1.0  |
++--------------------------------------------------------+-----------+---------+-------+
+| ``g_lane[0].u_lane/g_bank[0].panel_a[64]``, SI         | hold, FF  | +3.4    | +6.7  |
++--------------------------------------------------------+-----------+---------+-------+
+| ``g_lane[3].u_lane/u_fma/s4_operation[15]``, D         | hold, FF  | +5.5    | +5.5  |
++--------------------------------------------------------+-----------+---------+-------+
+
+The figures were read from the kept reports, and no timing was run again.
+The reports of the run at f8da454 could not be compared path by path.

@@ -3,12 +3,14 @@
 # ============================================================================
 
 import argparse
+import decimal
 import os
 import re
 import sys
 
 # odb exists only inside OpenROAD:
-#   openroad -python -exit -no_splash scripts/check_floorplan.py DB SETTINGS...
+#   openroad -python -exit -no_splash scripts/check_floorplan.py DB SETTINGS... [--pin-file FILE]
+#   openroad -python -exit -no_splash scripts/check_floorplan.py DB --write-bad KIND OUT.odb
 import odb
 
 # ----------------------------------------------------------------------------
@@ -27,6 +29,7 @@ SLVT_LIMIT        = 0.35
 SIGNAL_TOP_LAYER  = "M7"
 SIGNAL_LOW_LAYERS = ("M1", "M2")
 SUPPLY_LAYERS     = ("M8", "M9")
+PIN_FILE          = "flow/pins.tsv"
 
 PANEL_MASTER  = "fakeram_256x128"
 COLUMN_MASTER = "fakeregfile_64x64"
@@ -129,7 +132,7 @@ def check_utilization(block, informative):
     figure = (f"{100 * utilization:.1f}% ({area:.0f} of {free:.0f} um2, "
               f"target {100 * UTIL_TARGET:.0f} +/- {100 * UTIL_TOLERANCE:.0f}%)")
     if informative:
-        return figure + ", informative before RTL freeze", None
+        return figure + ", final after the clock tree and repair, reported only (judged on 3_place.odb)", None
     return figure, passed
 
 
@@ -237,6 +240,107 @@ def check_pins(block):
     if wrong:
         figure = f"{len(wrong)} wrong: " + ", ".join(wrong[:6])
     return figure, not wrong
+
+
+# ----------------------------------------------------------------------------
+# Fixed pins
+# ----------------------------------------------------------------------------
+
+PIN_COLUMNS = ("port", "layer", "edge", "x", "y", "width", "height")
+
+
+def read_pin_file(path):
+    """Layer, edge, centre and size in database units of each port."""
+    pins = {}
+    with open(path) as stream:
+        lines = [line.rstrip("\n") for line in stream if line.strip() and not line.startswith("#")]
+    if not lines or tuple(lines[0].split("\t")) != PIN_COLUMNS:
+        raise RuntimeError(f"{path} has no header row {' '.join(PIN_COLUMNS)}")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(PIN_COLUMNS):
+            raise RuntimeError(f"{path}: unreadable line '{line}'")
+        port, layer, edge = fields[:3]
+        figures = []
+        for field in fields[3:]:
+            value = decimal.Decimal(field) * UNITS
+            if value != value.to_integral_value():
+                raise RuntimeError(f"{path}: {port} {field} is off the database grid")
+            figures.append(int(value))
+        if port in pins:
+            raise RuntimeError(f"{path}: {port} twice")
+        pins[port] = (layer, edge, *figures)
+    if not pins:
+        raise RuntimeError(f"{path} names no pins")
+    return pins
+
+
+def pin_edge(box, die):
+    touches = {"south": box.yMin() == die.yMin(), "west": box.xMin() == die.xMin(),
+               "north": box.yMax() == die.yMax(), "east": box.xMax() == die.xMax()}
+    edges = [edge for edge, touching in touches.items() if touching]
+    return edges[0] if len(edges) == 1 else "none"
+
+
+def describe(layer, edge, x, y, width, height):
+    return f"{layer} {edge} at {um(x):.3f} {um(y):.3f} ({um(width):.3f} x {um(height):.3f})"
+
+
+def check_pin_file(block, path):
+    wanted = read_pin_file(path)
+    die = block.getDieArea()
+    wrong = []
+    seen = set()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        seen.add(name)
+        if name not in wanted:
+            wrong.append(f"{name} not in the file")
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if len(boxes) != 1:
+            wrong.append(f"{name} has {len(boxes)} shapes")
+            continue
+
+        # Centres doubled, so that a half-unit centre compares exactly
+        box = boxes[0]
+        layer, edge, x, y, width, height = wanted[name]
+        found = (box.getTechLayer().getName(), pin_edge(box, die), box.xMin() + box.xMax(),
+                 box.yMin() + box.yMax(), box.xMax() - box.xMin(), box.yMax() - box.yMin())
+        if found != (layer, edge, 2 * x, 2 * y, width, height):
+            wrong.append(f"{name} {describe(found[0], found[1], found[2] / 2, found[3] / 2, *found[4:])}, "
+                         f"file {describe(*wanted[name])}")
+    wrong += [f"{name} missing" for name in sorted(set(wanted) - seen)]
+    figure = f"{len(seen)} signal pins as in {path} (layer, edge, centre, size)"
+    if wrong:
+        figure = f"{len(wrong)} of {len(set(wanted) | seen)} differ from {path}: " + "; ".join(wrong[:2])
+    return figure, not wrong
+
+
+def write_bad(database, block, kind, path):
+    """One pin moved three tracks along its edge, or the clock pin two layers up."""
+    bterm = block.findBTerm("in_valid" if kind == "moved" else "clk")
+    bpin = bterm.getBPins()[0]
+    box = bpin.getBoxes()[0]
+    layer = box.getTechLayer()
+    bounds = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+    status = bpin.getPlacementStatus()
+    if kind == "moved":
+        step = 3 * layer.getPitch()
+        axis = 1 if layer.getDirection() == "HORIZONTAL" else 0
+        bounds[axis] += step
+        bounds[axis + 2] += step
+    else:
+        layer = database.getTech().findRoutingLayer(layer.getRoutingLevel() + 2)
+    odb.dbBPin.destroy(bpin)
+    bpin = odb.dbBPin.create(bterm)
+    odb.dbBox.create(bpin, layer, *bounds)
+    bpin.setPlacementStatus(status)
+    odb.write_db(database, path)
+    print(f"check_floorplan: bad input {kind}: {bterm.getName()} on {layer.getName()} at "
+          f"{' '.join(f'{um(value):.3f}' for value in bounds)}, written to {path}")
 
 
 # ----------------------------------------------------------------------------
@@ -425,10 +529,17 @@ def check_slvt(block):
 
 parser = argparse.ArgumentParser(prog="check_floorplan.py")
 parser.add_argument("database")
-parser.add_argument("settings", nargs="+", help="flow files that set the routing layers")
+parser.add_argument("settings", nargs="*", help="flow files that set the routing layers")
 parser.add_argument("--util-informative", action="store_true",
-                    help="report utilization without failing, before RTL freeze")
+                    help="report utilization without judging it, for the final database")
+parser.add_argument("--pin-file", default=PIN_FILE, help="fixed pins to compare with")
+parser.add_argument("--write-bad", nargs=2, metavar=("KIND", "OUT"),
+                    help="write a bad input (moved or layer) and stop")
 arguments = parser.parse_args(sys.argv[1:])
+if arguments.write_bad and arguments.write_bad[0] not in ("moved", "layer"):
+    parser.error(f"unknown bad input {arguments.write_bad[0]}")
+if not arguments.write_bad and not arguments.settings:
+    parser.error("no settings files")
 
 block = None
 if not os.path.isfile(arguments.database):
@@ -444,6 +555,11 @@ for path in arguments.settings:
     if not os.path.isfile(path):
         report("settings", f"{path} not found", False)
 
+if block is not None and arguments.write_bad:
+    UNITS = block.getDbUnitsPerMicron()
+    write_bad(database, block, *arguments.write_bad)
+    sys.exit(0)
+
 if block is not None:
     UNITS = block.getDbUnitsPerMicron()
     print(f"{'database':<14} {arguments.database}")
@@ -451,6 +567,7 @@ if block is not None:
     run("aspect ratio", check_aspect, block)
     run("keep-outs",    check_keepouts, block)
     run("pin sides",    check_pins, block)
+    run("pin file",     check_pin_file, block, arguments.pin_file)
     run("orientation",  check_orientation, block)
     run("macros flush", check_flush, block)
     run("scan chains",  check_scan, block)

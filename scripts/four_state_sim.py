@@ -171,7 +171,7 @@ def run_rtl(work, bench):
               f"--blackboxed-module ICGx1_ASAP7_75t_R {' '.join(files)} {ICG_MODEL} {' '.join(MACROS)}; "
               f"setattr -unset init; hierarchy -top {TOP}; proc; bwmuxmap; opt_clean; "
               f"write_verilog -noattr {elaborated}")
-    ok, output = run_tool(["yosys", "-q", "-m", "slang", "-p", script], os.path.join(work, "rtl_yosys.log"), TIMEOUT)
+    ok, output = run_tool(["yosys", "-q", "-p", script], os.path.join(work, "rtl_yosys.log"), TIMEOUT)
     if not ok:
         report("rtl", "elaborate", "yosys failed: " + (output.strip().splitlines() or ["?"])[-1][:60], False)
         return

@@ -176,9 +176,12 @@ module lu_core_smoke_tb #(
   // Turnaround monitor
   // ==========================================================================
 
+  // The counter is the bound checker's, so tb/lu_sequencer_check.sv must be
+  // compiled with this bench.
   always @(posedge clk) begin
-    if (dut.u_sequencer.turnaround_open && |dut.u_sequencer.lane_scale_enter) begin
-      $display("SMOKE column %0d turnaround %0d", dut.u_sequencer.column, dut.u_sequencer.turnaround);
+    if (dut.u_sequencer.u_sequencer_check.turnaround_open && |dut.u_sequencer.lane_scale_enter) begin
+      $display("SMOKE column %0d turnaround %0d", dut.u_sequencer.column,
+               dut.u_sequencer.u_sequencer_check.turnaround);
     end
   end
 

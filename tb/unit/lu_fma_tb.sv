@@ -17,7 +17,6 @@ module lu_fma_tb;
   logic [31:0] in_a;
   logic [31:0] in_b;
   logic [31:0] in_c;
-  logic        out_valid;
   logic [31:0] out_result;
 
   lu_fma dut (
@@ -29,7 +28,6 @@ module lu_fma_tb;
     .in_a       (in_a),
     .in_b       (in_b),
     .in_c       (in_c),
-    .out_valid  (out_valid),
     .out_result (out_result)
   );
 
@@ -105,12 +103,15 @@ module lu_fma_tb;
     pipe_valid[1] = in_valid & ~reset;
     pipe_index[1] = next - 1;
 
-    if (out_valid !== pipe_valid[LATENCY]) begin
+    // The FMA has no valid output. Its chain ends at the stage before the
+    // result, whose clock gate it enables.
+    if (dut.valid[LATENCY - 1] !== pipe_valid[LATENCY - 1]) begin
       errors++;
       if (errors <= 10) begin
-        $display("BENCH FAIL cycle %0d: out_valid %b, expected %b", cycle, out_valid, pipe_valid[LATENCY]);
+        $display("BENCH FAIL cycle %0d: valid[%0d] %b, expected %b", cycle, LATENCY - 1, dut.valid[LATENCY - 1],
+                 pipe_valid[LATENCY - 1]);
       end
-    end else if (out_valid) begin
+    end else if (pipe_valid[LATENCY]) begin
       if (out_result !== field(pipe_index[LATENCY], 4)) begin
         errors++;
         if (errors <= 10) begin

@@ -1,22 +1,23 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run_broadcast_check.sh: every bench run with the broadcast register checker
+# run_bound_checks.sh: every bench run with the bound checkers
 # ============================================================================
-# Usage: tb/run_broadcast_check.sh [--rtl DIR] [--work DIR] [--jobs N]
+# Usage: tb/run_bound_checks.sh [--rtl DIR] [--work DIR] [--jobs N]
 #
-# Builds aoraki_lu_tb with tb/lu_broadcast_check.sv bound into every lane and
-# runs each run that design.json lists, with the clock period it states. A run
-# passes when it ends in BENCH PASS, printed no BENCH FAIL or simulator error,
-# and the checker was bound. The target fails if any run fails.
+# Builds aoraki_lu_tb once with every checker below bound into the RTL and
+# runs each run that design.json lists, with the clock period it states. A
+# run passes when it ends in BENCH PASS, printed no BENCH FAIL or simulator
+# error, and every checker announced its binding. The target fails if any
+# run fails.
 #
 #   --rtl DIR    take the RTL files from DIR instead of rtl/ (same names)
-#   --work DIR   build and log folder (default build/broadcast_check)
+#   --work DIR   build and log folder (default build/bound_checks)
 #   --jobs N     compile jobs (default 1)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 rtl=rtl
-work=build/broadcast_check
+work=build/bound_checks
 jobs=1
 run_seconds=120
 while [ $# -gt 0 ]; do
@@ -24,9 +25,12 @@ while [ $# -gt 0 ]; do
     --rtl)  rtl=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
-    *) echo "run_broadcast_check: unknown argument $1"; exit 2 ;;
+    *) echo "run_bound_checks: unknown argument $1"; exit 2 ;;
   esac
 done
+
+# Each checker prints "NAME check: ... bound" once per instance
+checkers=(tb/lu_broadcast_check.sv tb/lu_lane_check.sv tb/lu_sequencer_check.sv)
 
 # ----------------------------------------------------------------------------
 # Files and runs from design.json
@@ -49,7 +53,7 @@ for plusargs in design["bench"]["plusargs"]:
     print("run", plusargs)
 EOF
 ); then
-  echo "run_broadcast_check: cannot read design.json"
+  echo "run_bound_checks: cannot read design.json"
   exit 1
 fi
 
@@ -58,10 +62,10 @@ bench_files=$(awk '$1 == "bench" {print $2}' <<< "$design")
 period=$(awk '$1 == "period" {print $2}' <<< "$design")
 top=$(awk '$1 == "top" {print $2}' <<< "$design")
 mapfile -t runs < <(awk '$1 == "run" {$1 = ""; sub(/^ /, ""); print}' <<< "$design")
-for file in $rtl_files; do
-  [ -f "$file" ] || { echo "run_broadcast_check: no RTL file $file"; exit 1; }
+for file in $rtl_files "${checkers[@]}"; do
+  [ -f "$file" ] || { echo "run_bound_checks: no file $file"; exit 1; }
 done
-[ "${#runs[@]}" -gt 0 ] || { echo "run_broadcast_check: design.json lists no run"; exit 1; }
+[ "${#runs[@]}" -gt 0 ] || { echo "run_bound_checks: design.json lists no run"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Build
@@ -73,10 +77,10 @@ start=$SECONDS
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
      --build-jobs "$jobs" --top-module "$top" -Mdir "$work/obj" -Itb \
      sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
-     $rtl_files tb/lu_broadcast_check.sv $bench_files \
+     $rtl_files "${checkers[@]}" $bench_files \
      > "$work/build.log" 2>&1; then
   tail -40 "$work/build.log"
-  echo "run_broadcast_check: build failed, see $work/build.log"
+  echo "run_bound_checks: build failed, see $work/build.log"
   exit 1
 fi
 echo "build: $((SECONDS - start)) s"
@@ -84,6 +88,12 @@ echo "build: $((SECONDS - start)) s"
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
+# extreme LOG PATTERN FIELD min|max: the extreme of a number in the lines
+extreme() {
+  grep -o -- "$2" "$1" | awk -v field="$3" '{print $field}' | sort -n |
+    if [ "$4" = min ]; then head -n 1; else tail -n 1; fi
+}
+
 failed=0
 passed=0
 for plusargs in "${runs[@]}"; do
@@ -93,35 +103,46 @@ for plusargs in "${runs[@]}"; do
   # shellcheck disable=SC2086
   timeout "$run_seconds" "$work/obj/V$top" $plusargs +period_ns="$period" > "$log" 2>&1
   status=$?
+
   # Verilator adds its own lines, starting with "- ", after the bench's last
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  bound=$(grep -c '^broadcast check: lane [0-9]* bound' "$log")
-  latest=$(grep -o 'loaded [0-9]* cycles after a pass command' "$log" | awk '{print $2}' | sort -n | tail -n 1)
-  fewest=$(grep -o 'unchanged for [0-9]* cycles after a copy' "$log" | awk '{print $3}' | sort -n | head -n 1)
+  bound=""
+  unbound=""
+  for checker in "${checkers[@]}"; do
+    label=${checker#tb/lu_}
+    label=${label%_check.sv}
+    count=$(grep -c "^$label check: .*bound$" "$log")
+    bound="$bound, $label $count"
+    [ "$count" -gt 0 ] || unbound="$unbound $label"
+  done
+  turnaround=$(extreme "$log" 'turnaround of [0-9]* cycles, the longest' 3 max)
+  boundaries=$(grep -o '[0-9]* pass boundaries without an idle cycle' "$log" | awk '{sum += $1} END {print sum + 0}')
+  latest=$(extreme "$log" 'loaded [0-9]* cycles after a pass command' 2 max)
+  fewest=$(extreme "$log" 'unchanged for [0-9]* cycles after a copy' 3 min)
+
   verdict=pass
   reason=""
-  if [ "$status" -ne 0 ]; then
+  if grep -q -E 'BENCH FAIL|%Error' "$log"; then
+    verdict=fail; reason=$(grep -m1 -E 'BENCH FAIL|%Error' "$log")
+  elif [ "$status" -ne 0 ]; then
     verdict=fail; reason="exit status $status"
-  elif grep -q 'BENCH FAIL' "$log"; then
-    verdict=fail; reason=$(grep -m1 'BENCH FAIL' "$log")
-  elif grep -q '%Error' "$log"; then
-    verdict=fail; reason=$(grep -m1 '%Error' "$log")
   elif [ "$last" != "BENCH PASS" ]; then
     verdict=fail; reason="last line is not BENCH PASS: $last"
-  elif [ "$bound" -eq 0 ]; then
-    verdict=fail; reason="the checker was not bound to any lane"
+  elif [ -n "$unbound" ]; then
+    verdict=fail; reason="not bound:$unbound"
   fi
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
-    echo "run $name: pass, $((SECONDS - start)) s, $bound lanes checked," \
-         "copy at most ${latest:-none} cycles after a pass command," \
+    echo "run $name: pass, $((SECONDS - start)) s, checkers bound${bound#,};" \
+         "turnaround at most ${turnaround:-none} cycles;" \
+         "$boundaries pass boundaries of 256-row panels without an idle cycle;" \
+         "copy at most ${latest:-none} cycles after a pass command;" \
          "register unchanged at least ${fewest:-none} cycles after a copy"
   else
     failed=$((failed + 1))
-    grep -m3 'broadcast register' "$log"
     echo "run $name: FAIL, $((SECONDS - start)) s: $reason (log $log)"
   fi
 done
 
-echo "broadcast: $passed passed, $failed failed"
+echo "checkers: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

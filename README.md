@@ -73,6 +73,20 @@ hardened block, so no flat-timing script is needed at this level; the
 Liberty models of the hand-off views are compared with flat timing of the
 block by `make check-liberty`.
 
+## Releases
+
+Each release is listed below with the sign-off verdicts of both
+configurations and the run that produced them. The worst setup and hold
+paths of each release are given in its record (for release 1.0, section 6
+of `runs/release.rst`).
+
+| Release | Commit  | Bin                | Closure (`aoraki_lu`) | Leakage ECO (`aoraki_lu_eco`) | Run |
+|---------|---------|--------------------|-----------------------|-------------------------------|-----|
+| 1.0     | d309bd8 | 800 MHz (1,250 ps) | SIGNOFF OPEN (rtl open as a 'tool:' row) | SIGNOFF OPEN (rtl open as a 'tool:' row) | c4 (`runs/release.rst`) |
+
+The repository as received holds no v1.0 tag, so releases are named by
+their commit, and release 1.0 stays buildable from commit d309bd8.
+
 ## Use
 
 The test command, which CI runs through `.ci/run`, is:
