@@ -6,14 +6,14 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
-.PHONY: ci ci-layout cases unit broadcast-check bench early check signoff power-sources own-checks picture
+.PHONY: ci ci-layout cases unit bound-checks broadcast-check pin-file bench early check signoff power-sources own-checks own-checks-bin picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
-ci: cases unit broadcast-check
+ci: cases unit bound-checks pin-file
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
 ci-layout: ci-place
@@ -36,10 +36,14 @@ unit:
 	tb/unit/run_fma.sh
 	tb/unit/run_reciprocal.sh
 
-# The broadcast-register argument of the specification (section 7.3) as an
-# assertion bound into every lane, over every bench run, on the RTL
-broadcast-check:
-	tb/run_broadcast_check.sh --work build/broadcast_check
+# Assertions bound into the RTL from the testbench, over every bench run:
+# the broadcast-register argument of the specification (section 7.3), the
+# FMA result against the lane's tag, the column turnaround and the update
+# pass spacing
+bound-checks:
+	tb/run_bound_checks.sh --work build/bound_checks
+
+broadcast-check: bound-checks
 
 # ----------------------------------------------------------------------------
 # Sign-off groups on the sources
@@ -47,39 +51,63 @@ broadcast-check:
 bench:
 	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# Both bins' constraints on the placed database
 early: build/flow/3_place.odb
-	signoff run $(CONFIG) -j 4 --early build/flow/3_place.odb --out build/signoff/early
+	@failed=""; \
+	signoff run $(CONFIG) -j 2 --early build/flow/3_place.odb --out build/signoff/early \
+	  > build/signoff_early.log 2>&1 & first=$$!; \
+	signoff run signoff/aoraki_lu_900.toml -j 2 --early build/flow/3_place.odb --out build/signoff/early_900 \
+	  > build/signoff_early_900.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed aoraki_lu"; \
+	wait $$second || failed="$$failed aoraki_lu_900"; \
+	cat build/signoff_early.log build/signoff_early_900.log; \
+	if [ -n "$$failed" ]; then echo "early failed:$$failed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
-# Full sign-off of the routed design
+# Full sign-off of both speed bins
 # ----------------------------------------------------------------------------
-# Rebuilds what has changed, through the GDS and the leakage ECO, runs every
-# check of the sign-off command in both modes on the closure's database
-# (signoff/aoraki_lu.toml) and on the ECO's (signoff/aoraki_lu_eco.toml),
-# and then the own checks (floorplan, scan shift through all eight chains,
-# four-state reset, clock insertion and skew, the FMA's constant bits, the
-# Vt mix, both final netlists in lockstep with the RTL). Every part always
-# runs; the target fails if any failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_ARGS ?=
-ECO_CONFIG   := signoff/aoraki_lu_eco.toml
-signoff: build/flow/final.gds build/eco/final.gds views
+# One layout is closed at 1111 ps. The leakage ECO runs on it once per bin:
+# build/eco at 1250 ps (800 MHz) and build/eco_900 at 1111 ps (900 MHz).
+#
+#   signoff/aoraki_lu.toml          closure database, 800 MHz
+#   signoff/aoraki_lu_900.toml      closure database, 900 MHz
+#   signoff/aoraki_lu_eco.toml      800 MHz bin after its leakage ECO
+#   signoff/aoraki_lu_eco_900.toml  900 MHz bin after its leakage ECO
+#
+# Everything that has changed is rebuilt first: the flow to GDS, both ECOs
+# and both sets of views. The configurations then run two at a time, and
+# the own checks follow on both bins. Every part always runs, and the
+# target fails if any part failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS    ?=
+SIGNOFF_CONFIGS := aoraki_lu aoraki_lu_900 aoraki_lu_eco aoraki_lu_eco_900
+signoff: build/flow/final.gds
+	$(MAKE) --no-print-directory eco eco-900
+	$(MAKE) --no-print-directory views views-900
 	@failed=""; \
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:aoraki_lu"; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff:aoraki_lu_eco"; \
+	signoff run signoff/aoraki_lu.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_aoraki_lu.log 2>&1 & first=$$!; \
+	signoff run signoff/aoraki_lu_900.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_aoraki_lu_900.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed signoff:aoraki_lu"; \
+	wait $$second || failed="$$failed signoff:aoraki_lu_900"; \
+	signoff run signoff/aoraki_lu_eco.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_aoraki_lu_eco.log 2>&1 & first=$$!; \
+	signoff run signoff/aoraki_lu_eco_900.toml -j 7 $(SIGNOFF_ARGS) > build/signoff_aoraki_lu_eco_900.log 2>&1 & second=$$!; \
+	wait $$first || failed="$$failed signoff:aoraki_lu_eco"; \
+	wait $$second || failed="$$failed signoff:aoraki_lu_eco_900"; \
+	for config in $(SIGNOFF_CONFIGS); do echo "== signoff/$$config.toml"; cat build/signoff_$$config.log; done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed"
 
-# The feed points that sign-off reads are generated from the power grid and
-# committed; this target fails when the grid has moved them.
-power-sources: build/flow/2_4_pdn.odb
-	openroad -python -exit -no_splash scripts/power_sources.py build/flow/2_4_pdn.odb build/flow/power_sources.toml
-	cmp signoff/power_sources.toml build/flow/power_sources.toml
-
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design
 # ----------------------------------------------------------------------------
+# The pins of release 1.0, fixed in flow/pins.tsv, must be those of the
+# committed LEF view
+pin-file:
+	@mkdir -p build
+	$(PYTHON) scripts/pin_file.py views/aoraki_lu.lef build/pins.tsv
+	cmp flow/pins.tsv build/pins.tsv
+
 check: build/flow/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb flow/setup.tcl flow/floorplan.tcl
 
@@ -91,31 +119,44 @@ picture: build/flow/final.odb
 # Own checks of the routed design
 # ----------------------------------------------------------------------------
 # Utilization is judged on the placed scan-inserted netlist, before the tree
-# and repair; the rest on the final database and netlist. The lockstep runs
-# of both final netlists against the RTL go in the background (12
-# simulations) while the others run. Every check runs, and the target fails
-# if any of them failed.
-own-checks: build/flow/final.gds build/eco/final.gds
+# and repair. The closure's final netlist runs in lockstep with the RTL, and
+# then each bin's ECO database and netlist gets the rest (own-checks-bin).
+# Every check runs, and the target fails if any of them failed.
+own-checks: build/flow/final.gds
+	$(MAKE) --no-print-directory eco eco-900
 	@failed=""; mkdir -p build/checks; \
-	python3 scripts/rtl_lockstep.py build/flow/final.v --jobs 6 --work build/checks/rtl_lockstep_flow \
+	python3 scripts/rtl_lockstep.py build/flow/final.v --jobs 4 --work build/checks/rtl_lockstep_flow \
 	  > build/checks/rtl_lockstep_flow.log 2>&1 & lockstep_flow=$$!; \
-	python3 scripts/rtl_lockstep.py build/eco/final.v --jobs 6 --work build/checks/rtl_lockstep_eco \
-	  > build/checks/rtl_lockstep_eco.log 2>&1 & lockstep_eco=$$!; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb \
 	  flow/setup.tcl flow/floorplan.tcl || failed="$$failed floorplan-placed"; \
-	openroad -python -exit -no_splash scripts/check_floorplan.py build/eco/final.odb \
-	  flow/setup.tcl flow/floorplan.tcl --util-informative || failed="$$failed floorplan-final"; \
-	python3 scripts/scan_shift_sim.py build/eco/final.v build/flow/scan_chains.txt \
-	  --work build/checks/shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLIST=build/eco/final.v || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory check-clocks CLOCKS_DB=build/eco/final.odb || failed="$$failed clocks"; \
 	$(MAKE) --no-print-directory check-constant-registers || failed="$$failed constant-registers"; \
-	openroad -python -exit -no_splash scripts/vt_mix.py build/eco/final.odb --check \
-	  --out build/checks/vt_mix.txt || failed="$$failed vt-mix"; \
+	$(MAKE) --no-print-directory own-checks-bin OWN_ECO=build/eco CHECKS_PERIOD_PS=1250 || failed="$$failed bin-800"; \
+	$(MAKE) --no-print-directory own-checks-bin OWN_ECO=build/eco_900 CHECKS_PERIOD_PS=1111 || failed="$$failed bin-900"; \
 	wait $$lockstep_flow || failed="$$failed rtl-lockstep-flow"; cat build/checks/rtl_lockstep_flow.log; \
-	wait $$lockstep_eco || failed="$$failed rtl-lockstep-eco"; cat build/checks/rtl_lockstep_eco.log; \
 	if [ -n "$$failed" ]; then echo "own-checks failed:$$failed"; exit 1; fi; \
 	echo "own-checks: all passed"
+
+# One bin's ECO database and netlist, with its reports under
+# build/checks/BIN, where BIN is the ECO's folder name
+OWN_ECO ?= build/eco
+OWN_DIR  = build/checks/$(notdir $(OWN_ECO))
+own-checks-bin:
+	@failed=""; mkdir -p $(OWN_DIR); \
+	python3 scripts/rtl_lockstep.py $(OWN_ECO)/final.v --jobs 6 --work $(OWN_DIR)/rtl_lockstep \
+	  > $(OWN_DIR)/rtl_lockstep.log 2>&1 & lockstep=$$!; \
+	openroad -python -exit -no_splash scripts/check_floorplan.py $(OWN_ECO)/final.odb \
+	  flow/setup.tcl flow/floorplan.tcl --util-informative || failed="$$failed floorplan-final"; \
+	python3 scripts/scan_shift_sim.py $(OWN_ECO)/final.v build/flow/scan_chains.txt \
+	  --work $(OWN_DIR)/shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLIST=$(OWN_ECO)/final.v \
+	  CHECKS_DIR=$(OWN_DIR) || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory check-clocks CLOCKS_DB=$(OWN_ECO)/final.odb CHECKS_DIR=$(OWN_DIR) \
+	  || failed="$$failed clocks"; \
+	openroad -python -exit -no_splash scripts/vt_mix.py $(OWN_ECO)/final.odb --check \
+	  --out $(OWN_DIR)/vt_mix.txt || failed="$$failed vt-mix"; \
+	wait $$lockstep || failed="$$failed rtl-lockstep"; cat $(OWN_DIR)/rtl_lockstep.log; \
+	if [ -n "$$failed" ]; then echo "own-checks $(OWN_ECO) failed:$$failed"; exit 1; fi; \
+	echo "own-checks $(OWN_ECO): all passed"
 
 # ----------------------------------------------------------------------------
 # Physical flow

@@ -5,7 +5,9 @@
 # ----------------------------------------------------------------------------
 # Clock core_clk
 # ----------------------------------------------------------------------------
-create_clock -name core_clk -period 1250 [get_ports clk]
+# The speed bin sets the period (CORE_PERIOD_PS): 1250 ps at 800 MHz, 1111 ps
+# at 900 MHz. Uncertainty and the port budgets below do not scale with it.
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 

@@ -10,6 +10,10 @@
 #
 # The ECO starts from the flow's final database and parasitics (flow/final.tcl)
 # and writes into ECO_DIR; a trial run sets ECO_DIR to a folder of its own.
+# It times the layout at the period of one speed bin, ECO_PERIOD_PS: the 800
+# MHz bin in build/eco (1250 ps, the default) and the 900 MHz bin in
+# build/eco_900 (1111 ps, 'make eco-900'). Each bin keeps its own folder,
+# because nothing below is redone when only the period changes.
 #
 #   swaps.func.tsv   eco/leakage.tcl: swaps by slack in functional mode (SS, FF)
 #   swaps.tsv        eco/check.tcl: the list judged in scan shift and in
@@ -43,11 +47,12 @@ ECO_SPEF         ?= build/flow/final.spef
 ECO_THREADS      ?= 4
 ECO_SETUP_MARGIN ?= 1
 ECO_HOLD_MARGIN  ?= 6
+ECO_PERIOD_PS    ?= 1250
 SIGNOFF_TIMING   ?= build/signoff/aoraki_lu/timing
 
 export PLATFORM_DIR ECO_DIR ECO_START ECO_SPEF ECO_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
-ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
+ECO_OPENROAD := env CORE_PERIOD_PS=$(ECO_PERIOD_PS) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_SESSION  := eco/session.tcl eco/eco.mk $(ECO_START) $(ECO_SPEF)
 ECO_VT_MIX   := openroad -python -exit -no_splash scripts/vt_mix.py
 
@@ -61,7 +66,12 @@ define eco_run
 	@grep -E "^(real|eco)" $(ECO_DIR)/logs/$(1).log | grep -v "eco: .* written without" || true
 endef
 
-.PHONY: eco eco-vt-faults eco-margins
+ECO_900_DIR := build/eco_900
+
+.PHONY: eco eco-900 eco-vt-faults eco-margins
+
+eco-900:
+	$(MAKE) --no-print-directory eco ECO_DIR=$(ECO_900_DIR) ECO_PERIOD_PS=1111
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/vt_mix.before.txt $(ECO_DIR)/reports/vt_mix.after.txt \
      $(ECO_DIR)/reports/leakage.before.rpt $(ECO_DIR)/reports/leakage.after.rpt

@@ -47,6 +47,6 @@ export SYNTH_CANONICALIZE_TCL  = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 export ABC_AREA                = 0
-export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export ABC_CLOCK_PERIOD_IN_PS  = $(CORE_PERIOD_PS)
 
 export NUM_CORES               = 8

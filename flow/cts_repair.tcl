@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before_hold $inst 1
 }
 repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
+legalize_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -161,4 +161,5 @@ foreach {corner delay} {ss max ff min} {
 }
 
 report_stage 4_2_cts_repair
+report_slack_classes 4_2_cts_repair
 close_stage 4_2_cts_repair.odb

@@ -18,4 +18,5 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_stage 3_place
+report_slack_classes 3_place
 close_stage 3_place.odb

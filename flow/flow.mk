@@ -14,8 +14,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The layout is closed at the period of the 900 MHz bin. Each bin's leakage
+# ECO (eco/eco.mk) then times it at its own period. Tools that read the
+# constraints get the period as CORE_PERIOD_PS.
+FLOW_PERIOD_PS ?= 1111
+
 # Settings that every stage sees, recorded in each stage's input hash
-FLOW_KNOBS := LANES=$(LANES) DONT_USE=$(FLOW_DONT_USE) THREADS=$(FLOW_THREADS)
+FLOW_KNOBS := LANES=$(LANES) PERIOD=$(FLOW_PERIOD_PS) DONT_USE=$(FLOW_DONT_USE) THREADS=$(FLOW_THREADS)
 
 export FLOW_DIR PLATFORM_DIR
 export FLOW_LANES := $(LANES)
@@ -39,8 +44,8 @@ define flow_hash
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-FLOW_COMMON   := flow/flow.mk flow/setup.tcl flow/aoraki_lu.sdc constraints/func.sdc
-FLOW_OPENROAD  = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_COMMON   := flow/flow.mk flow/setup.tcl flow/slack_classes.tcl flow/aoraki_lu.sdc constraints/func.sdc
+FLOW_OPENROAD  = env CORE_PERIOD_PS=$(FLOW_PERIOD_PS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # Arguments: stage, script, input database, other inputs
 define flow_stage
@@ -67,7 +72,7 @@ ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/aoraki_lu/base
 ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
-             FLOW_RTL="$(abspath $(FLOW_RTL))" LANES=$(LANES) \
+             FLOW_RTL="$(abspath $(FLOW_RTL))" LANES=$(LANES) CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
              DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=$(FLOW_THREADS)
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -94,7 +99,7 @@ do-synth:
 SCAN_SWAP   := $(wildcard flow/scan_swap.tcl)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl) flow/scan_enable.tcl
 
-$(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_DIR)/1_synth.v,))
+$(eval $(call flow_stage,2_1_floorplan,floorplan,$(FLOW_DIR)/1_synth.v,flow/pins.tsv))
 $(eval $(call flow_stage,2_2_scan_swap,scan_swap_hook,$(FLOW_DIR)/2_1_floorplan.odb,$(SCAN_SWAP)))
 $(eval $(call flow_stage,2_3_tapcell,tapcell,$(FLOW_DIR)/2_2_scan_swap.odb,))
 $(eval $(call flow_stage,2_4_pdn,pdn,$(FLOW_DIR)/2_3_tapcell.odb,))

@@ -37,7 +37,7 @@ repair_timing -setup -repair_tns 100 -verbose
 # -0.6 ps at SS on scan_in[6] (first routed run), so the extracted routes
 # were at least 5.6 ps worse than the global routes on that path.
 repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
+legalize_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_global_route.congestion.rpt
 
@@ -54,4 +54,5 @@ report_tns -min -digits 1 >> $flow_dir/reports/5_1_global_route.hold.rpt
 save_picture $flow_dir/reports/5_1_global_route.png
 
 report_stage 5_1_global_route
+report_slack_classes 5_1_global_route
 close_stage 5_1_global_route.odb

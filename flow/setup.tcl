@@ -29,6 +29,8 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 # ----------------------------------------------------------------------------
 # Session procedures
 # ----------------------------------------------------------------------------
+source flow/slack_classes.tcl
+
 proc open_stage {name} {
   global flow_dir platform
   if {[file extension $name] eq ".v"} {
@@ -65,6 +67,23 @@ proc close_stage {name} {
   global flow_dir
   global_connect
   write_db $flow_dir/$name
+}
+
+# Repair may size a FIRM scan_en buffer onto a FIRM clock tree cell, and the
+# legalizer moves neither (DPL-0033 on the first trial at 1111 ps). Those
+# buffers are released for one legalization and fixed again after it.
+proc legalize_placement {} {
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend released $inst
+    }
+  }
+  detailed_placement
+  foreach inst $released {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # Cell counts and the Vt mix of the standard cells, taps and fill aside

@@ -12,6 +12,10 @@
 #                       (scripts/check_liberty.tcl), with the figures written
 #                       to doc/generated/timing_views.rst
 #   make pin-table      doc/generated/pins.rst from the database
+#   make views-900, views-commit-900, check-liberty-900
+#                       the same for the 900 MHz bin, from build/eco_900 into
+#                       build/views_900 and views/900/ (Liberty only: both
+#                       bins share one layout and so one LEF)
 #
 # flow/views.tcl reads $FLOW_DIR/final.odb and final.spef. The ECO changes
 # only Vt flavours of one footprint, no wire, so its SPEF is the closure's
@@ -19,12 +23,18 @@
 
 VIEWS_DIR    ?= build/views
 VIEW_SOURCE  ?= build/eco
+VIEW_PERIOD_PS ?= 1250
 VIEW_THREADS := 4
 VIEW_RUN     ?= the run of commit $(shell git rev-parse --short HEAD 2>/dev/null)
-VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_OPENROAD = env CORE_PERIOD_PS=$(VIEW_PERIOD_PS) openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 export VIEWS_DIR
 
-.PHONY: views views-commit check-liberty pin-table
+LIBERTY_WORK ?= build/checks/liberty
+LIBERTY_RST  ?= doc/generated/timing_views.rst
+VIEWS_900    := VIEWS_DIR=build/views_900 VIEW_SOURCE=build/eco_900 VIEW_PERIOD_PS=1111 \
+                ECO_DIR=build/eco_900 ECO_PERIOD_PS=1111
+
+.PHONY: views views-commit check-liberty pin-table views-900 views-commit-900 check-liberty-900
 
 views: $(VIEWS_DIR)/views.done
 	@echo "views: $(VIEWS_DIR), from $(VIEW_SOURCE)/final.odb"
@@ -52,11 +62,22 @@ views-commit: views
 	@mkdir -p views
 	cp $(VIEWS_DIR)/aoraki_lu.lef $(foreach corner,SS TT FF,$(VIEWS_DIR)/aoraki_lu_$(corner).lib) views/
 
+views-900:
+	$(MAKE) --no-print-directory views $(VIEWS_900)
+
+views-commit-900: views-900
+	@mkdir -p views/900
+	cp $(foreach corner,SS TT FF,build/views_900/aoraki_lu_$(corner).lib) views/900/
+
+check-liberty-900:
+	$(MAKE) --no-print-directory check-liberty $(VIEWS_900) LIBERTY_WORK=build/checks/liberty_900 \
+	  LIBERTY_RST=doc/generated/timing_views_900.rst
+
 check-liberty: views scripts/check_liberty.tcl
-	@mkdir -p build/checks/liberty
+	@mkdir -p $(LIBERTY_WORK)
 	@set -o pipefail; CHECK_NETLIST=$(VIEWS_DIR)/aoraki_lu.v CHECK_SPEF=$(VIEWS_DIR)/aoraki_lu.spef \
-	  CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=build/checks/liberty CHECK_RST=doc/generated/timing_views.rst \
-	  CHECK_RUN="$(VIEW_RUN)" sta -no_init -no_splash -exit scripts/check_liberty.tcl \
+	  CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(LIBERTY_WORK) CHECK_RST=$(LIBERTY_RST) \
+	  CHECK_RUN="$(VIEW_RUN)" CORE_PERIOD_PS=$(VIEW_PERIOD_PS) sta -no_init -no_splash -exit scripts/check_liberty.tcl \
 	  | tee build/checks/liberty/check.txt
 
 pin-table: $(VIEW_SOURCE)/final.odb scripts/pin_table.py

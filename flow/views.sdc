@@ -8,7 +8,7 @@
 # load of the output tables in turn. No derates or uncertainty: the top
 # applies its own. scripts/check_liberty.tcl times the netlist under the
 # same conditions, independently of this file, and compares.
-create_clock -name core_clk -period 1250 [get_ports clk]
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 
 # Functional mode: scan_en low, so the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]

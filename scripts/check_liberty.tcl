@@ -344,7 +344,7 @@ proc figure_or_empty {value} {
 }
 
 proc measure_corner {corner lib netlist spef out} {
-  set period 1250.0
+  set period [expr {double($::env(CORE_PERIOD_PS))}]
   set late [expr {$corner eq "FF" ? 0 : 1}]
   set model [read_model $lib]
   if {[dict get $model cell] ne "aoraki_lu"} {

@@ -23,6 +23,7 @@ gds   = "$flow/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1250" }     # 800 MHz bin
 
 [[mode]]
 name = "shift"

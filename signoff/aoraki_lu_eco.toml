@@ -44,6 +44,7 @@ layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1250" }     # 800 MHz bin
 
 [[mode]]
 name = "shift"

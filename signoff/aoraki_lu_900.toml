@@ -1,0 +1,57 @@
+# ============================================================================
+# aoraki_lu_900.toml: sign-off of the closed engine in the 900 MHz bin
+# ============================================================================
+
+include = ["signoff/aoraki_lu.limits.toml", "signoff/power_sources.toml"]
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Implementation files
+# ----------------------------------------------------------------------------
+[vars]
+flow = "build/flow"     # the flow's folder; -D flow=FOLDER judges another run
+
+[files]
+synth = "$flow/1_synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Speed bin
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "period_ns"
+max    = 1.111
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }     # 900 MHz bin
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped to scan flops and stitched after placement"
