@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
-.PHONY: ci ci-layout cases unit bound-checks broadcast-check pin-file bench early check signoff power-sources own-checks own-checks-bin picture
+.PHONY: ci ci-layout cases unit unit-reciprocal-full bound-checks broadcast-check pin-file bench early check signoff power-sources own-checks own-checks-bin picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -35,6 +35,10 @@ cases:
 unit:
 	tb/unit/run_fma.sh
 	tb/unit/run_reciprocal.sh
+
+# The reciprocal over every fraction of its sweep exponents (about 6 minutes)
+unit-reciprocal-full:
+	tb/unit/run_reciprocal.sh --full
 
 # Assertions bound into the RTL from the testbench, over every bench run:
 # the broadcast-register argument of the specification (section 7.3), the

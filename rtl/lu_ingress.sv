@@ -150,9 +150,14 @@ module lu_ingress (
   logic configuration_clock;
   logic tag_clock;
 
+  // The gates of the configuration and the tag open on every header beat,
+  // and the decode of the beat from the input pins goes to the registers'
+  // inputs, away from the gates' earlier clock and longer setup. Only a
+  // panel's header is followed by a result, and no header is accepted
+  // between it and its result's last beat, so the tag of any header will do.
   lu_clock_gate u_gate_configuration (
     .clk         (clk),
-    .enable      ((accept && state == HEADER && configuration_good) || reset),
+    .enable      ((accept && state == HEADER) || reset),
     .test_enable (scan_en),
     .gated_clock (configuration_clock)
   );
@@ -161,7 +166,7 @@ module lu_ingress (
     if (reset) begin
       height <= 9'd256;
       width  <= 5'd16;
-    end else begin
+    end else if (configuration_good) begin
       height <= new_height;
       width  <= new_width;
     end
@@ -169,7 +174,7 @@ module lu_ingress (
 
   lu_clock_gate u_gate_tag (
     .clk         (clk),
-    .enable      (panel_header),
+    .enable      (accept && state == HEADER),
     .test_enable (scan_en),
     .gated_clock (tag_clock)
   );
@@ -194,15 +199,17 @@ module lu_ingress (
   assign beats_per_column = 7'((height + 9'd3) >> 2);
   assign final_beat       = column_end && last_column;
 
+  // Every header beat restarts the position, since only a panel header
+  // leads to DATA, and so the gate needs no decode of the beat.
   lu_clock_gate u_gate_position (
     .clk         (clk),
-    .enable      (panel_header || (accept && state == DATA)),
+    .enable      (accept && (state == HEADER || state == DATA)),
     .test_enable (scan_en),
     .gated_clock (position_clock)
   );
 
   always_ff @(posedge position_clock) begin
-    if (panel_header) begin
+    if (state == HEADER) begin
       column      <= 4'd0;
       slot        <= 6'd0;
       column_end  <= beats_per_column == 7'd1;

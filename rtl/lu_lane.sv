@@ -283,26 +283,44 @@ module lu_lane #(
     assign active_first   = pass_start || pass_first;
     assign use_u          = u_valid[g] && (pass_start || u_current);
 
-    // Lowest pending slot through a prefix OR, six levels deep
-    logic [63:0] below_any;
+    // Lowest pending slot through a prefix OR, six levels deep. It is found
+    // in both candidate masks, and the pass start only selects the result:
+    // cmd_pass comes from the sequencer late in the cycle, and ahead of the
+    // search it set the depth of the panel pins' clock gate enable.
+    logic [63:0] lower_below;
+    logic [63:0] pending_below;
+    logic [63:0] lower_lowest;
+    logic [63:0] pending_lowest;
+    logic [5:0]  lower_slot;
+    logic [5:0]  pending_slot;
 
     always_comb begin
-      below_any = {active_pending[62:0], 1'b0};
+      lower_below   = {lower_mask[62:0], 1'b0};
+      pending_below = {pending[62:0], 1'b0};
       for (int d = 1; d < 64; d = d * 2) begin
-        below_any = below_any | (below_any << d);
+        lower_below   = lower_below | (lower_below << d);
+        pending_below = pending_below | (pending_below << d);
       end
     end
 
-    assign lowest = active_pending & ~below_any;
+    assign lower_lowest   = lower_mask & ~lower_below;
+    assign pending_lowest = pending & ~pending_below;
 
     always_comb begin
-      lowest_slot = 6'd0;
+      lower_slot   = 6'd0;
+      pending_slot = 6'd0;
       for (int s = 0; s < 64; s++) begin
-        if (lowest[s]) begin
-          lowest_slot = lowest_slot | 6'(s);
+        if (lower_lowest[s]) begin
+          lower_slot = lower_slot | 6'(s);
+        end
+        if (pending_lowest[s]) begin
+          pending_slot = pending_slot | 6'(s);
         end
       end
     end
+
+    assign lowest      = pass_start ? lower_lowest : pending_lowest;
+    assign lowest_slot = pass_start ? lower_slot : pending_slot;
 
     assign op_slot    = use_u ? u_slot[6*g +: 6] : lowest_slot;
     assign op_word    = {active_k, op_slot[5:2]};

@@ -18,7 +18,7 @@ module lu_reciprocal (
   // Sequence
   // ==========================================================================
 
-  // Phase 1 to 6 produce two quotient digits each, phase 7 rounds. A start in
+  // Phase 1 to 6 produce one radix-16 digit each, phase 7 rounds. A start in
   // mid-operation reloads the operand and abandons the reciprocal in
   // progress, which then gives no done.
   logic [2:0] phase;
@@ -78,7 +78,7 @@ module lu_reciprocal (
   // ==========================================================================
 
   // The triple divisor is summed from the operand port so that phase 1 can
-  // already run two digits. The operand must therefore come straight from a
+  // already run a digit. The operand must therefore come straight from a
   // register, because the adder takes about half the period.
   logic        value_sign;
   logic [7:0]  value_exponent;
@@ -103,35 +103,25 @@ module lu_reciprocal (
   // ==========================================================================
 
   // Remainder and divisor carry 23 fraction bits, and the remainder starts
-  // at 1. The quotient of 1 by a divisor in [1, 2) lies in (1/2, 1], so
-  // twelve radix-4 digits give the 24-bit significand, whose leading one is
-  // not kept.
+  // at 1. The quotient of 1 by a divisor in [1, 2) lies in (1/2, 1], so six
+  // radix-16 digits give the 24-bit significand, whose leading one is not
+  // kept.
   logic [23:0] remainder;
   logic [22:0] quotient;
-  logic [1:0]  upper_digit;
-  logic [23:0] upper_remainder;
-  logic [1:0]  lower_digit;
-  logic [23:0] lower_remainder;
+  logic [3:0]  digit;
+  logic [23:0] next_remainder;
 
-  lu_reciprocal_digit u_upper_digit (
+  lu_reciprocal_digit u_digit (
     .remainder      (remainder),
     .divisor        (divisor),
     .divisor_triple (divisor_triple),
-    .digit          (upper_digit),
-    .next_remainder (upper_remainder)
-  );
-
-  lu_reciprocal_digit u_lower_digit (
-    .remainder      (upper_remainder),
-    .divisor        (divisor),
-    .divisor_triple (divisor_triple),
-    .digit          (lower_digit),
-    .next_remainder (lower_remainder)
+    .digit          (digit),
+    .next_remainder (next_remainder)
   );
 
   always_ff @(posedge digit_clock) begin
-    remainder <= start ? 24'h800000 : lower_remainder;
-    quotient  <= {quotient[18:0], upper_digit, lower_digit};
+    remainder <= start ? 24'h800000 : next_remainder;
+    quotient  <= {quotient[18:0], digit};
   end
 
   // ==========================================================================

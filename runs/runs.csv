@@ -49,3 +49,5 @@ rtl-untied-c4,2026-12-24,23e70e7,rtl check on run c4's final.odb with all 8332 S
 rtl-untied-c4-eco,2026-12-24,23e70e7,rtl check on run c4's leakage-ECO final.odb with all 8332 SI pins tied to scan_en and nothing else changed,4,,,,,,,,,every item passes; the stitched ECO database fails
 c4-signoff-6d7e99c,2026-12-24,6d7e99c,sign-off again on run c4's build (nothing rebuilt),4,59570,8497.4,67.1,0.0,3.4,,0,12.9,SIGNOFF OPEN for both configurations: rtl alone fails and stands under the 'tool:' rows; own checks all pass; lockstep of both final netlists against the RTL: 400274 cycles compared and no difference
 c4-release-bars,2026-12-24,6d7e99c,signoff run --release on the ECO configuration of run c4,4,59570,8497.4,1.0,0.0,5.5,,0,0.8,SIGNOFF FAIL: 29 passed; failed rtl (pending rows do not excuse a failure at a release)
+t900-1,2026-12-25,d309bd8 with the period as a variable,4_2_cts_repair (failed),4,58540,8418.2,-19.4,-286.3,,,,13.1,"release 1.0 at 1111 ps, nothing else changed; DPL-0033: repair sized a FIRM scan_en leaf buffer onto a FIRM clock-tree load (runs/trial_1111.rst)"
+t900-2,2026-12-25,d309bd8 with the period as a variable,5_1_global_route,4,59449,8486.0,8.5,0.0,0.0,0,,13.0,"as t900-1 with FIRM scan_en buffers released for legalization; worst by class: reciprocal +8.5, in_data[6] to the tag gate +12.3, cmd_pass to a panel pin gate +14.2, FMA +54.2 (runs/trial_1111.rst)"
