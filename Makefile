@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
-.PHONY: ci ci-layout cases unit unit-reciprocal-full bound-checks broadcast-check pin-file bench early check signoff power-sources own-checks own-checks-bin picture
+.PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check pin-file bench early check signoff power-sources own-checks own-checks-bin picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -39,6 +39,11 @@ unit:
 # The reciprocal over every fraction of its sweep exponents (about 6 minutes)
 unit-reciprocal-full:
 	tb/unit/run_reciprocal.sh --full
+
+# The reciprocal against that of release 1.0, by k-induction (about 3 minutes)
+reciprocal-equiv:
+	@mkdir -p build/formal
+	cd tests/formal && sby -f -d $(abspath build/formal/reciprocal) reciprocal_equiv.sby prove
 
 # Assertions bound into the RTL from the testbench, over every bench run:
 # the broadcast-register argument of the specification (section 7.3), the

@@ -30,7 +30,7 @@ CHECKS_OPENROAD    := env CORE_PERIOD_PS=$(CHECKS_PERIOD_PS) openroad -no_init -
 
 .PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
-.PHONY: check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks
+.PHONY: check-fault-constant-bit check-fault-lockstep check-fault-reciprocal-equiv check-fault-pins check-fault-bound-checks
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -84,7 +84,7 @@ endef
 
 BAD_DIR := $(CHECKS_DIR)/bad
 
-check-own-faults: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
+check-own-faults: check-fault-reciprocal-equiv check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
                   check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks \
                   eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
@@ -160,6 +160,20 @@ check-fault-pins:
 	@$(FLOORPLAN_CHECK) $(FAULT_DB) flow/setup.tcl flow/floorplan.tcl --util-informative --pin-file $(BAD_DIR)/missing.tsv \
 	  > $(BAD_DIR)/pins_missing.log 2>&1; echo $$? > $(BAD_DIR)/pins_missing.log.status
 	$(call expect_failure,pin-file-missing,$(BAD_DIR)/pins_missing.log,^pin file +cannot check: .*missing\.tsv.*FAIL$$)
+
+# The reciprocal's digit 13 taken when its trial subtraction is negative:
+# the proof against release 1.0 must find a counterexample
+check-fault-reciprocal-equiv:
+	@mkdir -p $(BAD_DIR)/reciprocal/rtl
+	@cp tests/formal/*.sv $(BAD_DIR)/reciprocal/
+	@cp sim/ICGx1_ASAP7_75t_R.sv rtl/lu_clock_gate.sv rtl/lu_reciprocal.sv $(BAD_DIR)/reciprocal/rtl/
+	@sed 's/assign fits\[k\]  = !trial\[k\]\[28\];/assign fits[k]  = (k == 13) ? trial[k][28] : !trial[k][28];/' \
+	  rtl/lu_reciprocal_digit.sv > $(BAD_DIR)/reciprocal/rtl/lu_reciprocal_digit.sv
+	@! cmp -s rtl/lu_reciprocal_digit.sv $(BAD_DIR)/reciprocal/rtl/lu_reciprocal_digit.sv
+	@sed 's|^\.\./\.\./.*/|rtl/|' tests/formal/reciprocal_equiv.sby > $(BAD_DIR)/reciprocal/reciprocal_equiv.sby
+	@cd $(BAD_DIR)/reciprocal && sby -f reciprocal_equiv.sby bmc > ../reciprocal_equiv.log 2>&1; \
+	  echo $$? > ../reciprocal_equiv.log.status
+	$(call expect_failure,reciprocal-equiv,$(BAD_DIR)/reciprocal_equiv.log,DONE .FAIL)
 
 # Lane 0's FMA stage-5 clock gate enabled by valid[3] instead of valid[4],
 # run on the short case

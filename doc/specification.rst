@@ -324,8 +324,12 @@ panel takes 19,829 cycles in RTL simulation.
 4. Timing
 =========
 
-The period is 1,250 ps. Less 30 ps of setup uncertainty and 5% OCV on data
-and clock paths, about 1,080 ps remain for clock-to-output, logic and setup.
+The engine is sold in two speed bins from one layout, 800 MHz (1,250 ps) and
+900 MHz (1,111 ps). The layout is closed at 1,111 ps, and each bin's leakage
+ECO then times it at its own period (section 6.5). The period reaches the
+constraints as the variable ``CORE_PERIOD_PS`` of mode func. At 1,111 ps,
+less 30 ps of setup uncertainty and 5% OCV on data and clock paths, about
+950 ps remain for clock-to-output, logic and setup.
 The FMA takes six stages: Booth recoding and exponent difference, two
 compressor stages, alignment and final compression, addition with
 leading-zero anticipation, and normalization with rounding. Bits 74:49 of
@@ -337,13 +341,46 @@ output is registered in its lane before any logic, and every macro input
 comes from a register. The multiplier and reciprocal broadcasts are
 registered in the middle of the die and again at each lane.
 
+The reciprocal forms one radix-16 quotient digit in each of phases 1 to 6 and
+rounds in phase 7. With partial remainder R and divisor significand D, a phase
+forms 16R - kD for every k from 1 to 15 at once and keeps the largest k whose
+difference is not negative, and that difference is the next remainder. The
+signs of the 15 differences form a thermometer code, which gives the digit
+and a one-hot select of the remainder. Each difference is 16R - 4jD - iD with
+k = 4j + i, so D and the triple divisor 3D, summed from the operand in the
+start cycle, are the only multiples needed. The step replaces two chained
+radix-4 steps, whose path from ``u_reciprocal/divisor_triple[6]`` to
+``u_reciprocal/remainder[9]`` was 26 cells deep and had 8.5 ps of slack at
+global route at 1,111 ps (trial t900-2, ``runs/trial_1111.rst``). The
+registers, the latency and every result are unchanged.
+
+Three other changes of the same trial take logic off the enables of clock
+gates. A gate's clock arrives about 110 ps ahead of its flip-flops', and its
+setup is about 55 ps, so an enable has about 140 ps less than a flip-flop's
+input. Each lane searches both candidate masks of its next operation for the
+lowest pending slot, and the start of a pass (``cmd_pass`` from the
+sequencer, +14.2 ps into the panel pin gate) only selects the 6-bit result.
+The ingress's configuration, tag and position gates open on every accepted
+header beat, and the decode of the packet kind and size from ``in_data``
+(+12.3 ps into the tag gate) moves to the registers' inputs. No cycle of the
+schedule changes.
+
 The input budget is 500 ps and the output budget 625 ps, both counted from
 the mean clock arrival at the registers, so 750 ps remain for an input path
 and 625 ps for an output path, less uncertainty and derates. Every input and
 every output, ``in_ready`` included, is held to them. No multicycle or false
-path is used. The constraints are ``constraints/func.sdc`` (mode func,
-``core_clk`` on ``clk``) and ``constraints/shift.sdc`` (mode shift,
+path is used in sign-off. The constraints are ``constraints/func.sdc`` (mode
+func, ``core_clk`` on ``clk``) and ``constraints/shift.sdc`` (mode shift,
 ``scan_clk`` on ``clk`` at 10 ns, 2.5 ns port budgets).
+
+The flow builds one layout for both modes from ``flow/aoraki_lu.sdc``, which
+is mode func with ``scan_en`` free, so that the shift paths through the scan
+inputs get hold repair. Its one exception checks the setup of paths from
+``scan_en`` over eight core periods, with their hold at the usual edge.
+Sign-off never times ``scan_en`` at the core period: mode func holds it at 0,
+and mode shift times it against the 10 ns scan clock. At 1,111 ps without
+the exception, repair sized a ``scan_en`` buffer onto a clock-tree cell
+(trial t900-1).
 
 5. Floorplan
 ============
@@ -644,6 +681,18 @@ boundaries of 256-row panels (105 in each 256 x 16 panel) have no idle
 cycle. The RAM assertions were seen to fire on a deliberately broken copy
 of the RTL, and each checker on a patched copy (section 7.4).
 
+The reciprocal has two unit benches. ``tb/unit/lu_reciprocal_tb.sv`` runs
+12,000 vectors with restarts. ``tb/unit/lu_reciprocal_sweep_tb.sv`` compares
+every result with the quotient and remainder of 2^47 / (2^23 + f) computed
+by integer arithmetic, for exponents 0, 1, 2, 126, 127, 128, 200, 252, 253,
+254 and 255 with both signs, back-to-back starts and abandoned starts. ``make
+unit`` runs every 64th fraction (1,441,792 results) and ``make
+unit-reciprocal-full`` every fraction (92,274,688 results, about 5 minutes).
+Both digests equal those of the reciprocal of release 1.0. ``make
+reciprocal-equiv`` proves the unit equal to that of release 1.0 by
+k-induction (``tests/formal/``, sby with yices): ``done`` in every cycle and
+``result`` at ``done``, from reset onwards, with ``scan_en`` at 0.
+
 7.3 Mutants and coverage
 ------------------------
 
@@ -703,6 +752,12 @@ Each was seen to fail on a bad input, as listed below.
 +--------------------------------+--------------------------------------------------------+
 | unit tests of the FMA and the  | a corrupted expected result, and for the FMA a valid   |
 | reciprocal                     | chain that skips a stage                               |
++--------------------------------+--------------------------------------------------------+
+| reciprocal vectors and sweep   | an RTL copy that takes digit 13 when its trial         |
+| (``make unit``)                | subtraction is negative (11,276 and 917,501 errors)    |
++--------------------------------+--------------------------------------------------------+
+| ``tests/formal/`` (``make      | the same RTL copy (the bounded search finds a          |
+| reciprocal-equiv``)            | counterexample)                                        |
 +--------------------------------+--------------------------------------------------------+
 | ``scripts/constant_registers`` | bit 200 of the FMA's stage-2 input claimed constant    |
 | ``.py``                        | (the solver finds a counterexample)                    |
