@@ -696,10 +696,11 @@ k-induction (``tests/formal/``, sby with yices): ``done`` in every cycle and
 7.3 Mutants and coverage
 ------------------------
 
-The sign-off mutant draw is caught in 30 of 30 cases and 17 of 20 in control
-logic. Two mutants that change only timing are caught by the per-panel cycle
-bound of the interface. Three survivors remain, and each was simulated by hand against all
-runs with every output port unchanged in every cycle:
+On the RTL of release 1.0 the sign-off mutant draw was caught in 30 of 30
+cases and 17 of 20 in control logic. Two mutants that change only timing are
+caught by the per-panel cycle bound of the interface. The three survivors of
+control logic remain in the current draw, and each was simulated by hand
+against all runs with every output port unchanged in every cycle:
 
 * the unload term in the clear of a lane's panel-word valid flag, which the
   last column's scale start has already cleared;
@@ -715,6 +716,37 @@ work, and a reciprocal finishing while the broadcast register is full. At
 four lanes a pass starts only when every bank has at most one operation
 left, and nothing fills the broadcast register between the start and the end
 of a reciprocal.
+
+The radix-16 reciprocal step of section 4 changed the draw. On its RTL the
+top-level bench catches 28 of 30 mutants in the all draw and 17 of 20 in
+control logic, with one of each proved equivalent. The survivor in
+``lu_reciprocal_digit`` holds bit 0 of 16R - 3D at 1 in trial 15. For an
+even fraction, a phase that chooses digit 15 then leaves a remainder one
+unit high, and the error grows sixteenfold in each later phase, so 35,448 of
+the 2^23 fractions get a different reciprocal. The unit benches of the
+reciprocal (``tb/unit/run_reciprocal.sh``) catch it, but only benches of the
+top count for mutants, and the top-level runs do not. The extra bench
+``tb/aoraki_lu_reciprocal_tb.sv`` streams case ``reciprocal_pivots`` and
+checks every result beat. The case has 32 panels of 1 to 4 columns and 2 to
+11 rows, whose 80 pivots are even fractions that take digit 15 in phases 1
+to 4, each of which changes the mutated unit's result. Below each pivot a
+power of two sits in a row that no update reaches, and its L entry is the
+reciprocal scaled exactly. The bench runs once, for 3,646 cycles, and is
+listed as ``[[extra_bench]]`` in the four sign-off configurations. With it
+the all draw is caught in 29 of 30. An extra bench does not count at a
+release, where the figure stays 28 of 30.
+
+The other survivor of the all draw holds bit 45 of ``lower_lowest`` in bank
+0 of lane 1 at 0, and that bit is never high where it is used.
+``lower_lowest`` marks the lowest set bit of ``lower_mask`` and is used only
+in the cycle that starts a pass. A panel start sets the mask bits below the
+bank's slot count, and each column's scale start clears at most one bit, the
+pivot's slot in the bank that holds it. Bit 45 is set only in a bank of 46
+slots or more, where bits 0 to 44 are set as well, and clearing all of them
+would take 45 pivot steps in one panel against at most 16. After power-up
+the mask is undefined until the first panel start, but no pass starts before
+a panel has loaded. The same holds for every bit above 16 in every bank.
+This is an argument from the RTL, not a formal proof.
 
 7.4 Own checks
 --------------

@@ -396,7 +396,67 @@ def reset():
     return case
 
 
-CASES = [workload, shapes, short, special, malformed, config_after, reset]
+# Pivot fractions of the reciprocal case. Each is even and its quotient takes
+# digit 15 in one of the first four radix-16 phases, where a remainder of
+# trial 15 that is one unit high reaches the rounded reciprocal. Every one
+# changes the result of the reciprocal unit with bit 0 of 16R - 3D stuck at 1.
+RECIPROCAL_PIVOTS = [
+    0x3AB60A, 0x032284, 0x008DF2, 0x4E22B0, 0x04F132, 0x051A10, 0x00DB26, 0x03B692,
+    0x3FA048, 0x1DB8E4, 0x05C40E, 0x03D972, 0x54CFBE, 0x2B6FB2, 0x0C1284, 0x0596F4,
+    0x2ADEF4, 0x03AACC, 0x01DBDA, 0x06DAB2, 0x066168, 0x78583E, 0x302F06, 0x03D648,
+    0x0786F8, 0x4CDAC8, 0x079D94, 0x1DF6CA, 0x0D6EAA, 0x126424, 0x645740, 0x08F80C,
+    0x02C094, 0x4CE922, 0x326476, 0x075A12, 0x08060A, 0x223E7C, 0x034EFA, 0x63FAB6,
+    0x039480, 0x076F24, 0x086240, 0x023C82, 0x05121E, 0x02858A, 0x035774, 0x004A00,
+    0x642AEE, 0x0044A0, 0x043E44, 0x4E0560, 0x2B6610, 0x06D812, 0x010788, 0x4A6EA2,
+    0x12C0E4, 0x048732, 0x08031A, 0x74992A, 0x3314E4, 0x4DBAEA, 0x013D58, 0x36168C,
+    0x2B9BAA, 0x12F5BC, 0x341A8A, 0x4E1584, 0x126E60, 0x05C170, 0x05D644, 0x0258CC,
+    0x639658, 0x0042B8, 0x05F576, 0x0698BA, 0x057BFE, 0x0729D2, 0x002E50, 0x12A34C,
+]
+
+
+def digit_fifteen(fraction):
+    quotient = (1 << 47) // ((1 << 23) | fraction)
+    return fraction % 2 == 0 and "f" in ("%06x" % quotient)[:4]
+
+
+def reciprocal_panel(seed, height, width, fractions):
+    """Column j's pivot carries fractions[j], and a row below it a power of two.
+
+    The pivot row and the power-of-two row of column j are zero left of j, so
+    no update reaches them, and L there is the reciprocal scaled exactly. The
+    other entries stay below 1, so each pivot of 4 or more wins its column.
+    Returns the panel and the pivot rows.
+    """
+    generator = random.Random(seed)
+    rows = list(range(height))
+    generator.shuffle(rows)
+    matrix = [[random_value(generator, -8, -1) for column in range(width)] for row in range(height)]
+    for column, fraction in enumerate(fractions):
+        assert digit_fifteen(fraction)
+        pivot, power = rows[column], rows[width + column]
+        for left in range(column):
+            matrix[pivot][left] = 0
+            matrix[power][left] = 0
+        matrix[pivot][column] = number(generator.getrandbits(1), generator.randint(2, 30), fraction)
+        matrix[power][column] = number(generator.getrandbits(1), generator.randint(-4, 0))
+    return matrix, rows[:width]
+
+
+def reciprocal_pivots():
+    case = Case("reciprocal_pivots", "small panels whose pivots take reciprocal digit 15")
+    pivots = list(RECIPROCAL_PIVOTS)
+    index = 0
+    while pivots:
+        width = min(1 + index % 4, len(pivots))
+        height = 2 * width + (index // 4) % 4
+        fractions, pivots = pivots[:width], pivots[width:]
+        matrix, pivot_rows = reciprocal_panel(800 + index, height, width, fractions)
+        case.configured_panel(height, width, matrix, check=permutation_is(pivot_rows))
+        index += 1
+    return case
+
+
+CASES = [workload, shapes, short, special, malformed, config_after, reset, reciprocal_pivots]
 
 
 # ============================================================================

@@ -71,6 +71,16 @@ stage  = "layout"
 reason = "flip-flops are swapped to scan flops and stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+# Small panels whose pivots make the reciprocal choose digit 15 with an even
+# fraction (tests/cases/reciprocal_pivots, from model/gen_cases.py).
+[[extra_bench]]
+top      = "aoraki_lu_reciprocal_tb"
+files    = ["tb/aoraki_lu_reciprocal_tb.sv"]
+plusargs = ["+test=reciprocal_pivots"]
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # 'make views' writes them into build/views from the ECO's database
