@@ -56,7 +56,9 @@ each budget.
 +-----------------------------+------------------+------------------+
 | outputs, max / min          | 625 ps / 0 ps    | 2.5 ns / 0 ns    |
 +-----------------------------+------------------+------------------+
-| clock period                | 1.25 ns          | 10 ns            |
+| clock period                | 1.25 ns (800     | 10 ns            |
+|                             | MHz), 1.111 ns   |                  |
+|                             | (900 MHz)        |                  |
 +-----------------------------+------------------+------------------+
 | input driver, output load   | BUFx4_ASAP7_75t_R, 10 fF            |
 +-----------------------------+-------------------------------------+
@@ -221,7 +223,17 @@ Each written file opens with a comment that names its generator, and none
 holds a date except the SPEF, whose header carries the time of extraction.
 The abstract and the three timing models are committed under ``views/``,
 and sign-off compares them with a new build (``[[rebuilt]]`` in
-``signoff/aoraki_lu.toml``).
+``signoff/aoraki_lu_eco.toml``).
+
+The two speed bins share the layout, the pins and the abstract, and differ
+in their Vt mix and so in their timing models. ``make views`` builds the 800
+MHz bin's views from ``build/eco`` (period 1,250 ps) and ``make views-900``
+the 900 MHz bin's from ``build/eco_900`` (period 1,111 ps) into
+``build/views_900``. The 900 MHz bin's timing models are committed under
+``views/900/`` and compared with a new build by
+``signoff/aoraki_lu_eco_900.toml``, whose rebuilt abstract must equal the
+one committed in ``views/``. The tile takes the models of the bin that it
+runs.
 
 **Parasitics.** The kit's extraction rules (``rcx_patterns.rules``) hold one
 model, so there is one RC corner: asked for three process corners,

@@ -141,44 +141,49 @@ below; the run record of the first synthesis has the figures.
 The estimates above came before the first synthesis. The lane count stays
 at four: at two lanes the throughput goal fails (19,829 cycles per panel
 against 12,000). The plan is therefore corrected to the four-lane synthesis
-of the RTL (``make synth``, flow of commit 93bcd98, which keeps every RTL
-flip-flop, report ``build/flow/reports/1_synth.cells.rpt``; the RTL of
-commit 0ddb51e, whose FMA constant bits are wired). The layout adds cells
-that no unit owns; they are planned and counted apart, since they follow
-from the clock tree, the hold margins of the RAMs and the repair, not from
-the function.
+of the RTL (``make synth``, which keeps every RTL flip-flop, report
+``build/flow/reports/1_synth.cells.rpt``), now that of commit b0eb344 with
+the changes of section 4 for 1,111 ps. The layout adds cells that no unit
+owns. They are planned and counted apart, since they follow from the clock
+tree, the hold margins of the RAMs and the repair, not from the function.
+The figures of release 1.0 (commit 0ddb51e's RTL, run c4) are given beside
+them.
 
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Part                        | Cells     | Area um2  | Note                                      |
-+=============================+===========+===========+===========================================+
-| Lane (x4), FMA included     | 11,731 to | 1,519 to  | FMA 5,636 to 5,879 cells, running maximum |
-|                             | 12,121    | 1,566     | 215                                       |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Permutation table           | 5,104     | 607.5     |                                           |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Reciprocal                  | 2,000     | 239.5     |                                           |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Sequencer                   | 1,276     | 155.3     |                                           |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Pivot reduction             | 1,075     | 140.5     |                                           |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Egress                      | 1,050     | 150.1     |                                           |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Ingress                     | 757       | 102.1     |                                           |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Synthesis, all units        | 58,835    | 7,546.0   | the planned logic size                    |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Scan                        | 0 added   | about +8% | flip-flops swapped in place to scan       |
-|                             |           |           | flip-flops, eight scan-in buffers         |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Clock tree                  | 1,911     |           | run c4 (runs/release.rst): 1,340 buffers  |
-|                             |           |           | and 571 balancing loads                   |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| scan_en tree                | 403       |           | buffers per bank stripe, run c4           |
-+-----------------------------+-----------+-----------+-------------------------------------------+
-| Hold buffers                | 981       |           | run c4: 891 after the tree (421 on scan   |
-|                             |           |           | SI hops), 90 on the global routes         |
-+-----------------------------+-----------+-----------+-------------------------------------------+
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Part                        | Cells     | Area um2  | 1.0 cells | Note                          |
++=============================+===========+===========+===========+===============================+
+| Lane (x4), FMA included     | 11,786 to | 1,520 to  | 11,731 to | FMA 5,668 to 5,828 cells,     |
+|                             | 12,104    | 1,561     | 12,121    | running maximum 215           |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Permutation table           | 5,183     | 616.4     | 5,104     |                               |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Reciprocal                  | 3,903     | 469.3     | 2,000     | radix-16 step 3,204 cells     |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Sequencer                   | 1,259     | 153.0     | 1,276     |                               |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Pivot reduction             | 1,027     | 129.7     | 1,075     |                               |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Egress                      | 1,050     | 150.1     | 1,050     |                               |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Ingress                     | 783       | 105.1     | 757       |                               |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Synthesis, all units        | 61,153    | 7,811.7   | 58,835    | the planned logic size        |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Scan                        | 0 added   | about +8% |           | flip-flops swapped in place   |
+|                             |           |           |           | to scan flip-flops, eight     |
+|                             |           |           |           | scan-in buffers               |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Clock tree                  | 1,911     |           |           | run c4 (runs/release.rst):    |
+|                             |           |           |           | 1,340 buffers and 571         |
+|                             |           |           |           | balancing loads               |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| scan_en tree                | 403       |           |           | buffers per bank stripe, run  |
+|                             |           |           |           | c4                            |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
+| Hold buffers                | 981       |           |           | run c4: 891 after the tree    |
+|                             |           |           |           | (421 on scan SI hops), 90 on  |
+|                             |           |           |           | the global routes             |
++-----------------------------+-----------+-----------+-----------+-------------------------------+
 
 The README sets the measured cell count against the synthesis figure, with
 the tree, hold and repair buffers counted apart.
@@ -579,12 +584,17 @@ first placement, with 15% SLVT). SLVT stays at or below 35% of standard cells at
 every stage. After timing closes, a leakage ECO (``eco/``, ``make eco``)
 swaps cells to a higher Vt by slack (SLVT to LVT, then LVT to RVT) on the
 frozen routed database; RVT is at least 30% and SLVT at most 35% of standard
-cells afterwards (``scripts/vt_mix.py --check``). A swap keeps the cell's
+cells afterwards (``scripts/vt_mix.py --check``). The ECO runs once for each
+speed bin on the one database closed at 1,111 ps, each at its bin's period:
+``make eco`` at 1,250 ps into ``build/eco`` and ``make eco-900`` at 1,111 ps
+into ``build/eco_900``. The 800 MHz bin has 139 ps more period to spend on
+higher-Vt cells, and the 900 MHz bin recovers what its slack allows. A swap keeps the cell's
 footprint, pins and wires, so the ECO needs no routing. Clock buffers, clock
 gates, cells on clock nets and the flip-flops keep their masters, so the
 tree's arrivals do not move. The ECO has its own sign-off configuration
-(``signoff/aoraki_lu_eco.toml``) whose ``[frozen]`` table holds logic,
-placement, pins, outline, ports and clock tree to the closure's database.
+(``signoff/aoraki_lu_eco.toml``, and ``signoff/aoraki_lu_eco_900.toml`` for
+the 900 MHz bin) whose ``[frozen]`` table holds logic, placement, pins,
+outline, ports and clock tree to the closure's database.
 
 Margins. Each endpoint keeps 1 ps of setup slack and 6 ps of hold slack, or,
 where it had less at the start, loses none. They come from the slack of
