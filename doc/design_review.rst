@@ -98,7 +98,7 @@ leakage ECO's netlist, gate simulation passed 24 of 24 runs, and the scan
 shift simulation passed all eight chains of the ECO's netlist. The
 broadcast-register argument behind the surviving control mutant 97 is an
 assertion bound into every lane and checked over every bench run
-(``tb/lu_broadcast_check.sv``, ``make broadcast-check``, in CI); it fails on
+(``tb/lu_broadcast_check.sv``, ``make bound-checks``, in CI); it fails on
 an RTL copy whose broadcast register is also loaded while a pass starts.
 
 In run c4 (``runs/release.rst``) the four-state run passed on the leakage
@@ -115,3 +115,27 @@ of ``make own-checks``) runs each final netlist beside the RTL over every
 case with three seeds and random scan inputs: on run c4 no output and no RAM
 access differed in 400,274 compared cycles, on either netlist. It is a
 simulation, not a proof.
+
+2. Speed grade
+==============
+
+The changes of the layout for 1,111 ps (specification section 4) keep the
+plan's units, pipeline stages, registers and schedule. The reciprocal forms
+the same four quotient bits a cycle in one radix-16 step, each lane searches
+two masks for their lowest slot where it searched one, and three clock
+gates of the ingress open on every header beat. No stage or duplicated
+register was added and no cycle moved, so the plan itself did not change
+and was not reviewed again. Each change is covered as follows.
+
++---------------------------------+----------------------------------------------------------+
+| Change                          | Covered by                                               |
++=================================+==========================================================+
+| radix-16 reciprocal step        | ``make reciprocal-equiv`` (proof against 1.0's unit),    |
+|                                 | unit vectors and fraction sweep, bench case              |
+|                                 | ``reciprocal_pivots`` (extra bench)                      |
++---------------------------------+----------------------------------------------------------+
+| lowest slot of both masks       | every bench run, the bound checkers (pass spacing), the  |
+|                                 | mutant draw                                              |
++---------------------------------+----------------------------------------------------------+
+| ingress gates on every header   | bench runs ``malformed``, ``config_after`` and ``reset`` |
++---------------------------------+----------------------------------------------------------+
