@@ -175,12 +175,28 @@ if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0 || $markers_before >
 
   set change [eco_changed_nets $snapshot]
   set nets [dict get $change nets]
+  set insts [dict get $change insts]
+
+  # The nets of the markers that the detailed route stage left are routed
+  # again, and their cells count as changed. In run d1 the router kept their
+  # wires and stopped on DRT-1231 at a pin nearby; the retry in eco_reroute
+  # clears the wires beside changed cells only.
+  foreach net [eco_marker_nets $flow_dir/reports/5_2_detail_route.drc.rpt] {
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ni $insts} {
+        lappend insts [$iterm getInst]
+      }
+    }
+  }
   set destroyed [eco_destroy_wires $nets]
   puts "eco: [dict get $change added] cells added, [dict get $change changed] resized or moved,\
     [dict get $change removed] removed; [llength $nets] nets to route again, $destroyed wires removed"
 
   set drc_report $flow_dir/reports/5_3_eco.drc.rpt
-  set markers [eco_reroute $drc_report [dict get $change insts]]
+  set markers [eco_reroute $drc_report $insts]
   puts "eco: $markers router markers left"
 }
 

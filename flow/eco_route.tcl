@@ -189,6 +189,30 @@ proc eco_marker_count {report} {
   return $markers
 }
 
+# Nets named in the markers of a router report
+proc eco_marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+      if {![string match "*srcs:*" $line]} {
+        continue
+      }
+      foreach word [split [string trim $line]] {
+        if {[string match net:* $word]} {
+          set net [$block findNet [string map {\\ {}} [string range $word 4 end]]]
+          if {$net ne "NULL"} {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+    close $stream
+  }
+  return [dict keys $nets]
+}
+
 # Incremental global route of the dirty nets, then the detailed router with
 # the settings of flow/detail_route.tcl. In a session that read the routed
 # database, the global grid counts every routed wire as a blockage (1.81
