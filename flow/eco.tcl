@@ -178,9 +178,8 @@ if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0 || $markers_before >
   set insts [dict get $change insts]
 
   # The nets of the markers that the detailed route stage left are routed
-  # again, and their cells count as changed. In run d1 the router kept their
-  # wires and stopped on DRT-1231 at a pin nearby; the retry in eco_reroute
-  # clears the wires beside changed cells only.
+  # again, and their cells count as changed, so that a retry of the router
+  # (eco_reroute) also clears the wires beside them.
   foreach net [eco_marker_nets $flow_dir/reports/5_2_detail_route.drc.rpt] {
     if {$net ni $nets} {
       lappend nets $net
@@ -196,7 +195,7 @@ if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0 || $markers_before >
     [dict get $change removed] removed; [llength $nets] nets to route again, $destroyed wires removed"
 
   set drc_report $flow_dir/reports/5_3_eco.drc.rpt
-  set markers [eco_reroute $drc_report $insts]
+  set markers [eco_reroute $drc_report $insts $flow_dir/logs/5_3_eco.log]
   puts "eco: $markers router markers left"
 }
 

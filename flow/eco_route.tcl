@@ -225,22 +225,50 @@ proc eco_marker_nets {report} {
 # left.
 #
 # A router on a routed database can stop with DRT-1231 (a pin without an
-# access point) on a net that was not touched, beside a new cell. The wires
-# of the nets of the cells next to the changed ones (insts) are then removed
-# as well, and the router runs once more.
-proc eco_reroute {drc_report {insts {}}} {
+# access point) on a net that was not touched. The wires of the nets beside
+# the changed cells (insts) are then removed, together with those beside the
+# cells whose pins the router named in the session's log, and the router
+# runs again, up to three times. In run d1 the pin lay 60 um from every
+# changed cell.
+proc eco_reroute {drc_report {insts {}} {log ""}} {
   global_route -end_incremental -allow_congestion -verbose
-  file delete -force $drc_report
-  if {[catch {detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 6 -verbose 1} message]} {
-    if {![string match "*1231*" $message] || $insts eq ""} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $drc_report
+    if {![catch {detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 6 -verbose 1} message]} {
+      break
+    }
+    if {![string match "*1231*" $message] || $attempt == 3} {
+      error $message
+    }
+    set insts [concat $insts [eco_access_failures $log]]
+    if {$insts eq ""} {
       error $message
     }
     set nets [eco_neighbour_nets $insts]
-    puts "eco: router stopped ($message); wires of [eco_destroy_wires $nets] nets beside the changed cells removed"
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 6 -verbose 1
+    puts "eco: router stopped ($message); wires of [eco_destroy_wires $nets] nets beside\
+      [llength $insts] cells removed"
   }
   return [eco_marker_count $drc_report]
+}
+
+# Cells whose pins the router reported without an access point (DRT-1231)
+proc eco_access_failures {log} {
+  set block [ord::get_db_block]
+  set insts {}
+  if {$log eq "" || ![file exists $log]} {
+    return $insts
+  }
+  set stream [open $log]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && $inst ni $insts} {
+        lappend insts $inst
+      }
+    }
+  }
+  close $stream
+  return $insts
 }
 
 # ----------------------------------------------------------------------------
