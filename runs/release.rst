@@ -201,7 +201,8 @@ output beats and 27 resets, no difference in an output or a RAM access
 
 At a release the pending rows do not excuse a failure, so rtl fails there.
 
-Release 1.0 is tagged (v1.0) on the commit that adds this record. It is not
+Release 1.0 is the commit that adds this record, d309bd8. The repository
+holds no release tag, so releases are named by their commit. It is not
 signed off: both verdicts are SIGNOFF OPEN and the release bars fail, on the
 rtl check alone, which is wrong on this design (section 4) and for which the
 own lockstep check stands in.

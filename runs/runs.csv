@@ -51,3 +51,7 @@ c4-signoff-6d7e99c,2026-12-24,6d7e99c,sign-off again on run c4's build (nothing 
 c4-release-bars,2026-12-24,6d7e99c,signoff run --release on the ECO configuration of run c4,4,59570,8497.4,1.0,0.0,5.5,,0,0.8,SIGNOFF FAIL: 29 passed; failed rtl (pending rows do not excuse a failure at a release)
 t900-1,2026-12-25,d309bd8 with the period as a variable,4_2_cts_repair (failed),4,58540,8418.2,-19.4,-286.3,,,,13.1,"release 1.0 at 1111 ps, nothing else changed; DPL-0033: repair sized a FIRM scan_en leaf buffer onto a FIRM clock-tree load (runs/trial_1111.rst)"
 t900-2,2026-12-25,d309bd8 with the period as a variable,5_1_global_route,4,59449,8486.0,8.5,0.0,0.0,0,,13.0,"as t900-1 with FIRM scan_en buffers released for legalization; worst by class: reciprocal +8.5, in_data[6] to the tag gate +12.3, cmd_pass to a panel pin gate +14.2, FMA +54.2 (runs/trial_1111.rst)"
+t900-a,2026-12-25,d309bd8 with the lane and tag-gate changes of b0eb344 and the flow's scan_en exception,5_1_global_route,4,59636,8491.6,7.8,0.0,0.0,0,,15.3,"judged the lane search of both masks and the tag gate: broadcast class +41.4 (t900-2 +14.2); worst now in_data[5] to the ingress position gate +7.8, configuration gate +28.3; reciprocal +25.9 (old step)"
+d1,2026-12-25,b0eb344 (clean checkout),5_1_global_route,4,61729,8742.3,10.0,0.0,0.0,0,,16.3,"1111 ps; synthesis 61153 cells; 3_place +44.7 ps at 57.0% utilization; 4_2_cts_repair +63.3 ps with 914 hold buffers; worst at global route the reciprocal +10.0, broadcast +35.1, ports +83.1 (runs/release_2_0.rst)"
+d1-route,2026-12-25,b0eb344 (clean checkout),5_2_detail_route,4,61729,8742.3,16.5,0.0,2.0,,3,16.3,"61 min on 12 threads; 3 M2 spacing markers on two clock leaf nets; setup and hold from the ECO stage's extraction before repair (SS, FF)"
+d1-eco-1,2026-12-25,990cdfe (eco.tcl and eco_route.tcl only),5_3_eco (failed),4,61729,8742.3,16.5,0.0,2.0,,,16.3,"reroute of the marker nets stopped on DRT-1231 at lane 1's s3_carry[20] SI (60 um away); retry cleared 195 nets beside the clock leaf flops; 6169 then 5542 markers; DRT-1231 again at the same pin"
