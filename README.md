@@ -75,7 +75,7 @@ run signoff/aoraki_lu.toml --only lock,design,bench,coverage,mutants`, takes
 the design from RTL through detailed placement at 1,111 ps, runs `signoff
 run --early` of both bins on the placed database and holds it to the
 floorplan, pin and scan targets (`scripts/check_floorplan.py`). It takes
-about 16 minutes on 15 cores.
+about 14 to 16 minutes on 15 cores.
 
 Other targets:
 
@@ -140,7 +140,7 @@ the mode, a leakage ECO, views and sign-off configuration for each bin, and
 `make signoff` over all four configurations and both bins' own checks; run
 d1 routed at 1,111 ps with setup met on extracted parasitics; the rtl check
 passing on run d1's netlist, so the pending list is empty; CI (`.ci/run` on
-a clean clone of d49f6c9: 15 min 45 s, pass).
+a clean clone of dbf452f with an empty HOME: 13 min 29 s, pass).
 
 Open:
 
