@@ -119,7 +119,11 @@ check passed on the stitched netlist (``aoraki_lu_900``, 6 of 6) and on the
 routed netlist (``aoraki_lu``, 6 of 6), so the two 'tool:' rows of release
 1.0 were removed from ``signoff/pending``; and the floorplan check passed on
 the placed database (10 of 10, utilization 57.0%, every pin as in
-``flow/pins.tsv``).
+``flow/pins.tsv``). The routed netlist (written from
+``5_2_detail_route.odb`` without fill and tap cells) ran in lockstep with
+the RTL over every case with three seeds (``scripts/rtl_lockstep.py``): 60
+of 60 runs passed, with no output or RAM access different in 411,866
+compared cycles.
 
 The ECO stage's timing read on the extracted routes before any repair:
 setup +16.5 ps at SS at 1,111 ps, hold +2.0 ps at FF and +16.1 ps at SS,

@@ -55,3 +55,4 @@ t900-a,2026-12-25,d309bd8 with the lane and tag-gate changes of b0eb344 and the 
 d1,2026-12-25,b0eb344 (clean checkout),5_1_global_route,4,61729,8742.3,10.0,0.0,0.0,0,,16.3,"1111 ps; synthesis 61153 cells; 3_place +44.7 ps at 57.0% utilization; 4_2_cts_repair +63.3 ps with 914 hold buffers; worst at global route the reciprocal +10.0, broadcast +35.1, ports +83.1 (runs/release_2_0.rst)"
 d1-route,2026-12-25,b0eb344 (clean checkout),5_2_detail_route,4,61729,8742.3,16.5,0.0,2.0,,3,16.3,"61 min on 12 threads; 3 M2 spacing markers on two clock leaf nets; setup and hold from the ECO stage's extraction before repair (SS, FF)"
 d1-eco-1,2026-12-25,990cdfe (eco.tcl and eco_route.tcl only),5_3_eco (failed),4,61729,8742.3,16.5,0.0,2.0,,,16.3,"reroute of the marker nets stopped on DRT-1231 at lane 1's s3_carry[20] SI (60 um away); retry cleared 195 nets beside the clock leaf flops; 6169 then 5542 markers; DRT-1231 again at the same pin"
+d1-lockstep,2026-12-25,dbf452f,lockstep of run d1's routed netlist (5_2_detail_route.odb) with the RTL,4,61729,,,,,,,,"scripts/rtl_lockstep.py over every case with three seeds: 60 of 60 runs pass; 411866 cycles compared and no output or RAM access differs (a simulation, not a proof)"

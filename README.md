@@ -37,7 +37,7 @@ and are estimates.
 | period                              | 1,250 ps; 900 MHz bin 1,111 ps | 1,250 ps            | 1,250 ps                | 1,111 ps                |
 | 256 x 16 panel, load to trailer     | 12,000 cycles         | 11,138                       | 11,138 (RTL)            | 11,138 (RTL)            |
 | column turnaround                   | 24 cycles             | 14                           | 14 (RTL)                | 14 (RTL)                |
-| bench runs, bit-exact to the model  | all pass              | 12 of 12, RTL and netlists   | 12 of 12 on the RTL; netlists not run | same          |
+| bench runs, bit-exact to the model  | all pass              | 12 of 12, RTL and netlists   | 12 of 12 on the RTL; routed netlist in lockstep with the RTL, no difference in 411,866 cycles; gate simulation not run | same |
 | mutants caught, all / control       | 26 of 30 / 14 of 20   | 30 of 30 / 17 of 20          | 28 of 30 / 17 of 20 (29 of 30 with the extra bench) | same |
 | line / branch coverage              | 90% / 90%             | 99.6% / 99.5%                | 99.6% / 99.5%           | same                    |
 | setup at SS, func                   | 0 ps                  | +67.1 ps; after the ECO +1.0 | closure not judged at 1,250 ps; ECO not run | closure +16.5 ps (flow's ECO stage, before repair); sign-off not run |
