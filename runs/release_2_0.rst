@@ -104,9 +104,15 @@ Each attempt cost a full pass of the router (12 and 20 min) and left more
 markers than it started with, since the router's first pass on a routed
 database moves wires everywhere. The second fix (commit 608038b) reads the
 stage's log for the pins that the router names in DRT-1231 and clears the
-wires beside their cells as well, for at most three attempts. It was
-started on the same routed database when this record was written, and its
-result is not part of it.
+wires beside their cells as well, for at most three attempts. On the same
+routed database it stopped at the same pin after two passes (2,824 and
+2,770 markers), then cleared the wires of 209 nets beside 29 cells (the 28
+flip-flops of the two clock nets and that one) and ran again, whose first
+pass left 6,214 markers. It was still running when this record was
+written, and its result is not part of it. A reroute that starts from a
+routed database moves wires everywhere in its first pass and needs the
+later passes to settle, so six passes may not bring it back to zero.
+Clearing the markers inside the detailed route stage is the alternative.
 
 4. What was not run
 ===================

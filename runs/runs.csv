@@ -56,3 +56,4 @@ d1,2026-12-25,b0eb344 (clean checkout),5_1_global_route,4,61729,8742.3,10.0,0.0,
 d1-route,2026-12-25,b0eb344 (clean checkout),5_2_detail_route,4,61729,8742.3,16.5,0.0,2.0,,3,16.3,"61 min on 12 threads; 3 M2 spacing markers on two clock leaf nets; setup and hold from the ECO stage's extraction before repair (SS, FF)"
 d1-eco-1,2026-12-25,990cdfe (eco.tcl and eco_route.tcl only),5_3_eco (failed),4,61729,8742.3,16.5,0.0,2.0,,,16.3,"reroute of the marker nets stopped on DRT-1231 at lane 1's s3_carry[20] SI (60 um away); retry cleared 195 nets beside the clock leaf flops; 6169 then 5542 markers; DRT-1231 again at the same pin"
 d1-lockstep,2026-12-25,dbf452f,lockstep of run d1's routed netlist (5_2_detail_route.odb) with the RTL,4,61729,,,,,,,,"scripts/rtl_lockstep.py over every case with three seeds: 60 of 60 runs pass; 411866 cycles compared and no output or RAM access differs (a simulation, not a proof)"
+d1-eco-2,2026-12-25,608038b (eco.tcl and eco_route.tcl only),5_3_eco (running at the stop),4,61729,8742.3,16.5,0.0,2.0,,,16.3,"DRT-1231 again at lane 1's s3_carry[20] SI after two passes (2824 then 2770 markers); retry cleared 209 nets beside 29 cells named by the marker nets and the log; its first pass left 6214 markers; not finished"

@@ -145,9 +145,10 @@ a clean clone of dbf452f with an empty HOME: 13 min 29 s, pass).
 Open:
 
 - run d1's ECO stage: the router left three M2 spacing markers on two clock
-  leaf nets, and the stage's reroute stopped on DRT-1231 (a scan input 60 um
-  away without an access point); the reroute that clears the wires beside
-  that pin is written but not yet run (`runs/release_2_0.rst`, section 3);
+  leaf nets, and the stage's reroute stopped on DRT-1231 at a scan input 60
+  um away; with the wires beside that pin cleared it was still running, at
+  6,214 markers after its first pass, when this README was written
+  (`runs/release_2_0.rst`, section 3);
 - the leakage ECO of each bin, the views of each bin, sign-off of the four
   configurations and the own checks on both bins have not run on run d1;
   release 2.0 waits for them;
