@@ -31,6 +31,7 @@ CHECKS_OPENROAD    := env CORE_PERIOD_PS=$(CHECKS_PERIOD_PS) openroad -no_init -
 .PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
 .PHONY: check-fault-constant-bit check-fault-lockstep check-fault-reciprocal-equiv check-fault-pins check-fault-bound-checks
+.PHONY: check-fault-eco-markers
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -86,7 +87,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reciprocal-equiv check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
                   check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks \
-                  eco-vt-faults
+                  check-fault-eco-markers eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -160,6 +161,21 @@ check-fault-pins:
 	@$(FLOORPLAN_CHECK) $(FAULT_DB) flow/setup.tcl flow/floorplan.tcl --util-informative --pin-file $(BAD_DIR)/missing.tsv \
 	  > $(BAD_DIR)/pins_missing.log 2>&1; echo $$? > $(BAD_DIR)/pins_missing.log.status
 	$(call expect_failure,pin-file-missing,$(BAD_DIR)/pins_missing.log,^pin file +cannot check: .*missing\.tsv.*FAIL$$)
+
+# The ECO stage's fresh check of the router's markers (flow/eco_route.tcl):
+# an M2 rectangle of another net drawn over the first marker of the detailed
+# route stage's report must stand as a marker
+FAULT_ROUTED_DB ?= build/flow/5_2_detail_route.odb
+FAULT_MARKERS   ?= build/flow/reports/5_2_detail_route.drc.rpt
+
+check-fault-eco-markers:
+	@mkdir -p $(BAD_DIR)
+	@set -o pipefail; FAULT_ROUTED_DB=$(FAULT_ROUTED_DB) FAULT_MARKERS=$(FAULT_MARKERS) FAULT_OUT=$(BAD_DIR)/eco_markers.tsv \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(CHECKS_OPENROAD) tests/faults/eco_markers.tcl > $(BAD_DIR)/eco_markers.log 2>&1 \
+	  || { tail -n 20 $(BAD_DIR)/eco_markers.log; exit 1; }
+	@line=$$(grep -E -m1 '^eco markers fault: [1-9][0-9]* of [0-9]+ markers stand' $(BAD_DIR)/eco_markers.log) \
+	  || { echo "fault eco-markers: NOT CAUGHT: $$(grep '^eco markers fault' $(BAD_DIR)/eco_markers.log)"; exit 1; }; \
+	  echo "fault eco-markers: caught: $$line"
 
 # The reciprocal's digit 13 taken when its trial subtraction is negative:
 # the proof against release 1.0 must find a counterexample

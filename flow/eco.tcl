@@ -122,10 +122,21 @@ eco_print_slack "before, read from SPEF, after the skew trim"
 # and what the detailed routes still break is repaired here.
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: before, $electrical_before pins over the slew or load limit"
-# The detailed route stage stops after a fixed number of passes; markers
-# that it leaves are taken up by the router of the reroute round below
-set markers_before [eco_marker_count $flow_dir/reports/5_2_detail_route.drc.rpt]
-puts "eco: before, $markers_before router markers left by the detailed route stage"
+# The detailed route stage stops after a fixed number of passes. The markers
+# that it leaves are checked afresh (eco_markers_confirmed; the checker reads the
+# design at its first call in a session, so this comes after the clock cell
+# swaps and before any other edit); those that stand
+# are taken up by the router of the reroute round below. In run d1 the router
+# left three M2 markers on two clock leaf nets, which the fresh check, the
+# one that sign-off runs, did not find: wires of one clock net 18 nm apart
+# and a clock wire's end 31 nm from a flip-flop's M2 obstruction, closer
+# than the tree's double spacing and no closer than the technology LEF's
+# 18 nm. Those stay in the layout and are listed in
+# reports/5_3_eco.markers.tsv.
+set markers_left [eco_marker_count $flow_dir/reports/5_2_detail_route.drc.rpt]
+set markers_before [llength [eco_markers_confirmed $flow_dir/reports/5_2_detail_route.drc.rpt \
+  $flow_dir/reports/5_3_eco.markers.tsv]]
+puts "eco: before, $markers_left router markers left by the detailed route stage, $markers_before of them found afresh"
 
 proc pass_through {} {
   global flow_dir

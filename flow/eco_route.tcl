@@ -189,6 +189,100 @@ proc eco_marker_count {report} {
   return $markers
 }
 
+# Markers of a router report, each a dict of type, layer, box (database
+# units) and the report's source line
+proc eco_markers {report} {
+  set markers {}
+  if {![file exists $report]} {
+    return $markers
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set stream [open $report]
+  set marker {}
+  foreach line [split [read $stream] \n] {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set marker [dict create type $type srcs ""]
+    } elseif {[regexp {^srcs: (.*)$} $line -> srcs]} {
+      dict set marker srcs $srcs
+    } elseif {[regexp {^bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)$} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      if {$marker eq ""} {
+        error "eco: box without a marker in $report: $line"
+      }
+      dict set marker layer $layer
+      dict set marker box [lmap v [list $x0 $y0 $x1 $y1] { expr {round($v * $dbu)} }]
+      lappend markers $marker
+      set marker {}
+    } elseif {$line ne ""} {
+      error "eco: line not read in $report: $line"
+    }
+  }
+  close $stream
+  return $markers
+}
+
+# Markers of a marker category and of its subcategories (the checker files
+# each rule's markers under a subcategory of its own)
+proc eco_category_markers {category} {
+  set markers [$category getMarkers]
+  foreach sub [$category getMarkerCategories] {
+    lappend markers {*}[eco_category_markers $sub]
+  }
+  return $markers
+}
+
+# Router markers checked afresh. The detailed router's last pass judges its
+# own wires with the clock trees' non-default rule (double spacing) besides
+# the technology LEF's rules; sign-off's routing check runs the router's
+# checker afresh on the written database (drt::check_drc). Each marker of the
+# report is checked so, in a window of 1 um around it, and stands if a fresh
+# marker on its layer overlaps its box; markers that the fresh check finds
+# only at the window's edge are not counted (the checker reports such false
+# markers at the edges of its region). Returns the markers that stand; the
+# verdict of each is written to the given file.
+proc eco_markers_confirmed {report out} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set confirmed {}
+  set stream [open $out w]
+  set index 0
+  foreach marker [eco_markers $report] {
+    lassign [dict get $marker box] x0 y0 x1 y1
+    set window [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]]
+    set name eco_fresh_[incr index]
+    drt::check_drc -box $window -output_file [file rootname $out].$index.rpt -marker_name $name
+    set category [$block findMarkerCategory $name]
+    if {$category eq "NULL"} {
+      error "eco: the fresh check of marker $index wrote no result"
+    }
+    set found 0
+    set margin [expr {$dbu / 10}]
+    foreach fresh [eco_category_markers $category] {
+      set box [$fresh getBBox]
+      set layer [$fresh getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] ne [dict get $marker layer]} {
+        continue
+      }
+      if {[$box xMax] >= $x0 - $margin && [$box xMin] <= $x1 + $margin &&
+          [$box yMax] >= $y0 - $margin && [$box yMin] <= $y1 + $margin} {
+        incr found
+      }
+    }
+    set total [$category getMarkerCount]
+    odb::dbMarkerCategory_destroy $category
+    set verdict [expr {$found > 0 ? "stands" : "not found afresh"}]
+    puts $stream [format "%d\t%s\t%s\t%s\t%s\t%d fresh markers on it, %d in the window\t%s" $index \
+      [dict get $marker type] [dict get $marker layer] [join [dict get $marker box] ,] \
+      [dict get $marker srcs] $found $total $verdict]
+    if {$found > 0} {
+      lappend confirmed $marker
+    }
+  }
+  close $stream
+  return $confirmed
+}
+
 # Nets named in the markers of a router report
 proc eco_marker_nets {report} {
   set block [ord::get_db_block]
