@@ -229,11 +229,11 @@ The two speed bins share the layout, the pins and the abstract, and differ
 in their Vt mix and so in their timing models. ``make views`` builds the 800
 MHz bin's views from ``build/eco`` (period 1,250 ps) and ``make views-900``
 the 900 MHz bin's from ``build/eco_900`` (period 1,111 ps) into
-``build/views_900``. The 900 MHz bin's timing models are committed under
-``views/900/`` and compared with a new build by
-``signoff/aoraki_lu_eco_900.toml``, whose rebuilt abstract must equal the
-one committed in ``views/``. The tile takes the models of the bin that it
-runs.
+``build/views_900``. The 900 MHz bin's abstract and timing models are
+committed under ``views/900/`` and compared with a new build by
+``signoff/aoraki_lu_eco_900.toml``. The two abstracts differ only in the
+title line that names their database. The tile takes the models of the bin
+that it runs.
 
 **Parasitics.** The kit's extraction rules (``rcx_patterns.rules``) hold one
 model, so there is one RC corner: asked for three process corners,

@@ -14,8 +14,7 @@
 #   make pin-table      doc/generated/pins.rst from the database
 #   make views-900, views-commit-900, check-liberty-900
 #                       the same for the 900 MHz bin, from build/eco_900 into
-#                       build/views_900 and views/900/ (Liberty only: both
-#                       bins share one layout and so one LEF)
+#                       build/views_900 and views/900/
 #
 # flow/views.tcl reads $FLOW_DIR/final.odb and final.spef. The ECO changes
 # only Vt flavours of one footprint, no wire, so its SPEF is the closure's
@@ -67,7 +66,7 @@ views-900:
 
 views-commit-900: views-900
 	@mkdir -p views/900
-	cp $(foreach corner,SS TT FF,build/views_900/aoraki_lu_$(corner).lib) views/900/
+	cp build/views_900/aoraki_lu.lef $(foreach corner,SS TT FF,build/views_900/aoraki_lu_$(corner).lib) views/900/
 
 check-liberty-900:
 	$(MAKE) --no-print-directory check-liberty $(VIEWS_900) LIBERTY_WORK=build/checks/liberty_900 \

@@ -77,7 +77,7 @@ configurations: setup at SS +67.1 ps (after the leakage ECO +1.0 ps), hold
 +3.4 ps (after the ECO +5.5 ps), electrical, routing, DRC, LVS, IR drop
 1.31% (8.3 mV), gate simulation 24 of 24, equiv, crossings, the ECO's
 ``[frozen]`` and ``[[rebuilt]]`` items. Power 62.1 mW (ECO 61.3 mW), cell
-area 8,497.4 um2, wire 388,693 um (``runs/signoff.csv``); the power and drop
+area 8,497.4 um2, wire 388,693 um (``runs/release/signoff_1_0.csv``, a copy of ``runs/signoff.csv`` at d309bd8); the power and drop
 figures rest on the RAMs' typical-only views and are estimates.
 
 rtl fails with::
@@ -187,7 +187,7 @@ ran both configurations and the own checks (34 min 48 s). Verdicts
 
 rtl fails with the same four points and 23 unpaired registers as in section
 2, all under the 'tool:' rows; every other check passes with the figures of
-section 2 (``runs/signoff.csv`` came out unchanged). Own checks
+section 2 (``runs/signoff.csv`` came out unchanged, kept as ``runs/release/signoff_1_0.csv``). Own checks
 (``runs/release/own_checks_6d7e99c.txt``): all pass, the lockstep run among
 them on both final netlists: 54 of 54 items each, 21 simulations (7 cases,
 seeds 1 to 3), 400,274 cycles compared with 37,765 input beats, 32,885

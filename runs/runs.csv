@@ -57,3 +57,6 @@ d1-route,2026-12-25,b0eb344 (clean checkout),5_2_detail_route,4,61729,8742.3,16.
 d1-eco-1,2026-12-25,990cdfe (eco.tcl and eco_route.tcl only),5_3_eco (failed),4,61729,8742.3,16.5,0.0,2.0,,,16.3,"reroute of the marker nets stopped on DRT-1231 at lane 1's s3_carry[20] SI (60 um away); retry cleared 195 nets beside the clock leaf flops; 6169 then 5542 markers; DRT-1231 again at the same pin"
 d1-lockstep,2026-12-25,dbf452f,lockstep of run d1's routed netlist (5_2_detail_route.odb) with the RTL,4,61729,,,,,,,,"scripts/rtl_lockstep.py over every case with three seeds: 60 of 60 runs pass; 411866 cycles compared and no output or RAM access differs (a simulation, not a proof)"
 d1-eco-2,2026-12-25,608038b (eco.tcl and eco_route.tcl only),5_3_eco (running at the stop),4,61729,8742.3,16.5,0.0,2.0,,,16.3,"DRT-1231 again at lane 1's s3_carry[20] SI after two passes (2824 then 2770 markers); retry cleared 209 nets beside 29 cells named by the marker nets and the log; its first pass left 6214 markers; not finished"
+d1-eco-3,2026-12-25,e6d3b85,5_3_eco to final.gds,4,61729,8742.3,16.5,0.0,2.0,,0 found afresh (3 router markers),16.3,"the router's three markers checked afresh with drt::check_drc in a 1 um window: none stands (clock double spacing only; 18 nm LEF spacing met); no reroute; 5 clock-cell Vt swaps of the skew trim (41.0 -> 35.4 ps); database in 3 min; func at FF hold +0.9 ps"
+d1-eco-800,2026-12-25,e6d3b85,leakage ECO at 1250 ps (build/eco),4,61729,,1.3,,3.1,,,0.5,"14228 swaps; RVT 61.1% -> 83.4%; leakage at SS 1.955 -> 1.396 mW, TT 1.158 -> 1.069 mW (RAMs 1.031 of it, typical-only views)"
+d1-eco-900,2026-12-25,e6d3b85,leakage ECO at 1111 ps (build/eco_900),4,61729,,1.1,,3.1,,,0.8,"13892 swaps; RVT 61.1% -> 82.1%; leakage at SS 1.955 -> 1.410 mW, TT 1.158 -> 1.071 mW (RAMs 1.031 of it, typical-only views)"

@@ -24,6 +24,10 @@ gds   = "$flow/final.gds"
 figure = "period_ns"
 max    = 1.111
 
+# The workload run at the bin's own clock
+[power]
+workload = "test=workload +period_ns=1.111"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
