@@ -325,12 +325,13 @@ before any logic (``doc/specification.rst``, section 4).
 9. Figures of the present run
 =============================
 
-The present run is run c4 (``runs/release.rst``): the flow of commit
-524530c to ``build/flow/final.odb`` and the leakage ECO's
-``build/eco/final.odb``, which the views are written from. The ECO swaps
-Vt flavours only, so pins, wires and parasitics are the closure's. After a
-new layout, run the generators again and replace the figures of
-section 9.3.
+The present run is run d1 of release 2.0 (``runs/release_2_0.rst``): the
+flow of commit e6d3b85 at 1,111 ps to ``build/flow/final.odb``, and the
+leakage ECO of each bin, ``build/eco/final.odb`` (800 MHz) and
+``build/eco_900/final.odb`` (900 MHz), which the views are written from.
+The ECO swaps Vt flavours only, so pins, wires and parasitics are the
+closure's and the same in both bins. After a new layout, run the
+generators again and replace the figures of section 9.3.
 
 9.1 Pins and supply grid
 ------------------------
@@ -361,40 +362,40 @@ netlist, SPEF and timing models; the include names the run it was made on.
 9.3 From the clock check and sign-off
 -------------------------------------
 
-The clock check is ``scripts/check_clocks.tcl`` on ``build/eco/final.odb``
+The clock check is ``scripts/check_clocks.tcl`` on each bin's ECO database
 with the SPEF and ``constraints/func.sdc`` (with its BUFx4 driver on
 ``clk``, derates removed), one corner per session
-(``build/checks/clocks_SS.log``, ``_TT.log``, ``_FF.log``). Sign-off figures
-are from ``runs/release.rst`` and ``runs/signoff.csv``.
+(``build/checks/eco*/clocks_SS.log``, ``_TT.log``, ``_FF.log``). The clock
+tree is the closure's in both bins, so the clock figures below hold for
+both. The table lists them for run d1.
 
 +-----------------------------------------+---------------------------------------------------+
-| Figure                                  | Run c4                                            |
+| Figure                                  | Run d1, both bins                                 |
 +=========================================+===================================================+
-| latest clock at a flip-flop (clock      | SS 262.0 ps, TT 199.7 ps, FF 166.6 ps; plan 300   |
+| latest clock at a flip-flop (clock      | SS 273.2 ps, TT 207.9 ps, FF 174.5 ps; plan 300   |
 | check)                                  | ps                                                |
 +-----------------------------------------+---------------------------------------------------+
-| mean of the latest arrivals at the      | SS 255.1 ps, TT 193.5 ps, FF 159.3 ps             |
+| mean of the latest arrivals at the      | SS 266.2 ps, TT 201.7 ps, FF 166.0 ps             |
 | flip-flops (clock check)                |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| skew, latest late less earliest early   | SS 35.6 ps, TT 30.1 ps, FF 29.1 ps; plan 40 ps    |
+| skew, latest late less earliest early   | SS 35.4 ps, TT 27.9 ps, FF 27.3 ps; plan 40 ps    |
 | arrival at a flip-flop (clock check)    |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the func budgets      | SS 246.6 ps, TT 184.1 ps, FF 148.2 ps             |
+| mean arrival that the func budgets      | SS 257.5 ps, TT 192.2 ps, FF 154.6 ps             |
 | count from (``aoraki_lu.func.sdc``      |                                                   |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the shift budgets     | SS 247.2 ps, TT 185.5 ps, FF 149.9 ps, with       |
+| mean arrival that the shift budgets     | SS 258.1 ps, TT 193.5 ps, FF 156.5 ps, with       |
 | count from (``aoraki_lu.shift.sdc``     | ``scan_en`` high                                  |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| RAM clock pins against the flip-flop    | 65 to 85 ps ahead at SS, 45 to 60 ps at TT, 35 to |
-| mean (clock check)                      | 47 ps at FF                                       |
+| RAM clock pins against the flip-flop    | 66 to 83 ps ahead at SS, 48 to 58 ps at TT, 37 to |
+| mean (clock check)                      | 44 ps at FF                                       |
 +-----------------------------------------+---------------------------------------------------+
-| static IR drop (sign-off)               | VDD 1.10% (7.0 mV), VSS 1.31% (8.3 mV), against   |
-|                                         | 3%                                                |
-+-----------------------------------------+---------------------------------------------------+
-| power at SS, workload (sign-off)        | 62.1 mW (estimate: the RAMs' views are typical)   |
-+-----------------------------------------+---------------------------------------------------+
-| worst setup at SS and hold (sign-off,   | +67.1 ps and +3.4 ps                              |
-| closure database)                       |                                                   |
-+-----------------------------------------+---------------------------------------------------+
+
+The sign-off figures of each bin (slack by mode and corner, Vt mix,
+leakage, workload power, IR drop per rail, cells and utilization) are
+given in the following table, next to those of release 1.0. Power, leakage
+and drop include the RAMs and are estimates.
+
+.. include:: generated/bin_figures.rst

@@ -60,3 +60,6 @@ d1-eco-2,2026-12-25,608038b (eco.tcl and eco_route.tcl only),5_3_eco (running at
 d1-eco-3,2026-12-25,e6d3b85,5_3_eco to final.gds,4,61729,8742.3,16.5,0.0,2.0,,0 found afresh (3 router markers),16.3,"the router's three markers checked afresh with drt::check_drc in a 1 um window: none stands (clock double spacing only; 18 nm LEF spacing met); no reroute; 5 clock-cell Vt swaps of the skew trim (41.0 -> 35.4 ps); database in 3 min; func at FF hold +0.9 ps"
 d1-eco-800,2026-12-25,e6d3b85,leakage ECO at 1250 ps (build/eco),4,61729,,1.3,,3.1,,,0.5,"14228 swaps; RVT 61.1% -> 83.4%; leakage at SS 1.955 -> 1.396 mW, TT 1.158 -> 1.069 mW (RAMs 1.031 of it, typical-only views)"
 d1-eco-900,2026-12-25,e6d3b85,leakage ECO at 1111 ps (build/eco_900),4,61729,,1.1,,3.1,,,0.8,"13892 swaps; RVT 61.1% -> 82.1%; leakage at SS 1.955 -> 1.410 mW, TT 1.158 -> 1.071 mW (RAMs 1.031 of it, typical-only views)"
+d1-signoff-900-1,2026-12-25,e6d3b85,signoff run aoraki_lu_900 on the closure,4,61729,8742.3,16.5,0.0,0.7,,0,16.3,"SIGNOFF FAIL: power and ir only (the workload ran clk at 1.25 ns against the mode's 1.111 ns); routing passed with the three router markers not judged (LEF spacing)"
+d1-signoff,2026-12-25,089d106,signoff run of the four configurations (--record),4,61729,8742.3,16.5,0.0,0.7,,0,16.3,"SIGNOFF PASS for aoraki_lu (+155.5 ps at 1250), aoraki_lu_900 (+16.5 ps at 1111), aoraki_lu_eco (+1.3 ps, hold +3.1), aoraki_lu_eco_900 (+1.1 ps, hold +3.1); runs/release_2_0/verdicts.txt"
+d1-own-checks,2026-12-25,089d106,make own-checks on the closure and both ECO databases,4,61729,,,,,,,,"all pass; lockstep of the three final netlists with the RTL: 60 of 60 runs each, 411866 cycles compared, no difference (runs/release_2_0/own_checks.txt)"
