@@ -356,8 +356,16 @@ on ``build/eco/final.odb``).
 Written by ``make check-liberty`` (``scripts/check_liberty.tcl`` with
 ``CHECK_RST`` set to ``doc/generated/timing_views.rst``) on the views'
 netlist, SPEF and timing models; the include names the run it was made on.
+The first set is the 800 MHz bin's views.
 
 .. include:: generated/timing_views.rst
+
+The 900 MHz bin's views give the following, from ``make
+check-liberty-900`` (``doc/generated/timing_views_900.rst``). The check
+passed in both bins, with every one of 7,644 figures within 2.0 ps of flat
+timing.
+
+.. include:: generated/timing_views_900.rst
 
 9.3 From the clock check and sign-off
 -------------------------------------

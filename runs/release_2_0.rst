@@ -207,6 +207,10 @@ places of section 3. The drc check ran the deck on 50 of the die's 247
 windows, as it draws them. Mutants stand at 28 of 30 and 17 of 20 by the
 design's own bench, as before.
 
+The release bars (``signoff run --release``) were then applied to both
+leakage-ECO configurations, the databases that ship: SIGNOFF PASS for
+each, 31 items passed (``runs/release_2_0/release_bars.txt``).
+
 The worst path of each configuration, mode and check is trimmed into
 ``runs/release_2_0/worst_paths.txt`` (``scripts/worst_paths.py``). The
 table below lists them, slack in ps.
@@ -288,6 +292,11 @@ parts ran one by one on run d1's build folder: the flow of commit b0eb344
 to the routed database (its stage scripts are byte-equal to those of
 e6d3b85, which the stage hashes confirmed), then the ECO stage, fill,
 final and GDS of e6d3b85, both leakage ECOs, both views, the four sign-off
-configurations and the own checks. The gate simulation of the sign-off
-command covers both final netlists. The views' rebuild check ran in the
-ECO configurations only.
+configurations and the own checks. A run of ``make signoff`` from a clean
+clone of commit 7ff637a was started afterwards; its result is not part of
+this record. The views' rebuild check ran in the ECO configurations only.
+The timing models of both bins were checked against flat timing (``make
+check-liberty`` and ``check-liberty-900``): 7,644 figures within 2.0 ps in
+each. CI (``.ci/run`` on a clean clone of 7ff637a with an empty HOME)
+passed in 15 min 46 s; its placed database came out at +44.7 ps, as run
+d1's.

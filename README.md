@@ -143,13 +143,17 @@ both masks; ingress gates without decode); the assertion-only registers
 moved into checkers bound from the testbench; the period as a variable of
 the mode, a leakage ECO, views and sign-off configuration for each bin;
 the ECO stage's fresh check of the router's markers; the rtl check passing
-on run d1's netlists, so the pending list is empty.
+on run d1's netlists, so the pending list is empty; the release bars
+(`signoff run --release`) passed on both bins' ECO databases; CI
+(`.ci/run` on a clean clone of 7ff637a with an empty HOME: 15 min 46 s,
+pass).
 
 Open:
 
-- `make signoff` has not run as one command from a clean checkout. Its
-  parts ran one by one on run d1's build folder (`runs/release_2_0.rst`,
-  section 8);
+- `make signoff` has not yet run to its end as one command from a clean
+  checkout. Its parts ran one by one on run d1's build folder
+  (`runs/release_2_0.rst`, section 8), and a clean run was started after
+  the release;
 - the router left three places on two clock leaf nets closer than the clock
   tree's double spacing (18 nm where 36 nm is asked) but no closer than the
   technology LEF's spacing. Sign-off's routing check holds such nets to the
