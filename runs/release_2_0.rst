@@ -292,9 +292,15 @@ parts ran one by one on run d1's build folder: the flow of commit b0eb344
 to the routed database (its stage scripts are byte-equal to those of
 e6d3b85, which the stage hashes confirmed), then the ECO stage, fill,
 final and GDS of e6d3b85, both leakage ECOs, both views, the four sign-off
-configurations and the own checks. A run of ``make signoff`` from a clean
-clone of commit 7ff637a was started afterwards; its result is not part of
-this record. The views' rebuild check ran in the ECO configurations only.
+configurations and the own checks. ``make signoff`` then ran as one
+command in a clean clone of commit 7ff637a with an empty build folder
+(``runs/release_2_0/clean_signoff.txt``). It ended with exit 0 after 185
+min: all four configurations at SIGNOFF PASS and every own check passed
+on both bins. Its routed, ECO-stage, final and both ECO databases and its
+final netlist are byte-equal to run d1's, and its views equal the
+committed ones. Only lock was not applicable there, since no lock folder
+lies beside the clone. The views' rebuild check ran in the ECO
+configurations only.
 The timing models of both bins were checked against flat timing (``make
 check-liberty`` and ``check-liberty-900``): 7,644 figures within 2.0 ps in
 each. CI (``.ci/run`` on a clean clone of 7ff637a with an empty HOME)

@@ -82,8 +82,8 @@ about 14 to 16 minutes on 15 cores.
 
 Other targets:
 
-- `make signoff`: the flow from RTL to GDS at 1,111 ps (about 2 h on 15
-  cores, most of it in detailed routing), the leakage ECO and the views of
+- `make signoff`: the flow from RTL to GDS at 1,111 ps (about 3 h on 15
+  cores for the whole target, an hour of it in detailed routing), the leakage ECO and the views of
   each bin, then `signoff run` on the four configurations (both bins, on
   the closure's database and on each bin's ECO database) two at a time,
   then the own checks on both bins. It fails if any part fails.
@@ -146,14 +146,12 @@ the ECO stage's fresh check of the router's markers; the rtl check passing
 on run d1's netlists, so the pending list is empty; the release bars
 (`signoff run --release`) passed on both bins' ECO databases; CI
 (`.ci/run` on a clean clone of 7ff637a with an empty HOME: 15 min 46 s,
-pass).
+pass); `make signoff` in a clean clone of 7ff637a (185 min, exit 0, every
+configuration SIGNOFF PASS, own checks passed, databases byte-equal to run
+d1's, `runs/release_2_0/clean_signoff.txt`).
 
 Open:
 
-- `make signoff` has not yet run to its end as one command from a clean
-  checkout. Its parts ran one by one on run d1's build folder
-  (`runs/release_2_0.rst`, section 8), and a clean run was started after
-  the release;
 - the router left three places on two clock leaf nets closer than the clock
   tree's double spacing (18 nm where 36 nm is asked) but no closer than the
   technology LEF's spacing. Sign-off's routing check holds such nets to the
