@@ -145,8 +145,8 @@ the mode, a leakage ECO, views and sign-off configuration for each bin;
 the ECO stage's fresh check of the router's markers; the rtl check passing
 on run d1's netlists, so the pending list is empty; the release bars
 (`signoff run --release`) passed on both bins' ECO databases; CI
-(`.ci/run` on a clean clone of 7ff637a with an empty HOME: 15 min 46 s,
-pass); `make signoff` in a clean clone of 7ff637a (185 min, exit 0, every
+(`.ci/run` on a clean clone with an empty HOME: 7ff637a in 15 min 46 s
+and 476885d in 12 min 12 s, both pass); `make signoff` in a clean clone of 7ff637a (185 min, exit 0, every
 configuration SIGNOFF PASS, own checks passed, databases byte-equal to run
 d1's, `runs/release_2_0/clean_signoff.txt`).
 
