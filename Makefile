@@ -6,14 +6,14 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
-.PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check pin-file bench early check signoff power-sources own-checks own-checks-bin picture
+.PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check pin-file check-stage-hash bench early check signoff power-sources own-checks own-checks-bin picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
-ci: cases unit bound-checks pin-file
+ci: cases unit bound-checks pin-file check-stage-hash check-fault-stage-hash
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
 ci-layout: ci-place
@@ -116,6 +116,10 @@ pin-file:
 	@mkdir -p build
 	$(PYTHON) scripts/pin_file.py views/aoraki_lu.lef build/pins.tsv
 	cmp flow/pins.tsv build/pins.tsv
+
+# Four makes at once on one stage hash file
+check-stage-hash:
+	scripts/stage_hash_race.sh --work build/checks/stage_hash
 
 check: build/flow/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb flow/setup.tcl flow/floorplan.tcl

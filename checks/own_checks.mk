@@ -31,7 +31,7 @@ CHECKS_OPENROAD    := env CORE_PERIOD_PS=$(CHECKS_PERIOD_PS) openroad -no_init -
 .PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
 .PHONY: check-fault-constant-bit check-fault-lockstep check-fault-reciprocal-equiv check-fault-pins check-fault-bound-checks
-.PHONY: check-fault-eco-markers
+.PHONY: check-fault-eco-markers check-fault-stage-hash
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -87,7 +87,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reciprocal-equiv check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
                   check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks \
-                  check-fault-eco-markers eco-vt-faults
+                  check-fault-eco-markers check-fault-stage-hash eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -176,6 +176,15 @@ check-fault-eco-markers:
 	@line=$$(grep -E -m1 '^eco markers fault: [1-9][0-9]* of [0-9]+ markers stand' $(BAD_DIR)/eco_markers.log) \
 	  || { echo "fault eco-markers: NOT CAUGHT: $$(grep '^eco markers fault' $(BAD_DIR)/eco_markers.log)"; exit 1; }; \
 	  echo "fault eco-markers: caught: $$line"
+
+# The stage hash written by every make into one shared temporary file, as
+# before the fix: four makes at once must change or fail to write it
+check-fault-stage-hash:
+	@rm -rf $(BAD_DIR)/stage_hash && mkdir -p $(BAD_DIR)/stage_hash/flow
+	@cp flow/flow.mk $(BAD_DIR)/stage_hash/flow/ && patch -s -d $(BAD_DIR)/stage_hash -p1 < tests/faults/stage_hash_shared.patch
+	@scripts/stage_hash_race.sh --flow-mk $(BAD_DIR)/stage_hash/flow/flow.mk --work $(BAD_DIR)/stage_hash/work \
+	  > $(BAD_DIR)/stage_hash.log 2>&1; echo $$? > $(BAD_DIR)/stage_hash.log.status
+	$(call expect_failure,stage-hash,$(BAD_DIR)/stage_hash.log,^stage hash +([1-9][0-9]* of [0-9]+ rounds changed|make failed in round).*FAIL$$)
 
 # The reciprocal's digit 13 taken when its trial subtraction is negative:
 # the proof against release 1.0 must find a counterexample

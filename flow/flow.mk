@@ -36,12 +36,13 @@ export NUM_CORES := $(FLOW_THREADS)
 # ----------------------------------------------------------------------------
 # A stage is redone when the content of its inputs changes, not their dates:
 # the hash file is rewritten only when the hashes differ, and the stage's
-# output depends on the hash file alone.
+# output depends on the hash file alone. Each make writes its own temporary
+# file and renames it, because two makes on one build folder otherwise append
+# to the same file and garble it.
 define flow_hash
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@sha256sum $(filter-out flow-force,$^) > $@.new
-	@echo "$(FLOW_KNOBS)" >> $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(filter-out flow-force,$^) && echo "$(FLOW_KNOBS)"; } > $$new \
+	  && { cmp -s $$new $@ && rm -f $$new || mv -f $$new $@; }
 endef
 
 FLOW_COMMON   := flow/flow.mk flow/setup.tcl flow/slack_classes.tcl flow/aoraki_lu.sdc constraints/func.sdc
