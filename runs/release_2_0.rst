@@ -306,3 +306,37 @@ check-liberty`` and ``check-liberty-900``): 7,644 figures within 2.0 ps in
 each. CI (``.ci/run`` on a clean clone of 7ff637a with an empty HOME)
 passed in 15 min 46 s; its placed database came out at +44.7 ps, as run
 d1's.
+
+9. Rebuild after the stage hash fix
+===================================
+
+Two makes on one build folder had garbled a stage hash file (section 6),
+because every make wrote the new hashes into one shared temporary file and
+appended to it. ``scripts/stage_hash_race.sh`` runs four makes of the
+synthesis stage's hash at once, 40 times, and fails when the file's
+content changes. With the old recipe (``tests/faults/stage_hash_shared.patch``)
+every round changed it or a make failed, since one make renamed the file
+that another was still writing::
+
+   stage hash   make failed in round 1  FAIL
+
+Each make now writes its own temporary file and renames it only when the
+hashes differ, and no round changed the file::
+
+   stage hash   0 of 40 rounds changed the hash file  PASS
+
+Both runs are in CI (``make check-stage-hash check-fault-stage-hash``).
+Note that the fix does not make two makes safe when both find one stage
+out of date: each then runs that stage into the same files.
+
+Since ``flow/flow.mk`` is an input of every stage, ``make signoff`` at
+commit 7e2beea ran every stage again on run d1's build folder
+(``runs/release_2_0/rebuild_7e2beea.txt``). It ended with exit 0 after
+167 min, with all four configurations at SIGNOFF PASS (lock compared and
+passed) and every own check passed on the closure and both bins. Every
+database, netlist, LEF and Liberty file is byte-equal to run d1's. The
+GDS and SPEF files differ only in the time that they carry: ``strmcmp``
+finds the same layouts as in the clean clone of 7ff637a, and the SPEF
+files are equal to that clone's without their ``*DATE`` line. Run d1's own
+GDS and SPEF files were overwritten by this run, so they were compared
+through that clone.

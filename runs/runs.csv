@@ -64,3 +64,4 @@ d1-signoff-900-1,2026-12-25,e6d3b85,signoff run aoraki_lu_900 on the closure,4,6
 d1-signoff,2026-12-25,089d106,signoff run of the four configurations (--record),4,61729,8742.3,16.5,0.0,0.7,,0,16.3,"SIGNOFF PASS for aoraki_lu (+155.5 ps at 1250), aoraki_lu_900 (+16.5 ps at 1111), aoraki_lu_eco (+1.3 ps, hold +3.1), aoraki_lu_eco_900 (+1.1 ps, hold +3.1); runs/release_2_0/verdicts.txt"
 d1-own-checks,2026-12-25,089d106,make own-checks on the closure and both ECO databases,4,61729,,,,,,,,"all pass; lockstep of the three final netlists with the RTL: 60 of 60 runs each, 411866 cycles compared, no difference (runs/release_2_0/own_checks.txt)"
 d1-clean,2026-12-25,7ff637a,make signoff in a clean clone,4,61729,8742.3,16.5,0.0,0.7,0,0,16.3,"exit 0 after 185 min; SIGNOFF PASS for all four configurations, own checks passed; routed, final and both ECO databases byte-equal to run d1's, views equal to the committed ones (runs/release_2_0/clean_signoff.txt)"
+d1-rebuild,2026-12-25,7e2beea,make signoff on run d1's build folder,4,61729,8742.3,16.5,0.0,0.7,0,0,16.3,"every stage ran again (flow/flow.mk changed); exit 0 after 167 min; SIGNOFF PASS for all four configurations with lock compared, own checks passed; databases, netlists, LEF and Liberty byte-equal to run d1's (runs/release_2_0/rebuild_7e2beea.txt)"

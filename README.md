@@ -25,7 +25,10 @@ its commit.
 The table below compares each bin of release 2.0 with release 1.0. Release
 2.0's figures come from run d1 (`runs/release_2_0.rst`): the flow of commit
 e6d3b85 at 1,111 ps, the leakage ECO of each bin and sign-off at commit
-089d106. Release 1.0's come from run c4 (`runs/release.rst`). Both bins
+089d106. `make signoff` at commit 7e2beea ran every stage again on run
+d1's build folder and gave the same databases and verdicts
+(`runs/release_2_0.rst`, section 9). Release 1.0's come from run c4
+(`runs/release.rst`). Both bins
 share run d1's layout, so their closure figures are the same except for the
 period. Figures with a RAM in them rest on the RAMs' typical-only views and
 are estimates. `doc/generated/bin_figures.rst` has the full set by mode and
@@ -73,12 +76,13 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks the reference model and regenerates the cases, runs the unit tests
 of the FMA and the reciprocal, the checkers bound into the RTL over every
-bench run and the pin file against the committed abstract, runs `signoff
+bench run, the pin file against the committed abstract and the stage hash
+files under four makes at once, runs `signoff
 run signoff/aoraki_lu.toml --only lock,design,bench,coverage,mutants`, takes
 the design from RTL through detailed placement at 1,111 ps, runs `signoff
 run --early` of both bins on the placed database and holds it to the
 floorplan, pin and scan targets (`scripts/check_floorplan.py`). It takes
-about 14 to 16 minutes on 15 cores.
+about 11 to 16 minutes on 15 cores.
 
 Other targets:
 
@@ -145,10 +149,14 @@ the mode, a leakage ECO, views and sign-off configuration for each bin;
 the ECO stage's fresh check of the router's markers; the rtl check passing
 on run d1's netlists, so the pending list is empty; the release bars
 (`signoff run --release`) passed on both bins' ECO databases; CI
-(`.ci/run` on a clean clone with an empty HOME: 7ff637a in 15 min 46 s
-and 476885d in 12 min 12 s, both pass); `make signoff` in a clean clone of 7ff637a (185 min, exit 0, every
-configuration SIGNOFF PASS, own checks passed, databases byte-equal to run
-d1's, `runs/release_2_0/clean_signoff.txt`).
+(`.ci/run` on a clean clone with an empty HOME: 7ff637a in 15 min 46 s,
+476885d in 12 min 12 s and 7e2beea in 10 min 43 s, all pass); `make
+signoff` in a clean clone of 7ff637a (185 min, exit 0, every configuration
+SIGNOFF PASS, own checks passed, databases byte-equal to run d1's,
+`runs/release_2_0/clean_signoff.txt`); stage hash files that two makes at
+once no longer garble (`make check-stage-hash`, in CI), and `make signoff`
+at 7e2beea on run d1's build folder (167 min, exit 0, every configuration
+SIGNOFF PASS, databases byte-equal to run d1's).
 
 Open:
 
@@ -158,10 +166,9 @@ Open:
   LEF's spacing and passed; the places stay in the layout;
 - hold at FF on the closure database is +0.7 ps (port `scan_in[0]` into a
   lane's column register); both bins ship the ECO databases, with +3.1 ps;
-- two makes must not run side by side on one build folder: the stage hash
-  files are rewritten on every make, and such a pair garbled one of them
-  and ran synthesis again (the netlist came out equal, so nothing else
-  ran);
+- two makes that both find one stage out of date both run it, into the
+  same files: run them one after the other unless the stages they share
+  are up to date;
 - mutant 1 of the draw (`lower_lowest[45]` stuck at 0) cannot be reached:
   at most 16 pivot steps a panel keep the lowest set bit of `lower_mask` at
   or below bit 16 (argued in specification section 7.3, not proved). The
