@@ -271,6 +271,11 @@ TT, the earliest at FF.
   clock edge delays the block's clock tree beyond the driver's own delay,
   which moves every arc; section 9.2 gives the change of the clock arrival
   with the budgets' driver.
+* Hold between the block's own flip-flops is not in the models. In run d1
+  the least such slack at FF is +5.2 ps in both bins (lane 3's FMA, stage
+  3 into stage 4), with the 10 ps hold uncertainty counted. It was timed
+  with the budgets' driver on ``clk``. A tile whose clock edge at ``clk``
+  is much slower moves the block's skew, so time hold flat there.
 * Mode func only (section 5).
 * The RAM arcs inside the block rest on typical views (section 8).
 
