@@ -117,9 +117,12 @@ pin-file:
 	$(PYTHON) scripts/pin_file.py views/aoraki_lu.lef build/pins.tsv
 	cmp flow/pins.tsv build/pins.tsv
 
-# Four makes at once on one stage hash file
+# Four makes at once on one stage hash file, on one out-of-date stage, and
+# on the GDS, leakage ECO, view and placement-check steps
 check-stage-hash:
 	scripts/stage_hash_race.sh --work build/checks/stage_hash
+	scripts/stage_run_race.sh
+	scripts/step_run_race.sh
 
 check: build/flow/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb flow/setup.tcl flow/floorplan.tcl

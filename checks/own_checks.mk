@@ -177,14 +177,29 @@ check-fault-eco-markers:
 	  || { echo "fault eco-markers: NOT CAUGHT: $$(grep '^eco markers fault' $(BAD_DIR)/eco_markers.log)"; exit 1; }; \
 	  echo "fault eco-markers: caught: $$line"
 
-# The stage hash written by every make into one shared temporary file, as
-# before the fix: four makes at once must change or fail to write it
+# The stage hash written by every make into one shared temporary file and
+# without the stage's lock, as before both fixes: four makes at once must
+# change or fail to write it. Then the stage's lock taken out: four makes at
+# once on an out-of-date stage must run it more than once. Last, the lock of
+# the ECO's first step taken out: four makes at once must run it more than
+# once.
 check-fault-stage-hash:
 	@rm -rf $(BAD_DIR)/stage_hash && mkdir -p $(BAD_DIR)/stage_hash/flow
 	@cp flow/flow.mk $(BAD_DIR)/stage_hash/flow/ && patch -s -d $(BAD_DIR)/stage_hash -p1 < tests/faults/stage_hash_shared.patch
 	@scripts/stage_hash_race.sh --flow-mk $(BAD_DIR)/stage_hash/flow/flow.mk --work $(BAD_DIR)/stage_hash/work \
 	  > $(BAD_DIR)/stage_hash.log 2>&1; echo $$? > $(BAD_DIR)/stage_hash.log.status
 	$(call expect_failure,stage-hash,$(BAD_DIR)/stage_hash.log,^stage hash +([1-9][0-9]* of [0-9]+ rounds changed|make failed in round).*FAIL$$)
+	@rm -rf $(BAD_DIR)/stage_lock && mkdir -p $(BAD_DIR)/stage_lock/flow
+	@cp flow/flow.mk $(BAD_DIR)/stage_lock/flow/ && patch -s -d $(BAD_DIR)/stage_lock -p1 < tests/faults/stage_lock_removed.patch
+	@scripts/stage_run_race.sh --flow-mk $(BAD_DIR)/stage_lock/flow/flow.mk \
+	  > $(BAD_DIR)/stage_lock.log 2>&1; echo $$? > $(BAD_DIR)/stage_lock.log.status
+	$(call expect_failure,stage-lock,$(BAD_DIR)/stage_lock.log,^stage run +round [0-9]+ ran the stage [2-9][0-9]* times$$)
+	@rm -rf $(BAD_DIR)/step_lock && mkdir -p $(BAD_DIR)/step_lock
+	@cp --parents flow/flow.mk flow/route.mk eco/eco.mk flow/views.mk $(BAD_DIR)/step_lock/ \
+	  && patch -s -d $(BAD_DIR)/step_lock -p1 < tests/faults/step_lock_removed.patch
+	@scripts/step_run_race.sh --tree $(BAD_DIR)/step_lock --rounds 1 \
+	  > $(BAD_DIR)/step_lock.log 2>&1; echo $$? > $(BAD_DIR)/step_lock.log.status
+	$(call expect_failure,step-lock,$(BAD_DIR)/step_lock.log,^step run +round [0-9]+ ran eco/leakage\.tcl [2-9] times$$)
 
 # The reciprocal's digit 13 taken when its trial subtraction is negative:
 # the proof against release 1.0 must find a counterexample

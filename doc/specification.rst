@@ -527,7 +527,10 @@ tracks to pin access and the rails, while M4 to M7 are wider and less
 resistive (the tree is estimated on M5, about 19 ohm/um, against the
 platform's 51 ohm/um default), so a tree kept on them has less insertion
 delay and leaves the crowded layers to signals. M8 and M9 carry only power.
-The tree builder gives its root nets double spacing.
+The tree builder gives its root nets double spacing, and the buffers that
+the flow adds above the clock gates keep it on their nets. Nets that end at
+flip-flop clock pins have the default spacing, because the pins' access on
+M2 leaves no room for the wider rule.
 
 ``scripts/check_clocks.tcl`` holds the routed tree to that plan at every
 corner (SS, TT and FF, a session each, with extracted parasitics): the

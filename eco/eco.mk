@@ -35,7 +35,13 @@
 # eco/leakage.tcl holds SS and FF together; there the timer was optimistic
 # by up to 0.20 ps in setup at SS and up to 5.81 ps in hold at FF (the
 # difference appears only with both corners in one session). Rounded up:
-# 1 ps and 6 ps. 'make eco-margins' measures them again.
+# 1 ps and 6 ps. 'make eco-margins' measures them again. The hold margin
+# is also the block's hold allowance for flat timing, which the closure
+# holds at every endpoint (flow/eco.tcl), so the ECO keeps it.
+
+ifndef step_locked
+$(error eco/eco.mk needs the step lock of flow/flow.mk: run it through the top Makefile)
+endif
 
 SHELL            := /bin/bash
 FLOW_HOME        ?= /opt/orfs/flow
@@ -69,6 +75,8 @@ endef
 ECO_900_DIR := build/eco_900
 
 .PHONY: eco eco-900 eco-vt-faults eco-margins
+.PHONY: do-eco-leakage do-eco-check do-eco-write do-eco-spef do-eco-gds
+.PHONY: do-eco-vt-mix-before do-eco-vt-mix-after do-eco-leakage-before do-eco-leakage-after
 
 eco-900:
 	$(MAKE) --no-print-directory eco ECO_DIR=$(ECO_900_DIR) ECO_PERIOD_PS=1111
@@ -80,7 +88,13 @@ eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/vt_mix.before.txt $(ECO_DIR)/report
 # ----------------------------------------------------------------------------
 # Swaps, their checks and the database
 # ----------------------------------------------------------------------------
+# Each step holds the lock of its output (step_locked in flow/flow.mk). A
+# second make on the same folder waits for a running step, then skips it.
 $(ECO_DIR)/swaps.func.tsv: eco/leakage.tcl $(ECO_SESSION) constraints/func.sdc
+	$(call step_locked,do-eco-leakage)
+	$(step_listed)
+
+do-eco-leakage:
 	$(call eco_run,leakage,eco/leakage.tcl,)
 
 # Each mode at each corner in a session of its own. A session that puts
@@ -90,34 +104,46 @@ ECO_CHECKS := shift:ss shift:tt shift:ff func:ss func:tt func:ff
 ECO_ROUNDS := 3
 
 $(ECO_DIR)/swaps.tsv: $(ECO_DIR)/swaps.func.tsv eco/check.tcl $(ECO_SESSION) constraints/func.sdc constraints/shift.sdc
+	$(call step_locked,do-eco-check)
+	$(step_listed)
+
+do-eco-check:
 	@mkdir -p $(ECO_DIR)/logs
-	@cp $< $@.round
+	@cp $(ECO_DIR)/swaps.func.tsv $(ECO_DIR)/swaps.tsv.round
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  changed=0; \
 	  for check in $(ECO_CHECKS); do \
 	    mode=$${check%:*}; corner=$${check#*:}; log=$(ECO_DIR)/logs/check_$${mode}_$${corner}.log; \
 	    echo "== eco: eco/check.tcl, $$mode at $$corner, round $$round"; \
-	    ( time env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SWAPS=$@.round ECO_KEPT=$@.kept \
-	      $(ECO_OPENROAD) eco/check.tcl ) > $$log 2>&1; status=$$?; \
+	    ( time env ECO_MODE=$$mode ECO_CORNER=$$corner ECO_SWAPS=$(ECO_DIR)/swaps.tsv.round \
+	      ECO_KEPT=$(ECO_DIR)/swaps.tsv.kept $(ECO_OPENROAD) eco/check.tcl ) > $$log 2>&1; status=$$?; \
 	    grep -E "^(real|eco check)" $$log; \
 	    case $$status in \
 	      0) ;; \
 	      3) changed=1 ;; \
 	      *) grep -v '^\[WARNING STA-1\(212\|111\|140\)\]' $$log | tail -n 30; exit 1 ;; \
 	    esac; \
-	    mv -f $@.kept $@.round; \
+	    mv -f $(ECO_DIR)/swaps.tsv.kept $(ECO_DIR)/swaps.tsv.round; \
 	  done; \
-	  if [ $$changed -eq 0 ]; then mv -f $@.round $@; exit 0; fi; \
+	  if [ $$changed -eq 0 ]; then mv -f $(ECO_DIR)/swaps.tsv.round $(ECO_DIR)/swaps.tsv; exit 0; fi; \
 	done; \
 	echo "eco: swaps still put back after $(ECO_ROUNDS) rounds"; exit 1
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/swaps.tsv eco/write.tcl eco/session.tcl $(ECO_START)
-	$(call eco_run,write,eco/write.tcl,ECO_SWAPS=$<)
+	$(call step_locked,do-eco-write)
+	$(step_listed)
+
+do-eco-write:
+	$(call eco_run,write,eco/write.tcl,ECO_SWAPS=$(ECO_DIR)/swaps.tsv)
 
 # The ECO moves no wire, so the parasitics of its database are the start's
 $(ECO_DIR)/final.spef: $(ECO_SPEF)
+	$(call step_locked,do-eco-spef)
+	$(step_listed)
+
+do-eco-spef:
 	@mkdir -p $(ECO_DIR)
-	cp $(ECO_SPEF) $@
+	cp $(ECO_SPEF) $(ECO_DIR)/final.spef
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -131,6 +157,10 @@ ECO_KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 ECO_KLAYOUT_GDS  := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb eco/eco.mk
+	$(call step_locked,do-eco-gds)
+	$(step_listed)
+
+do-eco-gds:
 	@echo "== eco: final.gds, KLayout stream of final.def"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(ECO_DIR)/klayout.lyt --lef-files $(ECO_KLAYOUT_LEFS) --reference-dir $(ECO_DIR)
@@ -138,27 +168,43 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb eco/eco.mk
 	  -rd in_files="$(ECO_KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$(ECO_DIR)/final.new.gds -rd tech_file=$(ECO_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/logs/final_gds.log | grep -E "ERROR|Error" || true
 	@test -s $(ECO_DIR)/final.new.gds || { echo "eco: final.gds: no stream written"; exit 1; }
-	@mv -f $(ECO_DIR)/final.new.gds $@
+	@mv -f $(ECO_DIR)/final.new.gds $(ECO_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 # Vt mix: SLVT at most 35% before and after, RVT at least 30% after.
 $(ECO_DIR)/reports/vt_mix.before.txt: $(ECO_START) scripts/vt_mix.py
+	$(call step_locked,do-eco-vt-mix-before)
+	$(step_listed)
+
+do-eco-vt-mix-before:
 	@mkdir -p $(ECO_DIR)/reports
-	$(ECO_VT_MIX) $(ECO_START) --check --rvt-min 0 --out $@.new
-	@mv -f $@.new $@
+	$(ECO_VT_MIX) $(ECO_START) --check --rvt-min 0 --out $(ECO_DIR)/reports/vt_mix.before.txt.new
+	@mv -f $(ECO_DIR)/reports/vt_mix.before.txt.new $(ECO_DIR)/reports/vt_mix.before.txt
 
 $(ECO_DIR)/reports/vt_mix.after.txt: $(ECO_DIR)/final.odb scripts/vt_mix.py
+	$(call step_locked,do-eco-vt-mix-after)
+	$(step_listed)
+
+do-eco-vt-mix-after:
 	@mkdir -p $(ECO_DIR)/reports
-	$(ECO_VT_MIX) $(ECO_DIR)/final.odb --check --out $@.new
-	@mv -f $@.new $@
+	$(ECO_VT_MIX) $(ECO_DIR)/final.odb --check --out $(ECO_DIR)/reports/vt_mix.after.txt.new
+	@mv -f $(ECO_DIR)/reports/vt_mix.after.txt.new $(ECO_DIR)/reports/vt_mix.after.txt
 
 $(ECO_DIR)/reports/leakage.before.rpt: $(ECO_START) eco/power.tcl eco/session.tcl
-	$(call eco_run,leakage_before,eco/power.tcl,ECO_POWER_DB=$(ECO_START) ECO_POWER_REPORT=$@)
+	$(call step_locked,do-eco-leakage-before)
+	$(step_listed)
+
+do-eco-leakage-before:
+	$(call eco_run,leakage_before,eco/power.tcl,ECO_POWER_DB=$(ECO_START) ECO_POWER_REPORT=$(ECO_DIR)/reports/leakage.before.rpt)
 
 $(ECO_DIR)/reports/leakage.after.rpt: $(ECO_DIR)/final.odb eco/power.tcl eco/session.tcl
-	$(call eco_run,leakage_after,eco/power.tcl,ECO_POWER_DB=$(ECO_DIR)/final.odb ECO_POWER_REPORT=$@)
+	$(call step_locked,do-eco-leakage-after)
+	$(step_listed)
+
+do-eco-leakage-after:
+	$(call eco_run,leakage_after,eco/power.tcl,ECO_POWER_DB=$(ECO_DIR)/final.odb ECO_POWER_REPORT=$(ECO_DIR)/reports/leakage.after.rpt)
 
 # ----------------------------------------------------------------------------
 # The Vt-mix check on bad inputs: each must fail (exit status 1)

@@ -235,6 +235,10 @@ set items {}
 foreach iterm $free {
   lappend items [concat [list $iterm] [clock_tree::location $iterm]]
 }
+# A net that insert_buffer splits off the root net keeps the root's double
+# spacing. The leaf nets end at flip-flop clock pins on M1, whose access on
+# M2 has no room for it (run d1 left three router markers there), so they
+# get the default spacing, like the tree builder's own leaf nets.
 set leaves {}
 set k 0
 foreach cluster [clock_tree::bisect $items $leaf_flops] {
@@ -245,6 +249,7 @@ foreach cluster [clock_tree::bisect $items $leaf_flops] {
   }
   set cell [clock_tree::buffer_for [clock_tree::load_estimate $iterms $x $y] $leaf_sizes]
   set inst [clock_tree::insert $root_net $iterms $cell $x $y clkbuf_free_leaf_$k "free leaf"]
+  [clock_tree::output_net $inst] setNonDefaultRule NULL
   lappend leaves [list [clock_tree::input_iterm $inst] $x $y]
   incr k
 }

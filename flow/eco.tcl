@@ -3,8 +3,9 @@
 # ============================================================================
 # Setup at SS and hold at FF are judged on parasitics extracted from the
 # detailed routes. The clock skew is first trimmed by Vt swaps of clock
-# cells (flow/clock_trim.tcl), which move no wire. Where setup or hold is
-# then negative, or a pin breaks a slew or load limit, repair_timing or
+# cells (flow/clock_trim.tcl), which move no wire. Where setup is then
+# negative, hold is under the target below, or a pin breaks a slew or load
+# limit, repair_timing or
 # repair_design edits the netlist, only the new and resized cells are
 # legalized, the wires of every net whose pins changed are removed, and
 # those nets are routed again with the detailed route stage's settings.
@@ -116,6 +117,12 @@ close $handle
 puts "eco: $trim_swaps clock cells swapped by the skew trim"
 set setup_before [eco_worst max ss]
 set hold_before  [expr {min([eco_worst min ff], [eco_worst min ss])}]
+
+# Hold target, in ps beyond the uncertainty. The block keeps 6 ps for flat
+# timing at the tile, which reads hold inside a block 4 to 6 ps worse than
+# the block timed alone. The other 3 ps cover this session's difference
+# from sign-off's timing (0.3 ps at FF on run d1) and the nets routed again.
+set hold_target 9.0
 eco_print_slack "before, read from SPEF, after the skew trim"
 # Slew and load limits (the Liberty's, at both corners), counted on the
 # extracted routes: placement and global routing repair them with margins,
@@ -145,7 +152,7 @@ proc pass_through {} {
   file mtime $flow_dir/5_3_eco.odb [clock seconds]
 }
 
-if {$trim_swaps == 0 && $setup_before >= 0 && $hold_before >= 0 && $electrical_before == 0 && $markers_before == 0} {
+if {$trim_swaps == 0 && $setup_before >= 0 && $hold_before >= $hold_target && $electrical_before == 0 && $markers_before == 0} {
   puts "eco: nothing to repair"
   pass_through
   exit
@@ -156,7 +163,7 @@ if {$trim_swaps == 0 && $setup_before >= 0 && $hold_before >= 0 && $electrical_b
 # ----------------------------------------------------------------------------
 # Swaps between Vt flavours of one size keep every pin and wire, so misses
 # that they mend need no routing (flow/eco_route.tcl, eco_vt_repair).
-set swaps [eco_vt_repair]
+set swaps [eco_vt_repair $hold_target]
 set setup_vt [eco_worst max ss]
 set hold_vt  [eco_worst_hold]
 puts [format "eco: %d Vt swaps, setup at SS %.1f ps, hold %.1f ps" $swaps $setup_vt $hold_vt]
@@ -169,7 +176,7 @@ puts [format "eco: %d Vt swaps, setup at SS %.1f ps, hold %.1f ps" $swaps $setup
 # changes. Layer adjustments are not set: the incremental grid of a routed
 # database takes its capacity from the tracks left free by the wires, and
 # ignores them.
-if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0 || $markers_before > 0} {
+if {$setup_vt < 0 || $hold_vt < $hold_target || $electrical_before > 0 || $markers_before > 0} {
   set snapshot [eco_snapshot]
   set locked [eco_lock]
   global_route -start_incremental
@@ -179,7 +186,7 @@ if {$setup_vt < 0 || $hold_vt < 0 || $electrical_before > 0 || $markers_before >
   if {$setup_vt < 0} {
     repair_timing -setup -repair_tns 100 -verbose
   }
-  repair_timing -hold -hold_margin 2 -verbose
+  repair_timing -hold -hold_margin $hold_target -verbose
   detailed_placement
   eco_unlock $locked
   check_placement -verbose

@@ -409,9 +409,9 @@ proc eco_path_cells {path} {
 
 # Data cells of the failing paths of one check, as names: the path objects
 # do not outlive a change of the netlist, so they are read before any swap
-proc eco_failing_cells {delay scene} {
+proc eco_failing_cells {delay scene {below 0.0}} {
   set cells {}
-  foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $below -group_path_count 200 -endpoint_path_count 1] {
     lappend cells {*}[eco_path_cells $path]
   }
   return [lsort -unique $cells]
@@ -427,27 +427,27 @@ proc eco_swap {inst flavour} {
   return 1
 }
 
-proc eco_vt_repair {{setup_margin 10.0} {rounds 20}} {
+proc eco_vt_repair {hold_target {setup_margin 10.0} {rounds 20}} {
   set faster {R L L SL}
   set slower {SL L L R}
   set kept 0
   for {set round 0} {$round < $rounds} {incr round} {
     set setup [eco_worst max ss]
     set hold  [eco_worst_hold]
-    if {$setup >= 0 && $hold >= 0} {
+    if {$setup >= 0 && $hold >= $hold_target} {
       break
     }
     set swapped 0
     if {$setup < 0} {
       foreach name [eco_failing_cells max ss] {
-        incr swapped [eco_try_swap [get_cells $name] $faster {[eco_worst_hold] >= min($hold, 0.0)}]
+        incr swapped [eco_try_swap [get_cells $name] $faster {[eco_worst_hold] >= min($hold, $hold_target)}]
       }
     }
     foreach scene {ff ss} {
-      if {$hold >= 0} {
+      if {$hold >= $hold_target} {
         break
       }
-      foreach name [eco_failing_cells min $scene] {
+      foreach name [eco_failing_cells min $scene $hold_target] {
         set inst [get_cells $name]
         if {[eco_cell_setup_slack $inst] < $setup_margin} {
           continue

@@ -29,7 +29,7 @@ export NUM_CORES := $(FLOW_THREADS)
 
 .PHONY: synth floorplan place ci-place flow-force
 .PHONY: do-synth do-floorplan do-scan-swap-hook do-tapcell do-pdn do-regions
-.PHONY: do-global-place do-scan-stitch-hook do-resize do-detail-place do-check
+.PHONY: do-global-place do-scan-stitch-hook do-resize do-detail-place do-check do-place-check
 
 # ----------------------------------------------------------------------------
 # Stage template
@@ -39,9 +39,50 @@ export NUM_CORES := $(FLOW_THREADS)
 # output depends on the hash file alone. Each make writes its own temporary
 # file and renames it, because two makes on one build folder otherwise append
 # to the same file and garble it.
+#
+# A stage's lock file (flow_lock, descriptor 9) is held while its hash is
+# written and while it runs, so a second make waits for the first. Once it
+# holds the lock, the second make finds the output newer than the hash file
+# and does not run the stage again. The tool inherits the descriptor, so the
+# lock is released only when the last process of the stage has exited.
+flow_lock_on = exec 9> $(1) && { flock -n 9 || { echo "== $(2): waiting for another make"; flock 9; }; }
+flow_lock    = $(call flow_lock_on,$(basename $@).lock,$(notdir $(basename $@)))
+flow_flags   = $(firstword -$(MAKEFLAGS))
+flow_echo    = $(if $(findstring s,$(flow_flags)),:,echo)
+flow_make    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# True when the output is newer than each of its inputs. Always false under
+# -B, which asks for every output to be made again.
+flow_made = $(if $(findstring B,$(flow_flags)),false,$(foreach input,$^,[ $@ -nt $(input) ] &&) true)
+
+# Arguments: command that makes the output. A dry run (-n) runs the command
+# alone, as a recursive make.
+define flow_locked
+	$(if $(findstring n,$(flow_flags)),$(1),@$(flow_lock) || exit 1; \
+	  if $(flow_made); then echo "== $(notdir $(basename $@)): made by another make"; \
+	  else $(flow_echo) '$(1)'; $(1); fi)
+endef
+
+# Steps after the stages (GDS, checks, the leakage ECO and the views) have
+# no hash file. Each holds a hidden lock beside its output (.final.gds.lock),
+# and a make that waited for it skips the step when the output has become
+# newer than every input. The recipe is a target without prerequisites,
+# run by a recursive make, because the lock must span all its lines.
+# Arguments: target that makes the output, with its variables
+define step_locked
+	$(if $(findstring n,$(flow_flags)),+$(flow_make) $(1),@+mkdir -p $(@D) && $(call flow_lock_on,$(@D)/.$(@F).lock,$(@F)) || exit 1; \
+	  if $(flow_made); then echo "== $(@F): made by another make"; \
+	  else $(flow_make) $(1); fi)
+endef
+
+# A step's recipe ends with this empty line. A dry run then takes the output
+# as made and lists the steps after it. With only the recursive line, make
+# reads the output's date again and finds it unchanged.
+step_listed :=
+
 define flow_hash
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	@new=$$(mktemp $@.XXXXXX) && { sha256sum $(filter-out flow-force,$^) && echo "$(FLOW_KNOBS)"; } > $$new \
+	@$(flow_lock) && new=$$(mktemp $@.XXXXXX) && { sha256sum $(filter-out flow-force,$^) && echo "$(FLOW_KNOBS)"; } > $$new \
 	  && { cmp -s $$new $@ && rm -f $$new || mv -f $$new $@; }
 endef
 
@@ -54,7 +95,7 @@ $(FLOW_DIR)/$(1).sha256: $(3) flow/$(2).tcl $(FLOW_COMMON) $(4) flow-force
 	$$(flow_hash)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
-	$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) do-$(subst _,-,$(2))
+	$$(call flow_locked,$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) do-$(subst _,-,$(2)))
 
 do-$(subst _,-,$(2)):
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -82,7 +123,7 @@ $(FLOW_DIR)/1_synth.sha256: $(FLOW_RTL) flow/config.mk flow/flow.mk flow/synth_c
 	$(flow_hash)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-synth
+	$(call flow_locked,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-synth)
 
 do-synth:
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
@@ -120,8 +161,11 @@ place: $(FLOW_DIR)/3_place.odb
 # The checks fail the target on an unmatched name in the constraints, an
 # untimed endpoint, a misplaced RAM or an open supply.
 $(FLOW_DIR)/3_3_scan_stitch.checked: $(FLOW_DIR)/3_3_scan_stitch.odb flow/check.tcl constraints/shift.sdc $(FLOW_COMMON)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-check CHECK_DB=3_3_scan_stitch.odb
-	@touch $@
+	$(call step_locked,do-place-check CHECK_DB=3_3_scan_stitch.odb)
+	$(step_listed)
+
+do-place-check: do-check
+	@touch $(FLOW_DIR)/3_3_scan_stitch.checked
 
 ci-place: $(FLOW_DIR)/3_3_scan_stitch.checked
 

@@ -36,11 +36,15 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 KLAYOUT_GDS  := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 PYTHON_EXE   ?= python3
 
-.PHONY: gds
+.PHONY: gds do-gds
 
 gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/route.mk flow/gds_image.py
+	$(call step_locked,do-gds)
+	$(step_listed)
+
+do-gds:
 	@echo "== final.gds: KLayout stream of final.def"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR)
@@ -48,6 +52,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/route.mk flow/gds_image.py
 	  -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/final.new.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/final_gds.log | grep -E "ERROR|Error" || true
 	@test -s $(FLOW_DIR)/final.new.gds || { echo "final.gds: no stream written"; exit 1; }
-	@mv -f $(FLOW_DIR)/final.new.gds $@
-	klayout -zz -r flow/gds_image.py -rd input=$@ -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	@mv -f $(FLOW_DIR)/final.new.gds $(FLOW_DIR)/final.gds
+	klayout -zz -r flow/gds_image.py -rd input=$(FLOW_DIR)/final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd output=$(FLOW_DIR)/reports/final.png

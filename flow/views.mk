@@ -20,6 +20,10 @@
 # only Vt flavours of one footprint, no wire, so its SPEF is the closure's
 # (eco/eco.mk links it). Each Liberty view is written in a session of its own.
 
+ifndef step_locked
+$(error flow/views.mk needs the step lock of flow/flow.mk: run it through the top Makefile)
+endif
+
 VIEWS_DIR    ?= build/views
 VIEW_SOURCE  ?= build/eco
 VIEW_PERIOD_PS ?= 1250
@@ -33,15 +37,19 @@ LIBERTY_RST  ?= doc/generated/timing_views.rst
 VIEWS_900    := VIEWS_DIR=build/views_900 VIEW_SOURCE=build/eco_900 VIEW_PERIOD_PS=1111 \
                 ECO_DIR=build/eco_900 ECO_PERIOD_PS=1111
 
-.PHONY: views views-commit check-liberty pin-table views-900 views-commit-900 check-liberty-900
+.PHONY: views views-commit check-liberty pin-table views-900 views-commit-900 check-liberty-900 do-views
 
 views: $(VIEWS_DIR)/views.done
 	@echo "views: $(VIEWS_DIR), from $(VIEW_SOURCE)/final.odb"
 
 $(VIEWS_DIR)/views.done: $(VIEW_SOURCE)/final.gds $(VIEW_SOURCE)/final.spef flow/views.tcl flow/views.sdc \
                          flow/views.mk constraints/func.sdc constraints/shift.sdc
+	$(call step_locked,do-views)
+	$(step_listed)
+
+do-views:
 	@mkdir -p $(VIEWS_DIR)/logs
-	@rm -f $@
+	@rm -f $(VIEWS_DIR)/views.done
 	@for corner in ALL SS TT FF; do \
 	  echo "== views: $$corner"; \
 	  FLOW_DIR=$(VIEW_SOURCE) NUM_CORES=$(VIEW_THREADS) VIEW_CORNER=$$corner $(VIEW_OPENROAD) flow/views.tcl \
@@ -55,7 +63,7 @@ $(VIEWS_DIR)/views.done: $(VIEW_SOURCE)/final.gds $(VIEW_SOURCE)/final.spef flow
 	cp $(VIEW_SOURCE)/final.gds $(VIEWS_DIR)/aoraki_lu.gds
 	cp $(VIEW_SOURCE)/final.spef $(VIEWS_DIR)/aoraki_lu.spef
 	@ls -l $(VIEWS_DIR)
-	@touch $@
+	@touch $(VIEWS_DIR)/views.done
 
 views-commit: views
 	@mkdir -p views

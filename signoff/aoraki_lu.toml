@@ -50,6 +50,15 @@ stage  = "layout"
 reason = "flip-flops are swapped to scan flops and stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Hold allowance for flat timing at the tile: 6 ps beyond the uncertainty,
+# at every corner and in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# ----------------------------------------------------------------------------
 # Extra bench
 # ----------------------------------------------------------------------------
 # Small panels whose pivots make the reciprocal choose digit 15 with an even
