@@ -6,14 +6,14 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
-.PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check pin-file check-stage-hash bench early check signoff power-sources own-checks own-checks-bin picture
+.PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check ram-access-check mutant-proofs bound-width-two pin-file check-stage-hash bench early check signoff power-sources own-checks own-checks-bin picture
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
-ci: cases unit bound-checks pin-file check-stage-hash check-fault-stage-hash
+ci: cases unit bound-checks pin-file check-stage-hash check-fault-stage-hash mutant-proofs check-fault-mutant-proofs
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
 ci-layout: ci-place
@@ -53,6 +53,20 @@ bound-checks:
 	tb/run_bound_checks.sh --work build/bound_checks
 
 broadcast-check: bound-checks
+
+# Reset, unload and pass schedule rules at the macro pins, over every bench run
+ram-access-check:
+	tb/run_ram_access_check.sh --work build/ram_access_check
+
+# Two-column panels against the interface's cycle bound, kept out of the
+# bench runs because heights from 17 fail it today (a listed miss)
+bound-width-two:
+	tb/run_case.sh width_two_bound
+
+# A mutant that changes no output under a reset of at least four cycles
+mutant-proofs:
+	@mkdir -p build/formal
+	cd tests/formal && sby -f -d $(abspath build/formal/port_reset) port_reset.sby prove
 
 # ----------------------------------------------------------------------------
 # Sign-off groups on the sources

@@ -46,10 +46,10 @@
       "+test=special",
       "+test=malformed",
       "+test=config_after",
-      "+test=shapes +seed=1",
-      "+test=short +seed=2",
-      "+test=malformed +seed=3",
-      "+test=config_after +seed=4",
+      "+test=shapes_pivot_ties +seed=1",
+      "+test=short_fma_edges +seed=2",
+      "+test=malformed_drops +seed=3",
+      "+test=config_after_bank_pivots +seed=4",
       "+test=reset",
       "+test=reset +seed=5"
     ]

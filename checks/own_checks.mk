@@ -30,7 +30,7 @@ CHECKS_OPENROAD    := env CORE_PERIOD_PS=$(CHECKS_PERIOD_PS) openroad -no_init -
 
 .PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
-.PHONY: check-fault-constant-bit check-fault-lockstep check-fault-reciprocal-equiv check-fault-pins check-fault-bound-checks
+.PHONY: check-fault-constant-bit check-fault-lockstep check-fault-reciprocal-equiv check-fault-mutant-proofs check-fault-pins check-fault-bound-checks
 .PHONY: check-fault-eco-markers check-fault-stage-hash
 
 # ----------------------------------------------------------------------------
@@ -87,7 +87,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reciprocal-equiv check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
                   check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks \
-                  check-fault-eco-markers check-fault-stage-hash eco-vt-faults
+                  check-fault-eco-markers check-fault-stage-hash check-fault-mutant-proofs eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -214,6 +214,19 @@ check-fault-reciprocal-equiv:
 	@cd $(BAD_DIR)/reciprocal && sby -f reciprocal_equiv.sby bmc > ../reciprocal_equiv.log 2>&1; \
 	  echo $$? > ../reciprocal_equiv.log.status
 	$(call expect_failure,reciprocal-equiv,$(BAD_DIR)/reciprocal_equiv.log,DONE .FAIL)
+
+# Resets of one cycle allowed: the port reset proof must find a counterexample
+check-fault-mutant-proofs:
+	@rm -rf $(BAD_DIR)/port_reset && mkdir -p $(BAD_DIR)/port_reset/rtl
+	@cp tests/formal/boxes.sv $(BAD_DIR)/port_reset/
+	@cp sim/ICGx1_ASAP7_75t_R.sv rtl/*.sv $(BAD_DIR)/port_reset/rtl/
+	@sed 's/assume (low_run == 3.d4);/assume (low_run >= 3'"'"'d1);/' tests/formal/port_reset_proof.sv \
+	  > $(BAD_DIR)/port_reset/port_reset_proof.sv
+	@! cmp -s tests/formal/port_reset_proof.sv $(BAD_DIR)/port_reset/port_reset_proof.sv
+	@sed 's|^\.\./\.\./.*/|rtl/|' tests/formal/port_reset.sby > $(BAD_DIR)/port_reset/port_reset.sby
+	@cd $(BAD_DIR)/port_reset && sby -f port_reset.sby prove > ../port_reset.log 2>&1; \
+	  echo $$? > ../port_reset.log.status
+	$(call expect_failure,mutant-proofs,$(BAD_DIR)/port_reset.log,DONE .FAIL)
 
 # Lane 0's FMA stage-5 clock gate enabled by valid[3] instead of valid[4],
 # run on the short case

@@ -28,4 +28,47 @@ module fakeram_256x128 (
     end
   end
 
+  // ==========================================================================
+  // Access checks
+  // ==========================================================================
+
+  localparam int ARM_IDLE = 4;
+
+  int         idle_run;
+  bit         armed;
+  bit         last_read;
+  logic [7:0] last_addr;
+
+  initial begin
+    idle_run  = 0;
+    armed     = 0;
+    last_read = 0;
+    last_addr = '0;
+  end
+
+  // The pins are judged only after four idle cycles, as every reset leaves
+  // them, because the design's state is undefined before its first reset.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b1) begin
+      idle_run = idle_run < ARM_IDLE ? idle_run + 1 : idle_run;
+    end else begin
+      idle_run = 0;
+    end
+    if (idle_run >= ARM_IDLE) begin
+      armed = 1;
+    end
+
+    // repeated read (specification 3.3, one read serves four slots)
+    if (armed && ce_in === 1'b1 && we_in === 1'b0 && last_read && addr_in === last_addr) begin
+      $error("panel RAM word %0d read again with no access since its last read (%m)", addr_in);
+    end
+
+    if (!armed) begin
+      last_read = 0;
+    end else if (ce_in === 1'b1) begin
+      last_read = we_in === 1'b0;
+      last_addr = addr_in;
+    end
+  end
+
 endmodule
