@@ -20,7 +20,12 @@ Aoraki-LU is a flat hard block, ``aoraki_lu``, with one clock, one
 synchronous reset and no power domains. Its outline is a rectangle of
 aspect ratio 1.4:1, wide in x. Signals use M1 to M7; the block's M8 and M9
 carry only its own power grid. The abstract (section 7) obstructs M1 to M9
-over the whole block, so the tile routes no signal across it.
+over the block, so the tile routes no signal across it. In the views of
+release 2.0 the obstruction ends at y = 128.543 um, 0.517 um short of the
+north edge, because the writer bloats it to the block's bounding box. The
+strip above holds none of the block's shapes (the core ends at y = 128.520
+um and the north edge has no pin), so a tile wire there meets nothing of
+the block. The next views obstruct the whole outline.
 
 The pin sides are given in the following table.
 

@@ -654,8 +654,12 @@ per-panel cycle bound in every cycle. Its runs are listed below.
 +---------------------------+------------------------------------------------------------+
 | config_after              | a configuration packet sent straight after a panel         |
 +---------------------------+------------------------------------------------------------+
-| shapes, short, malformed, | the same cases with random stalls on both streams          |
-| config_after with a seed  | (seeds 1 to 4)                                             |
+| shapes_pivot_ties,        | with random stalls on both streams (seeds 1 to 4), the     |
+| short_fma_edges,          | cases above followed by more groups: pivot ties between    |
+| malformed_drops,          | lanes on every logical-row bit and zero pivots in every    |
+| config_after_bank_pivots  | column; FMA operands at the edges of the format; 200       |
+|                           | panels dropped at their last data beat; every pivot in one |
+|                           | row bank and heights of every odd slot count               |
 +---------------------------+------------------------------------------------------------+
 | reset, reset with seed 5  | resets of exactly 4 cycles while loading, factoring and    |
 |                           | unloading, on the edge before, at and after a transfer on  |
@@ -663,8 +667,14 @@ per-panel cycle bound in every cycle. Its runs are listed below.
 |                           | each reset                                                 |
 +---------------------------+------------------------------------------------------------+
 
-The RAM wrappers assert against a read of a column RAM slot or panel RAM
-word with a write in flight, which the sign-off bench runs with the RTL.
+The bench takes at most 12 runs, so each case of the seeded runs begins
+with a locked case, unchanged, and adds its own groups after it. The RAM
+wrappers assert against a read of a column RAM slot or panel RAM word with
+a write in flight, which the sign-off bench runs with the RTL. The RAM
+models (``sim/``) assert what one RAM's pins show: no column slot read and
+written in one cycle, no panel word read again before another access of
+that RAM (one read serves four slots), and one column half in every write
+mask. They run in every bench, gate-level and mutant run.
 Every assertion that needs registers of its own is held in a checker that
 the testbench binds into the RTL, so that no flip-flop of the design exists
 for verification alone. ``tb/run_bound_checks.sh`` (``make bound-checks``,
@@ -712,8 +722,8 @@ k-induction (``tests/formal/``, sby with yices): ``done`` in every cycle and
 On the RTL of release 1.0 the sign-off mutant draw was caught in 30 of 30
 cases and 17 of 20 in control logic. Two mutants that change only timing are
 caught by the per-panel cycle bound of the interface. The three survivors of
-control logic remain in the current draw, and each was simulated by hand
-against all runs with every output port unchanged in every cycle:
+control logic remained in the draw of release 2.0, and each was simulated
+by hand against all runs with every output port unchanged in every cycle:
 
 * the unload term in the clear of a lane's panel-word valid flag, which the
   last column's scale start has already cleared;
@@ -760,6 +770,38 @@ would take 45 pivot steps in one panel against at most 16. After power-up
 the mask is undefined until the first panel start, but no pass starts before
 a panel has loaded. The same holds for every bit above 16 in every bank.
 This is an argument from the RTL, not a formal proof.
+
+The draw depends on its seed, so the bench is also judged on the draws of
+seeds 11 to 16. With the seeded runs of section 7.2 and the RAM model rules,
+each draw meets both bars on the design's own bench, as the following table
+shows. The default draw's control mutant 107 (the panel-word clear
+inverted) now fails on the panel RAM model's repeated-read rule.
+
++---------+-------------+---------+---------------------------+
+| Draw    | All         | Control | Survivors                 |
++=========+=============+=========+===========================+
+| default | 29 of 30    | 18 of 20| 1; 92, 97                 |
++---------+-------------+---------+---------------------------+
+| 11      | 27 of 30    | 15 of 20| 23, 26, 28; 99 to 102, 105|
++---------+-------------+---------+---------------------------+
+| 12      | 26 of 30    | 18 of 20| 11, 14, 15, 18; 93, 108   |
++---------+-------------+---------+---------------------------+
+| 13      | 27 of 30    | 17 of 20| 12, 21, 27; 98, 106, 107  |
++---------+-------------+---------+---------------------------+
+| 14      | 27 of 30    | 19 of 20| 16, 17, 24; 106           |
++---------+-------------+---------+---------------------------+
+| 15      | 28 of 30    | 18 of 20| 25, 29; 107, 109          |
++---------+-------------+---------+---------------------------+
+| 16      | 29 of 30    | 19 of 20| 14; 98                    |
++---------+-------------+---------+---------------------------+
+
+Seed 12's mutant 11 (the egress port reset without its first stage) changes
+no output under resets of at least four cycles, which ``make mutant-proofs``
+proves by k-induction. Seven more survivors fail a checker of the RAM pins
+that needs state beyond one RAM (``make ram-access-check``), which the
+sign-off bench cannot bind. The reasons for the others, and the one survivor
+that a case could still reach (seed 12's mutant 15), are in
+``runs/mutants_control.rst``.
 
 7.4 Own checks
 --------------

@@ -65,3 +65,6 @@ d1-signoff,2026-12-25,089d106,signoff run of the four configurations (--record),
 d1-own-checks,2026-12-25,089d106,make own-checks on the closure and both ECO databases,4,61729,,,,,,,,"all pass; lockstep of the three final netlists with the RTL: 60 of 60 runs each, 411866 cycles compared, no difference (runs/release_2_0/own_checks.txt)"
 d1-clean,2026-12-25,7ff637a,make signoff in a clean clone,4,61729,8742.3,16.5,0.0,0.7,0,0,16.3,"exit 0 after 185 min; SIGNOFF PASS for all four configurations, own checks passed; routed, final and both ECO databases byte-equal to run d1's, views equal to the committed ones (runs/release_2_0/clean_signoff.txt)"
 d1-rebuild,2026-12-25,7e2beea,make signoff on run d1's build folder,4,61729,8742.3,16.5,0.0,0.7,0,0,16.3,"every stage ran again (flow/flow.mk changed); exit 0 after 167 min; SIGNOFF PASS for all four configurations with lock compared, own checks passed; databases, netlists, LEF and Liberty byte-equal to run d1's (runs/release_2_0/rebuild_7e2beea.txt)"
+t1,2026-12-25,1c4d129 (flow files),4_1_cts to 5_3_eco (ended),4,61731,8742.6,33.0,0.0,3.5,0,0,16.3,"trial from the clock tree on run d1's build folder; databases to detailed routing byte-equal to run e1's; its routed stage ended by the kernel for lack of memory after 31 min in the router, beside run e1's detailed routing"
+e1,2026-12-25,1c4d129,make signoff in a clean clone; stopped in 5_3_eco,4,61731,8742.6,33.0,0.0,3.5,0,0,16.3,"free leaf clock nets at default spacing: detailed routing ends with 0 markers after pass 5 (run d1: 3); routed stage adds 60 hold buffers for the 9 ps target (hold at FF 4.2 ps before), then its reroute stops twice with DRT-1231 at the SE pin of an untouched flip-flop; stopped by hand (runs/run_e1.rst)"
+e1-draws,2026-12-26,6fe251e,mutants check on the default draw and seeds 11 to 16,4,,,,,,,,,"every draw passes both bars on the design's own bench: all 26 to 29 of 30, control 15 to 19 of 20 (runs/run_e1/mutant_draws.txt)"

@@ -18,6 +18,15 @@ of each bin, end with SIGNOFF PASS, and the own checks pass on both bins.
 Release 1.0 (800 MHz only, run c4, commit d309bd8) stays buildable from
 its commit.
 
+Release 2.1 is in progress on main and is not yet built. It keeps 6 ps of
+hold beyond the uncertainty for flat timing at the tile, routes the clock
+tree without breaking its own spacing rule, obstructs the whole outline in
+the abstract, and has a bench that meets the mutant bars on other draws.
+Run e1 (`runs/run_e1.rst`) routed the new layout with no router marker, but
+its routed stage stopped in the router while adding hold buffers, so
+`make signoff` on main stops there today. The figures, views and verdicts
+below are those of release 2.0.
+
 ![Run d1 after detailed routing, by unit: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_0/route_layout.png)
 
 ## Targets and results
@@ -77,7 +86,8 @@ The test command, which CI runs through `.ci/run`, is:
 It checks the reference model and regenerates the cases, runs the unit tests
 of the FMA and the reciprocal, the checkers bound into the RTL over every
 bench run, the pin file against the committed abstract and the stage hash
-files under four makes at once, runs `signoff
+files and the stage locks under four makes at once, the port reset proof
+and its fault, runs `signoff
 run signoff/aoraki_lu.toml --only lock,design,bench,coverage,mutants`, takes
 the design from RTL through detailed placement at 1,111 ps, runs `signoff
 run --early` of both bins on the placed database and holds it to the
@@ -91,7 +101,8 @@ Other targets:
   each bin, then `signoff run` on the four configurations (both bins, on
   the closure's database and on each bin's ECO database) two at a time,
   then the own checks on both bins. It fails if any part fails.
-  `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`;
+  `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On main it stops in
+  the routed stage today (run e1); release 2.0 builds from f9615af;
 - `make eco`, `make eco-900`: the leakage ECO (`eco/`) of each bin, with
   the Vt mix and leakage before and after under `build/eco/reports` and
   `build/eco_900/reports`;
@@ -106,6 +117,11 @@ Other targets:
   check-own-faults` shows each failing on a bad input;
 - `make reciprocal-equiv`: the reciprocal proved equal to that of release
   1.0; `make unit-reciprocal-full`: the reciprocal over every fraction;
+- `make mutant-proofs`: the egress port reset equal without its first
+  stage, under resets of four cycles (sby); `make ram-access-check`: RAM
+  pin rules that need more than one RAM, over every bench run, outside the
+  sign-off bench; `make bound-width-two`: two-column panels against the
+  interface's cycle bound, a listed miss that fails today;
 - `make synth`, `make place`, `make cts`, `make route`, `make gds`, `make
   bench`, `make unit`, `make bound-checks`, `make power-sources`, `make
   picture`.
@@ -130,7 +146,9 @@ only).
   (`signoff.csv`; release 1.0's in `release/signoff_1_0.csv`), and a
   record of each deciding run: `trial_1111.rst`
   (release 1.0 at 1,111 ps), `release_2_0.rst` with `runs/release_2_0/`
-  (run d1), `release.rst` with `runs/release/` (run c4, release 1.0),
+  (run d1), `run_e1.rst` with `runs/run_e1/` (toward release 2.1),
+  `mutants_control.rst` (survivors of the mutant draws by seed),
+  `release.rst` with `runs/release/` (run c4, release 1.0),
   `run_c2.rst` and `closure.rst` for the earlier runs
 
 ## Closed and open
@@ -156,25 +174,43 @@ SIGNOFF PASS, own checks passed, databases byte-equal to run d1's,
 `runs/release_2_0/clean_signoff.txt`); stage hash files that two makes at
 once no longer garble (`make check-stage-hash`, in CI), and `make signoff`
 at 7e2beea on run d1's build folder (167 min, exit 0, every configuration
-SIGNOFF PASS, databases byte-equal to run d1's).
+SIGNOFF PASS, databases byte-equal to run d1's). Toward release 2.1 (run
+e1, `runs/run_e1.rst`): the free leaf clock nets keep the default spacing
+instead of inheriting the root's double spacing, and detailed routing ends
+with no router marker, the rule's spacing counted; each flow stage and each
+ECO, view and GDS step holds a lock, so a second make waits and then skips
+it (`make check-stage-hash`, in CI, with faults); the abstract's
+obstruction covers the whole outline in the next views; the mutants check
+passes both bars on the default draw and on seeds 11 to 16 (all 26 to 29
+of 30, control 15 to 19 of 20, on 6fe251e); CI on a clean clone of 6fe251e
+passed in 14 min 47 s.
 
 Open:
 
-- the router left three places on two clock leaf nets closer than the clock
-  tree's double spacing (18 nm where 36 nm is asked) but no closer than the
-  technology LEF's spacing. Sign-off's routing check holds such nets to the
-  LEF's spacing and passed; the places stay in the layout;
-- hold at FF on the closure database is +0.7 ps (port `scan_in[0]` into a
-  lane's column register); both bins ship the ECO databases, with +3.1 ps;
-- two makes that both find one stage out of date both run it, into the
-  same files: run them one after the other unless the stages they share
-  are up to date;
-- mutant 1 of the draw (`lower_lowest[45]` stuck at 0) cannot be reached:
-  at most 16 pivot steps a panel keep the lowest set bit of `lower_mask` at
-  or below bit 16 (argued in specification section 7.3, not proved). The
-  search over the upper bits of that mask is logic that no input reaches,
-  left as it is;
-- three control mutants survive as in 1.0; by hand simulation none changes a
-  port in any run (specification section 7.3);
+- release 2.1 is not built. The routed stage repairs hold to 9 ps (an
+  allowance of 6 ps beyond the uncertainty for flat timing), and on run
+  e1 it added 60 hold buffers, after which the router's rerun of the routed
+  database stopped twice with DRT-1231 at the SE pin of a flip-flop that no
+  edit touched. A trial with the access points computed before the rerun,
+  or a larger hold margin before detailed routing, comes next. Until then
+  `make signoff` on main stops in that stage, and the hold goal of 6 ps in
+  the four configurations is not met by the committed views;
+- release 2.0's hold at FF is +0.7 ps on the closure (port `scan_in[0]` into
+  a lane's column register) and +3.1 ps on the ECO databases that ship;
+  its abstract ends 0.517 um short of the north edge, a strip with none of
+  the block's shapes (`doc/integration.rst`, section 1);
+- the engine takes 103 cycles for two-column panels of 17 to 20 rows,
+  against the interface's bound of 101.58 (`make bound-width-two`, kept out
+  of the bench runs); heights 22 to 24, 33 to 36 and 49 to 52 were also seen
+  over it. A fix needs the RTL or the bound to change;
+- the bench takes at most 12 runs, so the new cases run only with stalls,
+  where the bench does not check the cycle bound;
+- survivors remain in every draw (`runs/mutants_control.rst`): seed 12's
+  mutant 11 is proved equivalent, seven fail only the RAM access checker,
+  which the sign-off bench may not bind, one (seed 12's mutant 15) could be
+  reached by a case not yet written, and the others have written reasons,
+  not proofs;
+- a make that waited for a step whose run failed after writing part of its
+  output takes that output as made;
 - the RAMs have typical-only Liberty views, so every timing, power and drop
   figure that includes a RAM is an estimate.
