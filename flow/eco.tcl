@@ -122,7 +122,11 @@ set hold_before  [expr {min([eco_worst min ff], [eco_worst min ss])}]
 # timing at the tile, which reads hold inside a block 4 to 6 ps worse than
 # the block timed alone. The other 3 ps cover this session's difference
 # from sign-off's timing (0.3 ps at FF on run d1) and the nets routed again.
+# Vt swaps, registers included, move no wire, so after them new cells are
+# added only below the floor. The router's rerun of a routed database
+# stopped with DRT-1231 at untouched pins in runs d1 and e1.
 set hold_target 9.0
+set hold_floor  7.0
 eco_print_slack "before, read from SPEF, after the skew trim"
 # Slew and load limits (the Liberty's, at both corners), counted on the
 # extracted routes: placement and global routing repair them with margins,
@@ -176,7 +180,7 @@ puts [format "eco: %d Vt swaps, setup at SS %.1f ps, hold %.1f ps" $swaps $setup
 # changes. Layer adjustments are not set: the incremental grid of a routed
 # database takes its capacity from the tracks left free by the wires, and
 # ignores them.
-if {$setup_vt < 0 || $hold_vt < $hold_target || $electrical_before > 0 || $markers_before > 0} {
+if {$setup_vt < 0 || $hold_vt < $hold_floor || $electrical_before > 0 || $markers_before > 0} {
   set snapshot [eco_snapshot]
   set locked [eco_lock]
   global_route -start_incremental

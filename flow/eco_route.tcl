@@ -371,10 +371,10 @@ proc eco_access_failures {log} {
 # A cell swapped to another Vt flavour of the same size keeps its footprint,
 # pins and wires, so a miss that such swaps mend needs no routing. Setup
 # misses at SS take the cells of each failing path one flavour faster (R to
-# L, L to SL); hold misses at either corner take the cells of each failing
-# path one flavour slower (SL to L, L to R) where the cell's own setup slack
-# at SS keeps the given margin. Clock tree cells and clock gates are left
-# alone. A swap that leaves the other check worse than zero, or worse than it
+# L, L to SL); hold misses under the target at either corner take the cells
+# of each failing path, its launching register included, one flavour slower
+# (SL to L, L to R) where the cell's own setup slack at SS keeps the given
+# margin. Clock tree cells and clock gates are left alone. A swap that leaves the other check worse than zero, or worse than it
 # was, is undone. Returns the number of swaps kept.
 
 proc eco_flavour {master} {
@@ -385,9 +385,10 @@ proc eco_flavour {master} {
 }
 
 # Data cells of a path: instances whose output pin lies on the path and
-# that are neither registers nor clock cells (cells of the tree drive nets
-# named clknet*)
-proc eco_path_cells {path} {
+# that are not clock cells (cells of the tree drive nets named clknet*).
+# Registers count only where asked, for hold, where a slower launching
+# register mends a path with no cell between two registers.
+proc eco_path_cells {path {registers 0}} {
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -396,7 +397,7 @@ proc eco_path_cells {path} {
     }
     set inst [get_cells -of_objects $pin]
     set cell [get_property $inst ref_name]
-    if {[regexp {^(SDF|DFF|ICG|TAPCELL|FILLER)} $cell]} {
+    if {[regexp {^(ICG|TAPCELL|FILLER)} $cell] || (!$registers && [regexp {^(SDF|DFF)} $cell])} {
       continue
     }
     if {[string match clknet* [get_full_name [get_nets -of_objects $pin]]]} {
@@ -412,7 +413,7 @@ proc eco_path_cells {path} {
 proc eco_failing_cells {delay scene {below 0.0}} {
   set cells {}
   foreach path [find_timing_paths -path_delay $delay -scenes $scene -slack_max $below -group_path_count 200 -endpoint_path_count 1] {
-    lappend cells {*}[eco_path_cells $path]
+    lappend cells {*}[eco_path_cells $path [expr {$delay eq "min"}]]
   }
   return [lsort -unique $cells]
 }
