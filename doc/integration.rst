@@ -280,7 +280,12 @@ TT, the earliest at FF.
   the least such slack at FF is +5.2 ps in both bins (lane 3's FMA, stage
   3 into stage 4), with the 10 ps hold uncertainty counted. It was timed
   with the budgets' driver on ``clk``. A tile whose clock edge at ``clk``
-  is much slower moves the block's skew, so time hold flat there.
+  is much slower moves the block's skew, so time hold flat there. From
+  release 2.1 the block keeps 6 ps of hold beyond the uncertainty at SS,
+  TT and FF in both modes, on its ports and inside, as a goal of its
+  sign-off, for flat timing that reads hold inside a block 4 to 6 ps worse
+  than the block timed alone. The views of release 2.0 keep +0.7 ps on the
+  closure and +3.1 ps after the leakage ECOs.
 * Mode func only (section 5).
 * The RAM arcs inside the block rest on typical views (section 8).
 

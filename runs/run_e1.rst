@@ -2,9 +2,9 @@
 .. run_e1.rst: run e1, hold allowance and clock spacing toward release 2.1
 .. ===========================================================================
 
-=====================================================================
+=======================================================================
 Run record: run e1, hold allowance and clock spacing toward release 2.1
-=====================================================================
+=======================================================================
 
 1. What was run
 ===============
@@ -69,13 +69,14 @@ routed stage stopped in the same way at an SI pin with no cell changed
 the fault. The router's rerun of a routed database is, and any repair that
 adds a cell after detailed routing meets it.
 
-Two ways remain. Trial t1-eco2 recomputes the access points with
-``pin_access`` before the rerun and runs the router with
-``-no_pin_access`` (section 7). If the rerun cannot be made reliable, the
-allowance must be met before detailed routing, with a larger hold margin
-at global routing for the paths whose extracted hold falls furthest below
-their estimate (the port paths from ``scan_in``), so that the routed stage
-has no cell to add.
+A larger hold margin at global routing would avoid the routed stage's
+cells, but the estimate and the extraction differ by up to 10.2 ps at an
+endpoint (median 1.6 ps), and 3,836 endpoints lie under 16 ps on the global
+routes (``runs/run_e1/hold_estimate_gap.txt``). Of the 70 endpoints under 9
+ps after routing, 41 are scan inputs (SI) and most others are lane 3's FMA
+stage 3 to 4 (``s4_operation``), paths from one register to the next with
+no cell between them, which the stage's Vt step did not touch because it
+left registers out. Section 7 gives the two trials that followed.
 
 3. Clock spacing rule
 =====================
@@ -189,13 +190,75 @@ check-fault-stage-hash`` shows::
 7. Trial t1-eco2
 ================
 
-@@TRIAL@@
+Trial t1-eco2 ran the routed stage of 1c4d129 on trial t1's routed
+database (byte-equal to run e1's) with the access points computed by
+``pin_access`` before the rerun and the router run with ``-no_pin_access``.
+It stopped at the same pin in the same pass
+(``runs/run_e1/trial_eco2.txt``), so the stored access points lack it too.
+
+Trial t1-eco3 ran the stage of commit 17a560c on the same database. Its Vt
+step now counts the launching register of a failing hold path, so a path
+with no cell between two registers is slowed by its first register. New
+cells are added only below a floor of 7 ps, the allowance and the session's
+difference from sign-off, since Vt swaps move no wire. Fill, the final
+database and GDS followed (``runs/run_e1/trial_eco3.txt``)::
+
+    eco: 70 Vt swaps, setup at SS 36.7 ps, hold 8.0 ps
+    [stage] 5_3_eco          cells  61731  area   8742.6 um2  WNS    36.7 ps  TNS       0.0 ps  SLVT 16.3%
+    eco: 5_3_eco.odb with func.sdc, setup at SS 36.7 ps, hold at FF 7.5 ps, hold at SS 28.1 ps
+
+Sign-off's timing and routing checks of ``aoraki_lu_900`` on that final
+database (``--only slack,goals,routing``) passed. The hold goal passed and
+the two goals that those checks do not measure stood unjudged, as
+expected with ``--only``.
+
++------------------------------+---------------------+---------------------+
+| Figure at 1,111 ps           | Run d1 (closure)    | Trial t1-eco3       |
++==============================+=====================+=====================+
+| setup at SS                  | +16.5 ps            | +36.7 ps            |
++------------------------------+---------------------+---------------------+
+| hold at FF / TT / SS         | +0.7 / +11.7 /      | +6.8 / +16.3 /      |
+|                              | +13.7 ps            | +28.1 ps            |
++------------------------------+---------------------+---------------------+
+| router markers, final        | 3 in the router's   | 0, no rerun         |
+| database                     | report              |                     |
++------------------------------+---------------------+---------------------+
+| cells, cell area             | 61,729, 8,742.3 um2 | 61,731, 8,742.6 um2 |
++------------------------------+---------------------+---------------------+
+
+The hold goal of 6 ps is met with 0.8 ps to spare, and sign-off read 0.7
+ps less at FF than the stage's own session (7.5 ps with the func
+constraints). No hold buffer was added, so the allowance costs no area.
+The leakage ECO of each bin then ran on that final database, and sign-off's
+timing check of each ECO configuration (``--only slack,goals``) passed with
+the hold goal met. The ECO's hold margin of 6 ps, judged at SS, TT and FF
+in sessions of one corner, keeps the allowance. It recovers about what it
+recovered on run d1.
+
++------------------------------+---------------------+---------------------+
+| Figure                       | 800 MHz, t1-eco3    | 900 MHz, t1-eco3    |
+|                              | (run d1)            | (run d1)            |
++==============================+=====================+=====================+
+| setup at SS                  | +1.3 ps (+1.3)      | +1.0 ps (+1.1)      |
++------------------------------+---------------------+---------------------+
+| hold at FF / TT / SS         | +6.8 / +16.5 /      | +6.8 / +16.5 /      |
+|                              | +28.1 ps (+3.1 at   | +28.1 ps (+3.1 at   |
+|                              | FF)                 | FF)                 |
++------------------------------+---------------------+---------------------+
+| RVT share                    | 83.7% (83.4%)       | 82.2% (82.1%)       |
++------------------------------+---------------------+---------------------+
+| leakage at SS, before and    | 1.953 to 1.394 mW   | 1.953 to 1.408 mW   |
+| after (estimate)             | (1.955 to 1.396)    | (1.955 to 1.410)    |
++------------------------------+---------------------+---------------------+
+
 
 8. What was not run
 ===================
 
-No final database, leakage ECO, view, sign-off run or own check of
-release 2.1 exists. The hold goal of the four configurations is therefore
-not yet judged, and the release 2.0 views stay committed. CI (``.ci/run``
+``make signoff`` has not run at commit 17a560c, so there is no clean-clone
+run of the new routed stage, no full sign-off of any configuration, and no
+own check, view or layout picture of release 2.1. Trial t1's figures rest
+on databases that were built stage by stage, with its ECO stage run by
+hand after two stopped runs. The release 2.0 views stay committed. CI (``.ci/run``
 on a clean clone of 6fe251e, empty HOME) passed in 14 min 47 s, beside
 other runs.

@@ -68,3 +68,6 @@ d1-rebuild,2026-12-25,7e2beea,make signoff on run d1's build folder,4,61729,8742
 t1,2026-12-25,1c4d129 (flow files),4_1_cts to 5_3_eco (ended),4,61731,8742.6,33.0,0.0,3.5,0,0,16.3,"trial from the clock tree on run d1's build folder; databases to detailed routing byte-equal to run e1's; its routed stage ended by the kernel for lack of memory after 31 min in the router, beside run e1's detailed routing"
 e1,2026-12-25,1c4d129,make signoff in a clean clone; stopped in 5_3_eco,4,61731,8742.6,33.0,0.0,3.5,0,0,16.3,"free leaf clock nets at default spacing: detailed routing ends with 0 markers after pass 5 (run d1: 3); routed stage adds 60 hold buffers for the 9 ps target (hold at FF 4.2 ps before), then its reroute stops twice with DRT-1231 at the SE pin of an untouched flip-flop; stopped by hand (runs/run_e1.rst)"
 e1-draws,2026-12-26,6fe251e,mutants check on the default draw and seeds 11 to 16,4,,,,,,,,,"every draw passes both bars on the design's own bench: all 26 to 29 of 30, control 15 to 19 of 20 (runs/run_e1/mutant_draws.txt)"
+t1-eco2,2026-12-26,1c4d129 (eco_route.tcl with pin_access and -no_pin_access),5_3_eco on trial t1's routed database,4,61731,,36.7,,4.2,,,16.3,"reroute of the 120 nets of 60 hold buffers stops with DRT-1231 at the same SE pin as run e1, with the access points computed before it; stopped by hand (runs/run_e1/trial_eco2.txt)"
+t1-eco3,2026-12-26,17a560c,5_3_eco to final.gds on trial t1's routed database,4,61731,8742.6,36.7,0.0,6.8,0,0,16.3,"70 Vt swaps with launching registers, no cell added, no reroute; sign-off slack and routing of aoraki_lu_900 pass, hold goal met (+6.8 ps at FF, +16.3 TT, +28.1 SS), router violations 0 (runs/run_e1/trial_eco3.txt)"
+t1-eco3-leakage,2026-12-26,17a560c,leakage ECO of each bin on trial t1-eco3,4,61731,,1.3,,6.8,,,0.5,"800 MHz: RVT 83.7%, SS leakage 1.953 -> 1.394 mW, setup +1.3 ps; 900 MHz: RVT 82.2%, 1.408 mW, setup +1.0 ps; sign-off slack of both ECO configurations passes with the hold goal met (estimates: RAM views typical only)"

@@ -23,9 +23,12 @@ hold beyond the uncertainty for flat timing at the tile, routes the clock
 tree without breaking its own spacing rule, obstructs the whole outline in
 the abstract, and has a bench that meets the mutant bars on other draws.
 Run e1 (`runs/run_e1.rst`) routed the new layout with no router marker, but
-its routed stage stopped in the router while adding hold buffers, so
-`make signoff` on main stops there today. The figures, views and verdicts
-below are those of release 2.0.
+its routed stage stopped in the router while adding hold buffers. The stage
+now mends hold with Vt swaps that include the launching register. On run
+e1's routed database (trial t1-eco3) that gave sign-off hold of +6.8 ps at
+FF and setup of +36.7 ps at SS at 1,111 ps, with no router marker. `make
+signoff` has not yet run at that commit, so the figures, views and
+verdicts below are those of release 2.0.
 
 ![Run d1 after detailed routing, by unit: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_0/route_layout.png)
 
@@ -101,8 +104,9 @@ Other targets:
   each bin, then `signoff run` on the four configurations (both bins, on
   the closure's database and on each bin's ECO database) two at a time,
   then the own checks on both bins. It fails if any part fails.
-  `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. On main it stops in
-  the routed stage today (run e1); release 2.0 builds from f9615af;
+  `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It has not yet run
+  whole at the present commit (`runs/run_e1.rst`); release 2.0 builds from
+  f9615af;
 - `make eco`, `make eco-900`: the leakage ECO (`eco/`) of each bin, with
   the Vt mix and leakage before and after under `build/eco/reports` and
   `build/eco_900/reports`;
@@ -187,14 +191,13 @@ passed in 14 min 47 s.
 
 Open:
 
-- release 2.1 is not built. The routed stage repairs hold to 9 ps (an
-  allowance of 6 ps beyond the uncertainty for flat timing), and on run
-  e1 it added 60 hold buffers, after which the router's rerun of the routed
-  database stopped twice with DRT-1231 at the SE pin of a flip-flop that no
-  edit touched. A trial with the access points computed before the rerun,
-  or a larger hold margin before detailed routing, comes next. Until then
-  `make signoff` on main stops in that stage, and the hold goal of 6 ps in
-  the four configurations is not met by the committed views;
+- release 2.1 is not built. The hold allowance (6 ps beyond the uncertainty
+  for flat timing) is a goal of the four configurations and is met on the
+  closure of trial t1-eco3 (+6.8 ps at FF), but no full sign-off, leakage
+  ECO sign-off, view or clean-clone run of it exists yet. The router's rerun
+  of a routed database still stops with DRT-1231 at untouched pins (runs d1
+  and e1, trial t1-eco2), so the routed stage adds cells only below 7 ps,
+  and a layout that needs them would meet that stop again;
 - release 2.0's hold at FF is +0.7 ps on the closure (port `scan_in[0]` into
   a lane's column register) and +3.1 ps on the ECO databases that ship;
   its abstract ends 0.517 um short of the north edge, a strip with none of
