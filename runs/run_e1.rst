@@ -201,7 +201,9 @@ step now counts the launching register of a failing hold path, so a path
 with no cell between two registers is slowed by its first register. New
 cells are added only below a floor of 7 ps, the allowance and the session's
 difference from sign-off, since Vt swaps move no wire. Fill, the final
-database and GDS followed (``runs/run_e1/trial_eco3.txt``)::
+database and GDS followed (``runs/run_e1/trial_eco3.txt``; its final
+database by unit in ``runs/run_e1/final_layout.png``, from
+``scripts/unit_picture.py``)::
 
     eco: 70 Vt swaps, setup at SS 36.7 ps, hold 8.0 ps
     [stage] 5_3_eco          cells  61731  area   8742.6 um2  WNS    36.7 ps  TNS       0.0 ps  SLVT 16.3%
