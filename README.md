@@ -186,8 +186,8 @@ ECO, view and GDS step holds a lock, so a second make waits and then skips
 it (`make check-stage-hash`, in CI, with faults); the abstract's
 obstruction covers the whole outline in the next views; the mutants check
 passes both bars on the default draw and on seeds 11 to 16 (all 26 to 29
-of 30, control 15 to 19 of 20, on 6fe251e); CI on a clean clone of 6fe251e
-passed in 14 min 47 s.
+of 30, control 15 to 19 of 20, on 6fe251e); CI on a clean clone passed on
+6fe251e in 14 min 47 s and on 19268d1 in 11 min 25 s.
 
 Open:
 
