@@ -263,6 +263,4 @@ own check, view or layout picture of release 2.1. Trial t1's figures rest
 on databases that were built stage by stage, with its ECO stage run by
 hand after two stopped runs. The release 2.0 views stay committed. CI
 (``.ci/run`` on a clean clone, empty HOME) passed on 6fe251e in 14 min 47
-s, beside other runs, and on 19268d1 in 11 min 25 s. CI (``.ci/run``
-on a clean clone of 6fe251e, empty HOME) passed in 14 min 47 s, beside
-other runs.
+s, beside other runs, and on 19268d1 in 11 min 25 s.
