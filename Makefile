@@ -45,18 +45,24 @@ reciprocal-equiv:
 	@mkdir -p build/formal
 	cd tests/formal && sby -f -d $(abspath build/formal/reciprocal) reciprocal_equiv.sby prove
 
-# Assertions bound into the RTL from the testbench, over every bench run:
-# the broadcast-register argument of the specification (section 7.3), the
-# FMA result against the lane's tag, the column turnaround and the update
-# pass spacing
+# The cases that the seeded bench runs add, run once more without stalls,
+# where the bench holds each panel to the interface's cycle bound
+NEW_CASE_RUNS := --run +test=shapes_pivot_ties --run +test=short_fma_edges \
+                 --run +test=malformed_drops --run +test=config_after_bank_pivots
+
+# Assertions bound into the RTL from the testbench, over every bench run
+# and the new cases without stalls: the broadcast-register argument of the
+# specification (section 7.3), the FMA result against the lane's tag, the
+# column turnaround and the update pass spacing
 bound-checks:
-	tb/run_bound_checks.sh --work build/bound_checks
+	tb/run_bound_checks.sh --work build/bound_checks $(NEW_CASE_RUNS)
 
 broadcast-check: bound-checks
 
-# Reset, unload and pass schedule rules at the macro pins, over every bench run
+# Reset, unload and pass schedule rules at the macro pins, over every bench
+# run and the new cases without stalls
 ram-access-check:
-	tb/run_ram_access_check.sh --work build/ram_access_check
+	tb/run_bound_checks.sh --work build/ram_access_check --checker tb/lu_ram_access_check.sv $(NEW_CASE_RUNS)
 
 # Two-column panels against the interface's cycle bound, kept out of the
 # bench runs because heights from 17 fail it today (a listed miss)

@@ -242,8 +242,8 @@ check-fault-lockstep:
 
 # RTL copies patched from tests/faults: the reciprocal held 12 cycles before
 # its broadcast, every update pass waiting for the lanes to drain, and the
-# FMA started a cycle behind the lane's tag. Then a build in which the
-# sequencer checker is not bound.
+# FMA started a cycle behind the lane's tag. Then builds in which the
+# sequencer checker, and then the RAM access checker, is not bound.
 BOUND_FAULTS := sequencer_turnaround sequencer_gap lane_tag
 UNBOUND_DIR  := $(BAD_DIR)/unbound
 
@@ -264,3 +264,7 @@ check-fault-bound-checks:
 	@sed -i '/^bind /,$$d' $(UNBOUND_DIR)/tb/lu_sequencer_check.sv
 	@$(UNBOUND_DIR)/tb/run_bound_checks.sh --jobs 4 > $(BAD_DIR)/unbound.log 2>&1; echo $$? > $(BAD_DIR)/unbound.log.status
 	$(call expect_failure,checker-unbound,$(BAD_DIR)/unbound.log,^run test=workload: FAIL.*not bound: sequencer .log )
+	@sed -i '/^bind aoraki_lu lu_ram_access_check/,$$d' $(UNBOUND_DIR)/tb/lu_ram_access_check.sv
+	@$(UNBOUND_DIR)/tb/run_bound_checks.sh --jobs 4 --work build/ram_unbound --checker tb/lu_ram_access_check.sv \
+	  > $(BAD_DIR)/ram_unbound.log 2>&1; echo $$? > $(BAD_DIR)/ram_unbound.log.status
+	$(call expect_failure,ram-checker-unbound,$(BAD_DIR)/ram_unbound.log,^run test=workload: FAIL.*not bound: ram_access .log )

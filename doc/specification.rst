@@ -668,7 +668,10 @@ per-panel cycle bound in every cycle. Its runs are listed below.
 +---------------------------+------------------------------------------------------------+
 
 The bench takes at most 12 runs, so each case of the seeded runs begins
-with a locked case, unchanged, and adds its own groups after it. The RAM
+with a locked case, unchanged, and adds its own groups after it. The bench
+checks the cycle bound only in runs without stalls, so ``make
+bound-checks`` and ``make ram-access-check`` (below) run these four cases
+once more without stalls, with the cycle bound checked. The RAM
 wrappers assert against a read of a column RAM slot or panel RAM word with
 a write in flight, which the sign-off bench runs with the RTL. The RAM
 models (``sim/``) assert what one RAM's pins show: no column slot read and
@@ -679,7 +682,7 @@ Every assertion that needs registers of its own is held in a checker that
 the testbench binds into the RTL, so that no flip-flop of the design exists
 for verification alone. ``tb/run_bound_checks.sh`` (``make bound-checks``,
 in CI) builds the testbench once with every checker bound and runs every
-bench run. A run fails on a failed assertion, and also when a checker has
+bench run, and the four cases of the seeded runs without stalls. A run fails on a failed assertion, and also when a checker has
 not printed its binding. The sign-off bench may not reach inside the
 design, and the netlists have no module to bind to, so the checkers run on
 the RTL alone. The checkers are listed below.
@@ -865,6 +868,9 @@ Each was seen to fail on a bad input, as listed below.
 +--------------------------------+--------------------------------------------------------+
 | ``tb/lu_lane_check.sv``        | an RTL copy whose FMA starts one cycle behind the      |
 | (``make bound-checks``)        | lane's tag (12 of 12 runs fail)                        |
++--------------------------------+--------------------------------------------------------+
+| ``tb/lu_ram_access_check.sv``  | a build without its bind (12 of 12 runs fail); seven   |
+| (``make ram-access-check``)    | mutants of other draws (``runs/mutants_control.rst``)  |
 +--------------------------------+--------------------------------------------------------+
 | ``scripts/check_liberty.tcl``  | an SS model with one setup arc raised by 30 ps, a      |
 |                                | missing and an unreadable Liberty file                 |

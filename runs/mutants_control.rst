@@ -114,8 +114,10 @@ M3 caught no drawn mutant.
 ``tb/lu_ram_access_check.sv`` records the pins of every panel and column RAM
 model and judges the rules that need more than one RAM's pins: the reset,
 the unload phase or the other banks. ``make ram-access-check``
-(``tb/run_ram_access_check.sh``) builds the testbench with it on the RTL and
-runs every run of ``design.json``. The build includes the RAM models, so M1
+(then ``tb/run_ram_access_check.sh``; now ``tb/run_bound_checks.sh
+--checker tb/lu_ram_access_check.sv``, which adds the four seeded cases
+without stalls) builds the testbench with it on the RTL and runs every run
+of ``design.json``. The build includes the RAM models, so M1
 to M3 are judged there as well. All 12 runs pass. The checker binds into
 the macro models and the top, and the sign-off design check rejects a bench
 with a bind ("3 places where the bench reaches inside the design"), so it is

@@ -3,16 +3,22 @@
 # run_bound_checks.sh: every bench run with the bound checkers
 # ============================================================================
 # Usage: tb/run_bound_checks.sh [--rtl DIR] [--work DIR] [--jobs N]
+#                               [--checker FILE ...] [--run PLUSARGS ...]
 #
-# Builds aoraki_lu_tb once with every checker below bound into the RTL and
-# runs each run that design.json lists, with the clock period it states. A
-# run passes when it ends in BENCH PASS, printed no BENCH FAIL or simulator
-# error, and every checker announced its binding. The target fails if any
-# run fails.
+# Builds aoraki_lu_tb once with checkers bound into the RTL and runs each
+# run that design.json lists, and each run given with --run, with the clock
+# period that design.json states. A run passes when it ends in BENCH PASS,
+# printed no BENCH FAIL or simulator error, and every checker announced its
+# binding. The target fails if any run fails.
 #
-#   --rtl DIR    take the RTL files from DIR instead of rtl/ (same names)
-#   --work DIR   build and log folder (default build/bound_checks)
-#   --jobs N     compile jobs (default 1)
+#   --rtl DIR        take the RTL files from DIR instead of rtl/ (same names)
+#   --work DIR       build and log folder (default build/bound_checks)
+#   --jobs N         compile jobs (default 1)
+#   --checker FILE   bind this checker; once or more, in place of the three
+#                    bound checkers below. A checker tb/lu_NAME_check.sv
+#                    prints "NAME check: ... bound" or "NAME check: bound
+#                    in PATH", with the name's underscores as spaces.
+#   --run PLUSARGS   a further run, such as "+test=shapes_pivot_ties"
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,17 +26,23 @@ rtl=rtl
 work=build/bound_checks
 jobs=1
 run_seconds=120
+checkers=()
+extra_runs=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --rtl)  rtl=$2; shift 2 ;;
-    --work) work=$2; shift 2 ;;
-    --jobs) jobs=$2; shift 2 ;;
+    --rtl)     rtl=$2; shift 2 ;;
+    --work)    work=$2; shift 2 ;;
+    --jobs)    jobs=$2; shift 2 ;;
+    --checker) checkers+=("$2"); shift 2 ;;
+    --run)     extra_runs+=("$2"); shift 2 ;;
     *) echo "run_bound_checks: unknown argument $1"; exit 2 ;;
   esac
 done
 
 # Each checker prints "NAME check: ... bound" once per instance
-checkers=(tb/lu_broadcast_check.sv tb/lu_lane_check.sv tb/lu_sequencer_check.sv)
+if [ "${#checkers[@]}" -eq 0 ]; then
+  checkers=(tb/lu_broadcast_check.sv tb/lu_lane_check.sv tb/lu_sequencer_check.sv)
+fi
 
 # ----------------------------------------------------------------------------
 # Files and runs from design.json
@@ -62,10 +74,11 @@ bench_files=$(awk '$1 == "bench" {print $2}' <<< "$design")
 period=$(awk '$1 == "period" {print $2}' <<< "$design")
 top=$(awk '$1 == "top" {print $2}' <<< "$design")
 mapfile -t runs < <(awk '$1 == "run" {$1 = ""; sub(/^ /, ""); print}' <<< "$design")
+[ "${#runs[@]}" -gt 0 ] || { echo "run_bound_checks: design.json lists no run"; exit 1; }
+runs+=("${extra_runs[@]}")
 for file in $rtl_files "${checkers[@]}"; do
   [ -f "$file" ] || { echo "run_bound_checks: no file $file"; exit 1; }
 done
-[ "${#runs[@]}" -gt 0 ] || { echo "run_bound_checks: design.json lists no run"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Build
@@ -111,9 +124,10 @@ for plusargs in "${runs[@]}"; do
   for checker in "${checkers[@]}"; do
     label=${checker#tb/lu_}
     label=${label%_check.sv}
-    count=$(grep -c "^$label check: .*bound$" "$log")
+    label=${label//_/ }
+    count=$(grep -c -E "^$label check: (.* )?bound( in .*)?$" "$log")
     bound="$bound, $label $count"
-    [ "$count" -gt 0 ] || unbound="$unbound $label"
+    [ "$count" -gt 0 ] || unbound="$unbound ${label// /_}"
   done
   turnaround=$(extreme "$log" 'turnaround of [0-9]* cycles, the longest' 3 max)
   boundaries=$(grep -o '[0-9]* pass boundaries without an idle cycle' "$log" | awk '{sum += $1} END {print sum + 0}')
@@ -133,11 +147,17 @@ for plusargs in "${runs[@]}"; do
   fi
   if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
-    echo "run $name: pass, $((SECONDS - start)) s, checkers bound${bound#,};" \
-         "turnaround at most ${turnaround:-none} cycles;" \
-         "$boundaries pass boundaries of 256-row panels without an idle cycle;" \
-         "copy at most ${latest:-none} cycles after a pass command;" \
-         "register unchanged at least ${fewest:-none} cycles after a copy"
+    # The schedule figures come from the sequencer and broadcast checkers
+    figures=""
+    if [[ " ${checkers[*]} " == *" tb/lu_sequencer_check.sv "* ]]; then
+      figures="; turnaround at most ${turnaround:-none} cycles;"
+      figures="$figures $boundaries pass boundaries of 256-row panels without an idle cycle"
+    fi
+    if [[ " ${checkers[*]} " == *" tb/lu_broadcast_check.sv "* ]]; then
+      figures="$figures; copy at most ${latest:-none} cycles after a pass command;"
+      figures="$figures register unchanged at least ${fewest:-none} cycles after a copy"
+    fi
+    echo "run $name: pass, $((SECONDS - start)) s, checkers bound${bound#,}$figures"
   else
     failed=$((failed + 1))
     echo "run $name: FAIL, $((SECONDS - start)) s: $reason (log $log)"

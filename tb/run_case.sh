@@ -45,6 +45,7 @@ fi
 # Run
 "$work/obj/V$top" "+test=$name" "$@" "+period_ns=$period" > "$work/run.log" 2>&1
 grep -E "above its bound|BENCH FAIL|Error|error" "$work/run.log" | head -20
-last=$(tail -n 1 "$work/run.log")
+# Verilator adds its own lines, starting with "- ", after the bench's last
+last=$(grep -v '^- ' "$work/run.log" | tail -n 1)
 echo "run_case: $name: $last"
 [ "$last" = "BENCH PASS" ]

@@ -88,7 +88,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks the reference model and regenerates the cases, runs the unit tests
 of the FMA and the reciprocal, the checkers bound into the RTL over every
-bench run, the pin file against the committed abstract and the stage hash
+bench run and the four seeded cases without stalls, the pin file against the committed abstract and the stage hash
 files and the stage locks under four makes at once, the port reset proof
 and its fault, runs `signoff
 run signoff/aoraki_lu.toml --only lock,design,bench,coverage,mutants`, takes
@@ -186,8 +186,10 @@ ECO, view and GDS step holds a lock, so a second make waits and then skips
 it (`make check-stage-hash`, in CI, with faults); the abstract's
 obstruction covers the whole outline in the next views; the mutants check
 passes both bars on the default draw and on seeds 11 to 16 (all 26 to 29
-of 30, control 15 to 19 of 20, on 6fe251e); CI on a clean clone passed on
-6fe251e in 14 min 47 s and on 19268d1 in 11 min 25 s.
+of 30, control 15 to 19 of 20, on 6fe251e); the four new cases, which the bench
+runs only with stalls, also run without stalls within the cycle bound in
+`make bound-checks` (in CI) and `make ram-access-check`; CI on
+a clean clone passed on 6fe251e in 14 min 47 s and on 19268d1 in 11 min 25 s.
 
 Open:
 
@@ -206,8 +208,6 @@ Open:
   against the interface's bound of 101.58 (`make bound-width-two`, kept out
   of the bench runs); heights 22 to 24, 33 to 36 and 49 to 52 were also seen
   over it. A fix needs the RTL or the bound to change;
-- the bench takes at most 12 runs, so the new cases run only with stalls,
-  where the bench does not check the cycle bound;
 - survivors remain in every draw (`runs/mutants_control.rst`): seed 12's
   mutant 11 is proved equivalent, seven fail only the RAM access checker,
   which the sign-off bench may not bind, one (seed 12's mutant 15) could be
