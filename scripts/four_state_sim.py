@@ -51,6 +51,7 @@ CHECKED   = 100       # edges E1 to E100
 IN_READY_RISE = 2     # in_ready rises at E2, first seen high at E3
 OUTPUTS   = ["in_ready", "out_valid", "out_last", "status_busy", "status_zero_pivot", "status_error"]
 TIMEOUT   = 150       # seconds for any one tool run
+MACRO_OVERRIDE = re.compile(r"\b(fakeram_256x128|fakeregfile_64x64)\s*#\(\s*(?:\.\w+\([^()]*\)\s*,?\s*)+\)")
 
 results = []
 
@@ -175,6 +176,15 @@ def run_rtl(work, bench):
     if not ok:
         report("rtl", "elaborate", "yosys failed: " + (output.strip().splitlines() or ["?"])[-1][:60], False)
         return
+
+    # The RAM models have no parameters, but Yosys writes their localparams
+    # as overrides on each black-box instance, which iverilog rejects
+    with open(elaborated) as stream:
+        text = stream.read()
+    text = MACRO_OVERRIDE.sub(r"\1 ", text)
+    with open(elaborated, "w") as stream:
+        stream.write(text)
+
     binary = os.path.join(work, "rtl.vvp")
     ok, output = run_tool(["iverilog", "-g2012", "-o", binary, "-s", "four_state_tb", bench, elaborated,
                       ICG_MODEL, *MACROS], os.path.join(work, "rtl_compile.log"), TIMEOUT)
