@@ -20,12 +20,13 @@ Aoraki-LU is a flat hard block, ``aoraki_lu``, with one clock, one
 synchronous reset and no power domains. Its outline is a rectangle of
 aspect ratio 1.4:1, wide in x. Signals use M1 to M7; the block's M8 and M9
 carry only its own power grid. The abstract (section 7) obstructs M1 to M9
-over the block, so the tile routes no signal across it. In the views of
-release 2.0 the obstruction ends at y = 128.543 um, 0.517 um short of the
-north edge, because the writer bloats it to the block's bounding box. The
-strip above holds none of the block's shapes (the core ends at y = 128.520
-um and the north edge has no pin), so a tile wire there meets nothing of
-the block. The next views obstruct the whole outline.
+over the whole outline, so the tile routes no signal across it. In the
+views of release 2.0 the obstruction ended at y = 128.543 um, 0.517 um
+short of the north edge, because the writer bloats it to the block's
+bounding box. That strip holds none of the block's shapes (the core ends
+at y = 128.520 um and the north edge has no pin), so a tile wire there
+met nothing of the block. The views of release 2.1 obstruct the whole
+outline, and ``flow/views.tcl`` stops if any obstruction does not.
 
 The pin sides are given in the following table.
 
@@ -276,16 +277,18 @@ TT, the earliest at FF.
   clock edge delays the block's clock tree beyond the driver's own delay,
   which moves every arc; section 9.2 gives the change of the clock arrival
   with the budgets' driver.
-* Hold between the block's own flip-flops is not in the models. In run d1
-  the least such slack at FF is +5.2 ps in both bins (lane 3's FMA, stage
-  3 into stage 4), with the 10 ps hold uncertainty counted. It was timed
-  with the budgets' driver on ``clk``. A tile whose clock edge at ``clk``
-  is much slower moves the block's skew, so time hold flat there. From
-  release 2.1 the block keeps 6 ps of hold beyond the uncertainty at SS,
-  TT and FF in both modes, on its ports and inside, as a goal of its
-  sign-off, for flat timing that reads hold inside a block 4 to 6 ps worse
-  than the block timed alone. The views of release 2.0 keep +0.7 ps on the
-  closure and +3.1 ps after the leakage ECOs.
+* Hold between the block's own flip-flops is not in the models. The block
+  keeps 6 ps of hold beyond the 10 ps uncertainty at SS, TT and FF in both
+  modes, on its ports and inside, as a goal of its sign-off, for flat
+  timing that reads hold inside a block 4 to 6 ps worse than the block
+  timed alone. In run f1 of release 2.1 sign-off reads +6.8 ps at FF on
+  the closure and on both ECO databases (port ``scan_in[0]``), and the
+  least slack between two flip-flops at FF is +9.4 ps (lane 3's FMA, the
+  scan input of ``s1_booth_two[0]``), from the views' netlist, SPEF and
+  func constraints with the budgets' driver on ``clk``. A tile whose clock
+  edge at ``clk`` is much slower moves the block's skew, so time hold flat
+  there. The views of release 2.0 kept +0.7 ps on the closure and +3.1 ps
+  after the leakage ECOs.
 * Mode func only (section 5).
 * The RAM arcs inside the block rest on typical views (section 8).
 
@@ -340,8 +343,9 @@ before any logic (``doc/specification.rst``, section 4).
 9. Figures of the present run
 =============================
 
-The present run is run d1 of release 2.0 (``runs/release_2_0.rst``): the
-flow of commit e6d3b85 at 1,111 ps to ``build/flow/final.odb``, and the
+The present run is run f2 of release 2.1 (``runs/release_2_1.rst``), whose
+databases are byte-equal to those of run f1, on which the generated tables
+below were made: the flow at 1,111 ps to ``build/flow/final.odb``, and the
 leakage ECO of each bin, ``build/eco/final.odb`` (800 MHz) and
 ``build/eco_900/final.odb`` (900 MHz), which the views are written from.
 The ECO swaps Vt flavours only, so pins, wires and parasitics are the
@@ -390,35 +394,35 @@ with the SPEF and ``constraints/func.sdc`` (with its BUFx4 driver on
 ``clk``, derates removed), one corner per session
 (``build/checks/eco*/clocks_SS.log``, ``_TT.log``, ``_FF.log``). The clock
 tree is the closure's in both bins, so the clock figures below hold for
-both. The table lists them for run d1.
+both. The table lists them for run f1.
 
 +-----------------------------------------+---------------------------------------------------+
-| Figure                                  | Run d1, both bins                                 |
+| Figure                                  | Run f1, both bins                                 |
 +=========================================+===================================================+
-| latest clock at a flip-flop (clock      | SS 273.2 ps, TT 207.9 ps, FF 174.5 ps; plan 300   |
+| latest clock at a flip-flop (clock      | SS 274.6 ps, TT 210.8 ps, FF 176.7 ps; plan 300   |
 | check)                                  | ps                                                |
 +-----------------------------------------+---------------------------------------------------+
-| mean of the latest arrivals at the      | SS 266.2 ps, TT 201.7 ps, FF 166.0 ps             |
+| mean of the latest arrivals at the      | SS 267.3 ps, TT 202.5 ps, FF 166.7 ps             |
 | flip-flops (clock check)                |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| skew, latest late less earliest early   | SS 35.4 ps, TT 27.9 ps, FF 27.3 ps; plan 40 ps    |
+| skew, latest late less earliest early   | SS 35.8 ps, TT 29.1 ps, FF 27.1 ps; plan 40 ps    |
 | arrival at a flip-flop (clock check)    |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the func budgets      | SS 257.5 ps, TT 192.2 ps, FF 154.6 ps             |
+| mean arrival that the func budgets      | SS 258.7 ps, TT 193.0 ps, FF 155.2 ps             |
 | count from (``aoraki_lu.func.sdc``      |                                                   |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the shift budgets     | SS 258.1 ps, TT 193.5 ps, FF 156.5 ps, with       |
+| mean arrival that the shift budgets     | SS 258.2 ps, TT 194.0 ps, FF 157.1 ps, with       |
 | count from (``aoraki_lu.shift.sdc``     | ``scan_en`` high                                  |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| RAM clock pins against the flip-flop    | 66 to 83 ps ahead at SS, 48 to 58 ps at TT, 37 to |
+| RAM clock pins against the flip-flop    | 66 to 83 ps ahead at SS, 49 to 58 ps at TT, 37 to |
 | mean (clock check)                      | 44 ps at FF                                       |
 +-----------------------------------------+---------------------------------------------------+
 
 The sign-off figures of each bin (slack by mode and corner, Vt mix,
 leakage, workload power, IR drop per rail, cells and utilization) are
-given in the following table, next to those of release 1.0. Power, leakage
+given in the following table, next to those of release 2.0. Power, leakage
 and drop include the RAMs and are estimates.
 
 .. include:: generated/bin_figures.rst

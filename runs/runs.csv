@@ -71,3 +71,7 @@ e1-draws,2026-12-26,6fe251e,mutants check on the default draw and seeds 11 to 16
 t1-eco2,2026-12-26,1c4d129 (eco_route.tcl with pin_access and -no_pin_access),5_3_eco on trial t1's routed database,4,61731,,36.7,,4.2,,,16.3,"reroute of the 120 nets of 60 hold buffers stops with DRT-1231 at the same SE pin as run e1, with the access points computed before it; stopped by hand (runs/run_e1/trial_eco2.txt)"
 t1-eco3,2026-12-26,17a560c,5_3_eco to final.gds on trial t1's routed database,4,61731,8742.6,36.7,0.0,6.8,0,0,16.3,"70 Vt swaps with launching registers, no cell added, no reroute; sign-off slack and routing of aoraki_lu_900 pass, hold goal met (+6.8 ps at FF, +16.3 TT, +28.1 SS), router violations 0 (runs/run_e1/trial_eco3.txt)"
 t1-eco3-leakage,2026-12-26,17a560c,leakage ECO of each bin on trial t1-eco3,4,61731,,1.3,,6.8,,,0.5,"800 MHz: RVT 83.7%, SS leakage 1.953 -> 1.394 mW, setup +1.3 ps; 900 MHz: RVT 82.2%, 1.408 mW, setup +1.0 ps; sign-off slack of both ECO configurations passes with the hold goal met (estimates: RAM views typical only)"
+f1,2026-12-26,ecb1ff0,make signoff in a clean clone,4,61731,8742.6,36.7,0.0,6.8,0,0,16.3,"exit 1 after 160 min; routed database byte-equal to run e1's, 0 markers after pass 5; routed stage 70 Vt swaps, no cell, hold at FF +6.8 ps in sign-off (goal 6 ps met in all four configurations); closure configurations SIGNOFF PASS; ECO configurations failed only rebuilt (views of 2.0 committed); four-state own check failed in its RTL half (iverilog on the RAM models' parameter overrides), fixed in c9a71f1 (runs/release_2_1.rst)"
+t2,2026-12-26,1c4d129 (eco_route.tcl retry also clearing the nets of pins named by DRT-1231),5_3_eco on run e1's routed database (ended),4,61791,,36.7,,4.2,,,16.3,"60 hold buffers; router stopped with DRT-1231 at two SE pins, retry cleared 394 nets and passed them, then stopped at two other untouched pins; third attempt ended by the kernel for lack of memory beside sign-off (raised OOM score); change not adopted (runs/release_2_1/trial_t2.txt)"
+d1-draws,2026-12-26,21949eb,mutants check of release 2.0 on the default draw and seeds 11 to 16,4,,,,,,,,,"design's own bench: all 28 (default) and 25, 24, 25, 27, 23, 27 of 30 for seeds 11 to 16, so seeds 11, 12, 13 and 15 fail the 85% bar; control 17 and 15 to 18 of 20, all pass (runs/release_2_1/mutant_draws_2_0.txt)"
+f2,2026-12-26,7bc35bd moved to c9a71f1 during detailed routing,make signoff in a clean clone,4,61731,8742.6,36.7,0.0,6.8,0,0,16.3,"exit 0 after 167 min; SIGNOFF PASS for all four configurations with lock compared and the hold goal met (+6.8 ps at FF on the closure and both ECO databases); own checks passed on both bins; databases byte-equal to run f1's, views equal to the committed ones; release 2.1 (runs/release_2_1.rst)"
