@@ -197,6 +197,22 @@ own-checks-bin:
 # ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------
+# The flow builds release 2.1's layout from release 2.1's RTL, and the
+# functional ECO (eco/functional) carries the corrected RTL of rtl/ into it.
+# Release 2.1's RTL is rtl/ with the ECO's change to the sequencer taken
+# out (eco/functional/rtl_2_2.patch, reversed), checked against the SHA-256
+# of release 2.1's file.
+RTL_2_1_DIR    := build/rtl_2_1
+RTL_2_1_SHA256 := cb324a6e805611b68f7b5d522143363c1576f81b805738df25f6f0a0ade919be
+FLOW_RTL       := $(filter-out rtl/lu_sequencer.sv,$(wildcard rtl/*.sv)) $(RTL_2_1_DIR)/lu_sequencer.sv
+
+$(RTL_2_1_DIR)/lu_sequencer.sv: rtl/lu_sequencer.sv eco/functional/rtl_2_2.patch
+	@mkdir -p $(@D)
+	@rm -f $@.$$$$.tmp; patch -R -p1 -s -o - rtl/lu_sequencer.sv < eco/functional/rtl_2_2.patch > $@.$$$$.tmp \
+	  && echo "$(RTL_2_1_SHA256)  $@.$$$$.tmp" | sha256sum -c --quiet - \
+	  || { rm -f $@.$$$$.tmp; echo "rtl_2_1: rtl/lu_sequencer.sv less the ECO's change is not release 2.1's file"; exit 1; }; \
+	  mv -f $@.$$$$.tmp $@
+
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/route.mk

@@ -55,24 +55,29 @@ flow_make    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # -B, which asks for every output to be made again.
 flow_made = $(if $(findstring B,$(flow_flags)),false,$(foreach input,$^,[ $@ -nt $(input) ] &&) true)
 
+# A run that fails removes the output before it lets the lock go, so that
+# what a failed run wrote never appears to a waiting make as made: that
+# make runs the stage again.
+#
 # Arguments: command that makes the output. A dry run (-n) runs the command
 # alone, as a recursive make.
 define flow_locked
 	$(if $(findstring n,$(flow_flags)),$(1),@$(flow_lock) || exit 1; \
 	  if $(flow_made); then echo "== $(notdir $(basename $@)): made by another make"; \
-	  else $(flow_echo) '$(1)'; $(1); fi)
+	  else $(flow_echo) '$(1)'; $(1) || { rm -f $@; echo "== $(notdir $(basename $@)): failed, output removed"; exit 1; }; fi)
 endef
 
 # Steps after the stages (GDS, checks, the leakage ECO and the views) have
 # no hash file. Each holds a hidden lock beside its output (.final.gds.lock),
 # and a make that waited for it skips the step when the output has become
 # newer than every input. The recipe is a target without prerequisites,
-# run by a recursive make, because the lock must span all its lines.
+# run by a recursive make, because the lock must span all its lines. As
+# for a stage, a run that fails removes the output while it holds the lock.
 # Arguments: target that makes the output, with its variables
 define step_locked
 	$(if $(findstring n,$(flow_flags)),+$(flow_make) $(1),@+mkdir -p $(@D) && $(call flow_lock_on,$(@D)/.$(@F).lock,$(@F)) || exit 1; \
 	  if $(flow_made); then echo "== $(@F): made by another make"; \
-	  else $(flow_make) $(1); fi)
+	  else $(flow_make) $(1) || { rm -f $@; echo "== $(@F): failed, output removed"; exit 1; }; fi)
 endef
 
 # A step's recipe ends with this empty line. A dry run then takes the output

@@ -66,7 +66,7 @@ covers that only once S is about 150.
 3. Proposed fix
 ===============
 
-``runs/width_two_bound/unload_read_ahead.patch`` changes ``rtl/lu_sequencer.sv``
+``eco/functional/rtl_2_2.patch`` changes ``rtl/lu_sequencer.sv``
 alone and adds no flip-flop. A read register counts as free in the cycle
 that takes its last beat, since the next word lands three edges later, and
 the read counters are set up at the panel start, so the first word is read
