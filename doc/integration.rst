@@ -279,9 +279,10 @@ TT, the earliest at FF.
   with the budgets' driver.
 * Hold between the block's own flip-flops is not in the models. The block
   keeps 6 ps of hold beyond the 10 ps uncertainty at SS, TT and FF in both
-  modes, on its ports and inside, as a goal of its sign-off, for flat
-  timing that reads hold inside a block 4 to 6 ps worse than the block
-  timed alone. In run f1 of release 2.1 sign-off reads +6.8 ps at FF on
+  modes, on its ports and inside, as a goal of its sign-off. This is the
+  block's own allowance for flat timing at the tile, kept as a
+  requirement: no run has timed the block flat inside a tile, so it is not
+  a measured difference. In run f1 of release 2.1 sign-off reads +6.8 ps at FF on
   the closure and on both ECO databases (port ``scan_in[0]``), and the
   least slack between two flip-flops at FF is +9.4 ps (lane 3's FMA, the
   scan input of ``s1_booth_two[0]``), from the views' netlist, SPEF and

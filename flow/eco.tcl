@@ -118,9 +118,9 @@ puts "eco: $trim_swaps clock cells swapped by the skew trim"
 set setup_before [eco_worst max ss]
 set hold_before  [expr {min([eco_worst min ff], [eco_worst min ss])}]
 
-# Hold target, in ps beyond the uncertainty. The block keeps 6 ps for flat
-# timing at the tile, which reads hold inside a block 4 to 6 ps worse than
-# the block timed alone. The other 3 ps cover this session's difference
+# Hold target, in ps beyond the uncertainty. 6 ps is the block's own hold
+# allowance for flat timing at the tile, kept as a requirement; no run has
+# timed this block flat inside a tile. The other 3 ps cover this session's difference
 # from sign-off's timing (0.3 ps at FF on run d1) and the nets routed again.
 # Vt swaps, registers included, move no wire, so after them new cells are
 # added only below the floor. The router's rerun of a routed database
