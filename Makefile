@@ -13,7 +13,8 @@ PYTHON  ?= python3
 # ----------------------------------------------------------------------------
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
-ci: cases unit bound-checks pin-file check-stage-hash check-fault-stage-hash mutant-proofs check-fault-mutant-proofs
+ci: cases unit bound-checks every-shape check-fault-every-shape pin-file check-stage-hash check-fault-stage-hash \
+    mutant-proofs check-fault-mutant-proofs
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
 ci-layout: ci-place
@@ -64,8 +65,8 @@ broadcast-check: bound-checks
 ram-access-check:
 	tb/run_bound_checks.sh --work build/ram_access_check --checker tb/lu_ram_access_check.sv $(NEW_CASE_RUNS)
 
-# Two-column panels against the interface's cycle bound, kept out of the
-# bench runs because heights from 17 fail it today (a listed miss)
+# Two-column panels of 2 to 60 rows against the interface's cycle bound,
+# which release 2.1 missed from 17 rows (every shape: tb/every_shape.mk)
 bound-width-two:
 	tb/run_case.sh width_two_bound
 
@@ -110,7 +111,7 @@ early: build/flow/3_place.odb
 # runs/signoff.csv.
 SIGNOFF_ARGS    ?=
 SIGNOFF_CONFIGS := aoraki_lu aoraki_lu_900 aoraki_lu_eco aoraki_lu_eco_900
-signoff: build/flow/final.gds
+signoff: build/feco/final.gds build/feco/reports/changes.txt
 	$(MAKE) --no-print-directory eco eco-900
 	$(MAKE) --no-print-directory views views-900
 	@failed=""; \
@@ -138,18 +139,21 @@ pin-file:
 	cmp flow/pins.tsv build/pins.tsv
 
 # Four makes at once on one stage hash file, on one out-of-date stage, and
-# on the GDS, leakage ECO, view and placement-check steps
+# on the GDS, leakage ECO, view and placement-check steps; then a make that
+# meets a stage, and a step, whose run fails after writing part of its output
 check-stage-hash:
 	scripts/stage_hash_race.sh --work build/checks/stage_hash
 	scripts/stage_run_race.sh
 	scripts/step_run_race.sh
+	scripts/step_fail_race.sh
 
 check: build/flow/3_place.odb
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb flow/setup.tcl flow/floorplan.tcl
 
 # Layout picture of the README: macros, cells coloured by unit, pins
-picture: build/flow/final.odb
-	openroad -python -exit -no_splash -threads 1 scripts/unit_picture.py build/flow/final.odb runs/final_layout.png
+picture: build/feco/final.odb
+	openroad -python -exit -no_splash -threads 1 scripts/unit_picture.py build/feco/final.odb runs/final_layout.png \
+	  --mark 'u_sequencer/eco22_*'
 
 # ----------------------------------------------------------------------------
 # Own checks of the routed design
@@ -158,10 +162,10 @@ picture: build/flow/final.odb
 # and repair. The closure's final netlist runs in lockstep with the RTL, and
 # then each bin's ECO database and netlist gets the rest (own-checks-bin).
 # Every check runs, and the target fails if any of them failed.
-own-checks: build/flow/final.gds
+own-checks: build/feco/final.gds
 	$(MAKE) --no-print-directory eco eco-900
 	@failed=""; mkdir -p build/checks; \
-	python3 scripts/rtl_lockstep.py build/flow/final.v --jobs 4 --work build/checks/rtl_lockstep_flow \
+	python3 scripts/rtl_lockstep.py build/feco/final.v --jobs 4 --work build/checks/rtl_lockstep_flow \
 	  > build/checks/rtl_lockstep_flow.log 2>&1 & lockstep_flow=$$!; \
 	openroad -python -exit -no_splash scripts/check_floorplan.py build/flow/3_place.odb \
 	  flow/setup.tcl flow/floorplan.tcl || failed="$$failed floorplan-placed"; \
@@ -213,9 +217,15 @@ $(RTL_2_1_DIR)/lu_sequencer.sv: rtl/lu_sequencer.sv eco/functional/rtl_2_2.patch
 	  || { rm -f $@.$$$$.tmp; echo "rtl_2_1: rtl/lu_sequencer.sv less the ECO's change is not release 2.1's file"; exit 1; }; \
 	  mv -f $@.$$$$.tmp $@
 
+# Both bins' leakage ECOs start from the closure with the functional ECO
+ECO_START := build/feco/final.odb
+ECO_SPEF  := build/feco/final.spef
+
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/route.mk
+-include eco/functional/functional.mk
 -include checks/own_checks.mk
+-include tb/every_shape.mk
 -include eco/eco.mk
 -include flow/views.mk

@@ -200,6 +200,12 @@ check-fault-stage-hash:
 	@scripts/step_run_race.sh --tree $(BAD_DIR)/step_lock --rounds 1 \
 	  > $(BAD_DIR)/step_lock.log 2>&1; echo $$? > $(BAD_DIR)/step_lock.log.status
 	$(call expect_failure,step-lock,$(BAD_DIR)/step_lock.log,^step run +round [0-9]+ ran eco/leakage\.tcl [2-9] times$$)
+	@scripts/step_fail_race.sh --fault keep-partial --work $(BAD_DIR)/step_fail_kept \
+	  > $(BAD_DIR)/step_fail_kept.log 2>&1; echo $$? > $(BAD_DIR)/step_fail_kept.log.status
+	$(call expect_failure,step-fail-kept,$(BAD_DIR)/step_fail_kept.log,^step fail +(stage|step) [^ ]+: make B took the partial output of make A as made$$)
+	@scripts/step_fail_race.sh --fault judged-at-start --work $(BAD_DIR)/step_fail_start \
+	  > $(BAD_DIR)/step_fail_start.log 2>&1; echo $$? > $(BAD_DIR)/step_fail_start.log.status
+	$(call expect_failure,step-fail-start,$(BAD_DIR)/step_fail_start.log,^step fail +stage [^ ]+. partial output before make B starts: no output left$$)
 
 # The reciprocal's digit 13 taken when its trial subtraction is negative:
 # the proof against release 1.0 must find a counterexample

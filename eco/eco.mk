@@ -242,3 +242,7 @@ eco-margins: eco/correlate.tcl eco/correlate.py $(ECO_SESSION)
 	@echo "== eco: eco/check.tcl's sessions (one corner each)"
 	$(PYTHON_EXE) eco/correlate.py $(SIGNOFF_TIMING) --start $(ECO_START) --func $(ECO_DIR)/margins/func.single.tsv \
 	  --shift $(ECO_DIR)/margins/shift.single.tsv
+
+# Each make judges every step's output under its lock (flow/flow.mk)
+$(addprefix $(ECO_DIR)/,swaps.func.tsv swaps.tsv final.odb final.spef final.gds): flow-force
+$(addprefix $(ECO_DIR)/reports/,vt_mix.before.txt vt_mix.after.txt leakage.before.rpt leakage.after.rpt): flow-force

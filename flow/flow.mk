@@ -45,7 +45,12 @@ export NUM_CORES := $(FLOW_THREADS)
 # holds the lock, the second make finds the output newer than the hash file
 # and does not run the stage again. The tool inherits the descriptor, so the
 # lock is released only when the last process of the stage has exited.
-flow_lock_on = exec 9> $(1) && { flock -n 9 || { echo "== $(2): waiting for another make"; flock 9; }; }
+#
+# Every output depends on flow-force as well, so each make judges it under
+# the lock, never by the date it read at its start: a make that starts while
+# another runs the stage, after the tool has written part of the output,
+# waits for the lock and only then looks.
+flow_lock_on = exec 9> $(1) && { flock -n 9 || { echo "== $(2): waiting for another make"; flock 9; waited=1; }; }
 flow_lock    = $(call flow_lock_on,$(basename $@).lock,$(notdir $(basename $@)))
 flow_flags   = $(firstword -$(MAKEFLAGS))
 flow_echo    = $(if $(findstring s,$(flow_flags)),:,echo)
@@ -53,7 +58,7 @@ flow_make    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # True when the output is newer than each of its inputs. Always false under
 # -B, which asks for every output to be made again.
-flow_made = $(if $(findstring B,$(flow_flags)),false,$(foreach input,$^,[ $@ -nt $(input) ] &&) true)
+flow_made = $(if $(findstring B,$(flow_flags)),false,$(foreach input,$(filter-out flow-force,$^),[ $@ -nt $(input) ] &&) [ -e $@ ])
 
 # A run that fails removes the output before it lets the lock go, so that
 # what a failed run wrote never appears to a waiting make as made: that
@@ -63,7 +68,7 @@ flow_made = $(if $(findstring B,$(flow_flags)),false,$(foreach input,$^,[ $@ -nt
 # alone, as a recursive make.
 define flow_locked
 	$(if $(findstring n,$(flow_flags)),$(1),@$(flow_lock) || exit 1; \
-	  if $(flow_made); then echo "== $(notdir $(basename $@)): made by another make"; \
+	  if $(flow_made); then [ -z "$${waited:-}" ] || echo "== $(notdir $(basename $@)): made by another make"; \
 	  else $(flow_echo) '$(1)'; $(1) || { rm -f $@; echo "== $(notdir $(basename $@)): failed, output removed"; exit 1; }; fi)
 endef
 
@@ -76,7 +81,7 @@ endef
 # Arguments: target that makes the output, with its variables
 define step_locked
 	$(if $(findstring n,$(flow_flags)),+$(flow_make) $(1),@+mkdir -p $(@D) && $(call flow_lock_on,$(@D)/.$(@F).lock,$(@F)) || exit 1; \
-	  if $(flow_made); then echo "== $(@F): made by another make"; \
+	  if $(flow_made); then [ -z "$${waited:-}" ] || echo "== $(@F): made by another make"; \
 	  else $(flow_make) $(1) || { rm -f $@; echo "== $(@F): failed, output removed"; exit 1; }; fi)
 endef
 
@@ -99,7 +104,7 @@ define flow_stage
 $(FLOW_DIR)/$(1).sha256: $(3) flow/$(2).tcl $(FLOW_COMMON) $(4) flow-force
 	$$(flow_hash)
 
-$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha256 flow-force
 	$$(call flow_locked,$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) do-$(subst _,-,$(2)))
 
 do-$(subst _,-,$(2)):
@@ -111,6 +116,9 @@ do-$(subst _,-,$(2)):
 endef
 
 flow-force:
+
+# The GDS step of flow/route.mk
+$(FLOW_DIR)/final.gds: flow-force
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS, Yosys with slang)
@@ -127,7 +135,7 @@ synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.sha256: $(FLOW_RTL) flow/config.mk flow/flow.mk flow/synth_canonicalize.tcl flow/synth_report.tcl flow/aoraki_lu.sdc flow-force
 	$(flow_hash)
 
-$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256 flow-force
 	$(call flow_locked,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-synth)
 
 do-synth:
@@ -165,7 +173,7 @@ place: $(FLOW_DIR)/3_place.odb
 # ----------------------------------------------------------------------------
 # The checks fail the target on an unmatched name in the constraints, an
 # untimed endpoint, a misplaced RAM or an open supply.
-$(FLOW_DIR)/3_3_scan_stitch.checked: $(FLOW_DIR)/3_3_scan_stitch.odb flow/check.tcl constraints/shift.sdc $(FLOW_COMMON)
+$(FLOW_DIR)/3_3_scan_stitch.checked: $(FLOW_DIR)/3_3_scan_stitch.odb flow/check.tcl constraints/shift.sdc $(FLOW_COMMON) flow-force
 	$(call step_locked,do-place-check CHECK_DB=3_3_scan_stitch.odb)
 	$(step_listed)
 

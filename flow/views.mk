@@ -42,6 +42,7 @@ VIEWS_900    := VIEWS_DIR=build/views_900 VIEW_SOURCE=build/eco_900 VIEW_PERIOD_
 views: $(VIEWS_DIR)/views.done
 	@echo "views: $(VIEWS_DIR), from $(VIEW_SOURCE)/final.odb"
 
+$(VIEWS_DIR)/views.done: flow-force
 $(VIEWS_DIR)/views.done: $(VIEW_SOURCE)/final.gds $(VIEW_SOURCE)/final.spef flow/views.tcl flow/views.sdc \
                          flow/views.mk constraints/func.sdc constraints/shift.sdc
 	$(call step_locked,do-views)

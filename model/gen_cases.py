@@ -809,6 +809,16 @@ def width_two_bound():
     return case
 
 
+# Every shape on which release 2.1 missed N(h, w) in the every-shape run
+# (model/every_shape.py), with the same panels. The count depends on the
+# data by a few cycles, so other panels of these shapes may meet the bound.
+def bound_misses_2_1():
+    case = Case("bound_misses_2_1", "two-column panels on which release 2.1 missed its cycle bound")
+    for height in list(range(17, 25)) + list(range(33, 37)) + list(range(50, 53)):
+        case.configured_panel(height, 2, random_panel(5000 + 1000 * 2 + height, height, 2))
+    return case
+
+
 # ============================================================================
 # Bench runs
 # ============================================================================
@@ -863,7 +873,7 @@ def malformed_drops():
 
 CASES = [workload, shapes, short, special, malformed, config_after, reset, reciprocal_pivots,
          short_fma_edges, shapes_pivot_ties, config_after_bank_pivots, malformed_drops,
-         width_two_bound]
+         width_two_bound, bound_misses_2_1]
 
 
 # ============================================================================

@@ -2,7 +2,7 @@
 # unit_picture.py: small layout picture of a database, cells coloured by unit
 # ============================================================================
 # Run as:
-#   openroad -python -exit -no_splash -threads 1 scripts/unit_picture.py DB PNG [WIDTH]
+#   openroad -python -exit -no_splash -threads 1 scripts/unit_picture.py DB PNG [WIDTH] [--mark PATTERN]
 #
 # Reads the database (it writes nothing into it) and draws, without routing:
 # the die and core outlines, the RAM macros with their wrappers' instance
@@ -16,8 +16,10 @@
 # colour. Cells with no unit, which the clock tree, repair and port buffering
 # added at the top, and the few gates of the top module itself, are grey:
 # dark for cells on a clock net (the clock tree and its dummy loads), light
-# for the rest. Tap and filler cells are not drawn. The picture is drawn with KLayout's Python module.
+# for the rest. Cells whose names match --mark are drawn black over all
+# others. Tap and filler cells are not drawn. The picture is drawn with KLayout's Python module.
 
+import fnmatch
 import os
 import re
 import sys
@@ -56,6 +58,7 @@ SPARE_COLOURS = [0x8cd17d, 0xd37295, 0x86bcb6, 0xfabfd2]
 RAM_LOGIC_COLOUR = 0x6a3d9a
 CLOCK_COLOUR     = 0x505050
 UNITLESS_COLOUR  = 0xb8b8b8
+MARK_COLOUR      = 0x000000
 RAM_FILL         = 0xe4e4e4
 OUTLINE          = 0x000000
 CORE_OUTLINE     = 0x808080
@@ -104,13 +107,21 @@ def bus_label(names):
 # ----------------------------------------------------------------------------
 # Arguments and database
 # ----------------------------------------------------------------------------
-if len(sys.argv) not in (3, 4):
-    fail("usage: unit_picture.py DB PNG [WIDTH]")
-database_path, output_path = sys.argv[1:3]
+arguments = sys.argv[1:]
+mark = None
+if "--mark" in arguments:
+    index = arguments.index("--mark")
+    if index + 1 >= len(arguments):
+        fail("--mark needs a pattern")
+    mark = arguments[index + 1]
+    del arguments[index:index + 2]
+if len(arguments) not in (2, 3):
+    fail("usage: unit_picture.py DB PNG [WIDTH] [--mark PATTERN]")
+database_path, output_path = arguments[0:2]
 try:
-    width_px = int(sys.argv[3]) if len(sys.argv) == 4 else 900
+    width_px = int(arguments[2]) if len(arguments) == 3 else 900
 except ValueError:
-    fail(f"width '{sys.argv[3]}' is not a number of pixels")
+    fail(f"width '{arguments[2]}' is not a number of pixels")
 
 if not os.path.isfile(database_path):
     fail(f"no database {database_path}")
@@ -195,7 +206,9 @@ for inst in block.getInsts():
     if master.isBlock() or PHYSICAL_ONLY.match(master.getName()):
         continue
     parts = split_path(inst.getName())
-    if len(parts) > 1 and parts[0] in colours:
+    if mark is not None and fnmatch.fnmatchcase(inst.getName(), mark):
+        kind = "marked"
+    elif len(parts) > 1 and parts[0] in colours:
         kind = parts[0]
     elif len(parts) > 1 and parts[0] in ram_units:
         kind = "ram logic"
@@ -220,6 +233,10 @@ for unit in sorted(colours, key=unit_order):
 classes.append(("ram logic", RAM_LOGIC_COLOUR, "logic of the RAM wrappers", counts.get("ram logic", 0)))
 classes.append(("clock", CLOCK_COLOUR, "clock tree, no unit", counts.get("clock", 0)))
 classes.append(("unitless", UNITLESS_COLOUR, "no unit: hold, repair and port buffers, top-level gates", counts.get("unitless", 0)))
+if mark is not None:
+    if not counts.get("marked"):
+        fail(f"no cell matches {mark}")
+    classes.append(("marked", MARK_COLOUR, f"marked: {mark}", counts["marked"]))
 
 # ----------------------------------------------------------------------------
 # Pins: signal terminals, by die edge
