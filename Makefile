@@ -13,7 +13,7 @@ PYTHON  ?= python3
 # ----------------------------------------------------------------------------
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
-ci: cases unit bound-checks every-shape check-fault-every-shape pin-file check-stage-hash check-fault-stage-hash \
+ci: cases unit bound-checks every-shape worst-data-bound check-fault-every-shape pin-file check-stage-hash check-fault-stage-hash \
     mutant-proofs check-fault-mutant-proofs
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
@@ -70,10 +70,12 @@ ram-access-check:
 bound-width-two:
 	tb/run_case.sh width_two_bound
 
-# A mutant that changes no output under a reset of at least four cycles
+# A mutant that changes no output under a reset of at least four cycles,
+# and a scale start that asks for a prefetch always finds a slot in bank 1
 mutant-proofs:
 	@mkdir -p build/formal
 	cd tests/formal && sby -f -d $(abspath build/formal/port_reset) port_reset.sby prove
+	cd tests/formal && sby -f -d $(abspath build/formal/scale_prefetch) scale_prefetch.sby prove
 
 # ----------------------------------------------------------------------------
 # Sign-off groups on the sources

@@ -233,6 +233,15 @@ check-fault-mutant-proofs:
 	@cd $(BAD_DIR)/port_reset && sby -f port_reset.sby prove > ../port_reset.log 2>&1; \
 	  echo $$? > ../port_reset.log.status
 	$(call expect_failure,mutant-proofs,$(BAD_DIR)/port_reset.log,DONE .FAIL)
+	@rm -rf $(BAD_DIR)/scale_prefetch && mkdir -p $(BAD_DIR)/scale_prefetch/rtl
+	@cp tests/formal/boxes.sv tests/formal/scale_prefetch_proof.sv $(BAD_DIR)/scale_prefetch/
+	@cp sim/ICGx1_ASAP7_75t_R.sv rtl/*.sv $(BAD_DIR)/scale_prefetch/rtl/
+	@sed -i '/{4.d0, new_width} <= new_height;/d; s/new_width <= 5.d16 &&$$/new_width <= 5'"'"'d16;/' $(BAD_DIR)/scale_prefetch/rtl/lu_ingress.sv
+	@! cmp -s rtl/lu_ingress.sv $(BAD_DIR)/scale_prefetch/rtl/lu_ingress.sv
+	@sed 's|^\.\./\.\./.*/|rtl/|' tests/formal/scale_prefetch.sby > $(BAD_DIR)/scale_prefetch/scale_prefetch.sby
+	@cd $(BAD_DIR)/scale_prefetch && sby -f scale_prefetch.sby prove > ../scale_prefetch.log 2>&1; \
+	  echo $$? > ../scale_prefetch.log.status
+	$(call expect_failure,mutant-proofs-width,$(BAD_DIR)/scale_prefetch.log,DONE .FAIL)
 
 # Lane 0's FMA stage-5 clock gate enabled by valid[3] instead of valid[4],
 # run on the short case
@@ -250,7 +259,7 @@ check-fault-lockstep:
 # its broadcast, every update pass waiting for the lanes to drain, and the
 # FMA started a cycle behind the lane's tag. Then builds in which the
 # sequencer checker, and then the RAM access checker, is not bound.
-BOUND_FAULTS := sequencer_turnaround sequencer_gap lane_tag
+BOUND_FAULTS := sequencer_turnaround sequencer_gap lane_tag lane_latch
 UNBOUND_DIR  := $(BAD_DIR)/unbound
 
 check-fault-bound-checks:
@@ -264,6 +273,7 @@ check-fault-bound-checks:
 	$(call expect_failure,sequencer-turnaround,$(BAD_DIR)/sequencer_turnaround.log,^run test=workload: FAIL.*column [0-9]+ turnaround of [0-9]+ cycles exceeds 24)
 	$(call expect_failure,sequencer-gap,$(BAD_DIR)/sequencer_gap.log,^run test=workload: FAIL.*idle issue cycle between update passes of column [0-9]+)
 	$(call expect_failure,lane-tag,$(BAD_DIR)/lane_tag.log,^run test=workload: FAIL.*lane [0-9] FMA result out of step with its tag)
+	$(call expect_failure,lane-latch,$(BAD_DIR)/lane_latch.log,^run test=workload: FAIL.*lane [0-9] pass command with)
 	@rm -rf $(UNBOUND_DIR) && mkdir -p $(UNBOUND_DIR)/tb $(UNBOUND_DIR)/tests
 	@cp -r design.json rtl sim $(UNBOUND_DIR)/ && cp tb/*.sv tb/run_bound_checks.sh $(UNBOUND_DIR)/tb/ && \
 	  ln -s $(CURDIR)/tests/cases $(UNBOUND_DIR)/tests/cases

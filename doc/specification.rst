@@ -415,6 +415,22 @@ lanes' stall flags and the FMA's sixth valid stage. They moved with their
 assertions into checkers that the testbench binds in (section 7.2), and
 the bench, coverage and mutants again gave the same results.
 
+A third change comes with release 2.2, after the layout was signed off.
+Fifteen two-column shapes (17 to 24, 33 to 36 and 50 to 52 rows) took up to
+1.4 cycles more than the interface's bound N(h, w) in the every-shape run
+(``runs/every_shape.rst``). The sequencer's unload now counts a read
+register as free in the cycle that takes its last beat, since the next word
+lands three edges later, and its read counters are set up at the panel
+start, so that the first word is read in the cycle that begins the unload
+(``eco/functional/rtl_2_2.patch``). No flip-flop is added or removed and no
+port changes. The next-state functions of 36 of the sequencer's 163
+registers change (``read_column``, ``read_word``, ``reads_left``,
+``read_buffer``, ``buffer_busy``, ``buffer_full``, ``buffer_count``,
+``unload_addr``, ``unload_buffer`` and ``unload_read``), together with the
+enable of the read clock gate ``u_gate_read``. Every shape then meets
+N(h, w), and the change is carried into release 2.1's layout as a
+functional ECO (``runs/release_2_2.rst``).
+
 +---------------------------------------------+-----------+
 | Quantity                                    | Value     |
 +=============================================+===========+

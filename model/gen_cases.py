@@ -798,6 +798,62 @@ def heights():
     return case
 
 
+# ============================================================================
+# Rows displaced to logical rows of 16 and above
+# ============================================================================
+
+def diagonal_pivots(generator, height, width, pivots):
+    """Small entries, and in column j a large entry at row pivots[j] (None for none).
+
+    Each pivot row is zero right of its column, so every U entry is zero and
+    no update changes a value.
+    """
+    matrix = [[random_value(generator, -8, -1) for column in range(width)] for row in range(height)]
+    for column, row in enumerate(pivots):
+        if row is not None:
+            matrix[row][column] = number(generator.getrandbits(1), 10, generator.getrandbits(23))
+            for other in range(column + 1, width):
+                matrix[row][other] = 0
+    return matrix
+
+
+# Column 0 takes its pivot from row 16 + m or 32 + m, which moves row 0 to
+# that logical row, and column m has a zero pivot. The table must still map
+# logical row m to row m, which the trailer then names for column m.
+def slot_pivots():
+    case = Case("slot_pivots", "column 0 pivots from slots 4, 5, 8 and 9, then a zero pivot")
+    generator = random.Random(1600)
+    for row in list(range(17, 24)) + list(range(33, 40)):
+        zero_column = row % 16
+        height = 32 if row < 32 else 48
+        pivots = [row] + list(range(1, zero_column)) + [None]
+        matrix = diagonal_pivots(generator, height, zero_column + 1, pivots)
+        for other in range(height):
+            matrix[other][zero_column] = 0
+        expected = [row] + list(range(1, zero_column + 1))
+        case.configured_panel(height, zero_column + 1, matrix,
+                              check=lambda result, expected=expected, bit=zero_column:
+                              result.permutation == expected and result.zero_pivot == 1 << bit)
+    return case
+
+
+# Column t takes its pivot from row 31, so row t moves to logical row 31 and
+# the table keeps it in displaced entry t. After the pivot step of column
+# t + 1, column t + 2 ties row t with row 30, which must win as the lower
+# logical row.
+def displaced_ties():
+    case = Case("displaced_ties", "a row displaced to logical row 31 tied two columns later")
+    generator = random.Random(1700)
+    for step in range(14):
+        width = step + 3
+        matrix = diagonal_pivots(generator, 32, width, list(range(step)) + [31, step + 1, None])
+        value = number(0, 12, generator.getrandbits(23))
+        matrix[step][step + 2] = value
+        matrix[30][step + 2] = value | SIGN_BIT
+        case.configured_panel(32, width, matrix, check=permutation_is(list(range(step)) + [31, step + 1, 30]))
+    return case
+
+
 # Two-column panels over the heights of one to fifteen slots per row bank.
 # The engine takes one or two cycles more than the interface bound N(h, w)
 # for some of them, so this case is kept out of the bench runs and listed
@@ -816,6 +872,22 @@ def bound_misses_2_1():
     case = Case("bound_misses_2_1", "two-column panels on which release 2.1 missed its cycle bound")
     for height in list(range(17, 25)) + list(range(33, 37)) + list(range(50, 53)):
         case.configured_panel(height, 2, random_panel(5000 + 1000 * 2 + height, height, 2))
+    return case
+
+
+# Panels that take the longest count of their shape. Every pivot sits in a
+# high row outside row bank 0, so that the pivots save none of the cycles
+# listed in runs/worst_data.rst. The shapes are those of least margin, and
+# 5 x 2 and 5 x 3, where the every-shape panel came 5 and 7 cycles below
+# the longest count.
+def worst_data_bound():
+    case = Case("worst_data_bound", "two- and three-column panels whose pivots take the longest count")
+    shapes = [(height, 2) for height in [5] + list(range(17, 25)) + list(range(33, 37)) + list(range(49, 53))]
+    shapes += [(height, 3) for height in [5, 65, 66, 67, 68]]
+    for height, width in shapes:
+        pivots = [row for row in range(height - 1, -1, -1) if row % 4][:width]
+        case.configured_panel(height, width, pivoted_panel(8000 + 100 * width + height, height, width, pivots),
+                              check=permutation_is(pivots))
     return case
 
 
@@ -855,11 +927,12 @@ def config_after_bank_pivots():
 
 # A panel dropped at its last data beat leaves the sequencer nothing to do,
 # so a stall after that beat must not let the engine factor it. Many short
-# drops give the stalls of the run a chance to fall there.
+# drops give the stalls of the run a chance to fall there. Rows displaced to
+# high logical rows follow.
 def malformed_drops():
     case = malformed()
     case.name = "malformed_drops"
-    case.description = "dropped packets, then panels dropped at their last data beat"
+    case.description = "dropped packets, panels dropped at their last data beat, then displaced rows"
     for group in range(4):
         case.group()
         case.configure(4, 1)
@@ -868,12 +941,16 @@ def malformed_drops():
             full = panel_packet(seed, 4, 1, random_panel(seed, 4, 1))
             case.add([(full[0][0], False), (full[1][0], False), (0x01 | (8 << 32) | (8 << 64), True)])
         case.panel(4, 1, random_panel(1400 + group, 4, 1))
+    for build in (slot_pivots, displaced_ties):
+        extra = build()
+        case.groups += extra.groups
+        case.expect += extra.expect
     return case
 
 
 CASES = [workload, shapes, short, special, malformed, config_after, reset, reciprocal_pivots,
          short_fma_edges, shapes_pivot_ties, config_after_bank_pivots, malformed_drops,
-         width_two_bound, bound_misses_2_1]
+         width_two_bound, bound_misses_2_1, worst_data_bound]
 
 
 # ============================================================================

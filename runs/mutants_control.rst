@@ -221,8 +221,7 @@ reasons are arguments from the RTL and are not proved.
 |       |        | lasts longer than the write latency                                     |
 +-------+--------+-------------------------------------------------------------------------+
 | 12    | 15     | differs only for a slot issued in the cycle of the next pass command,   |
-|       |        | which a 256-row panel with a large intermediate value in that row       |
-|       |        | could expose; no such case was built (reachable, listed miss)           |
+|       |        | which no bank meets with work left at four lanes (section 9.3)          |
 +-------+--------+-------------------------------------------------------------------------+
 | 12    | 108    | a prefetch read always reaches the pins, so ``stage1_prefetch`` implies |
 |       |        | ``stage1_read``                                                         |
@@ -295,3 +294,178 @@ The interface bound N(h, w) fails for two-column panels of heights 17 to
 cycles against 101.58, 49 x 2: 159 against 158.70). No bench case has these
 shapes. A random start state (``+verilator+rand+reset+2``) is honoured by
 the sign-off build, but it catches none of the reset mutants above.
+
+9. Seed 19 and seed 12's mutant 15
+==================================
+
+Seed 19's draw on the previous commit caught 24 of 30 and 17 of 20 in
+control logic, two short of the all bar. The same draw on this tree, with
+the sequencer's unload read-ahead, has the same six survivors of the all
+draw. Its control mutants are numbered 98, 102 and 107 instead of 99, 103
+and 108, with unchanged lines. Two survivors change results and now fail a
+bench run, one is proved unobservable, and the others have written reasons.
+Seed 12's mutant 15 has a written reason, backed by a new checker assertion.
+
+9.1 Sign-off bench
+------------------
+
+Mutant 17 holds bit 2 of the slot at 0 in the logical row that lane 1 gives
+its column-0 candidates (``rtl/lu_lane.sv:1217``). A column-0 pivot in row
+17, 21, 25 or 29 is then reported as logical row m = 1, 5, 9 or 13, and
+the permutation table records row 0 as logical row m instead of keeping it
+as a displaced row. Column m then names row 0 if it has a zero pivot, and a
+tie reads row 0's logical index wrongly. The random panels seldom take the
+column-0 pivot from these four rows, and never with a zero pivot or a tie
+in the matching column.
+
+Mutant 30 inverts bit 0 of the table's displaced entry 13 at every table
+update that does not write it (``rtl/lu_permute.sv:63``). The entry holds
+the row that step 13 moved to a logical row of 16 or more. It only gives
+that row's logical index to the pivot search of columns 14 and 15, where it
+decides ties alone. After step 14 the entry names row 12, so row 13 reads
+as logical row 13 in column 15 and beats a row of lower logical index. No
+case tied a displaced row two steps after its displacement.
+
+Two case functions of ``model/gen_cases.py`` are appended to
+``malformed_drops`` (run with seed 3), which grows from 717 to 2,537 input
+beats:
+
+* ``slot_pivots``: 14 panels of 32 or 48 rows whose column-0 pivot is in
+  row 16 + m or 32 + m (m = 1 to 7, slots 4, 5, 8 and 9 of every lane),
+  followed by a zero pivot in column m. The trailer must name row m.
+* ``displaced_ties``: 14 panels of 32 rows. Column t (0 to 13) takes its
+  pivot from row 31, column t + 1 from row t + 1, and column t + 2 ties rows
+  t and 30, which row 30 must win. Every displaced entry from 0 to 13 thus
+  decides a tie after one later exchange.
+
+Pivot rows are zero right of their column, so no update changes a tied key,
+and the generator checks each permutation against the reference model. The
+run takes 0.58 s (46,458 cycles) instead of 0.09 s, and ``signoff run ...
+--only bench`` passes 15 of 15 items (10.0 s of RTL simulation). Both
+mutants, applied by hand to copies of ``rtl/``, fail the run::
+
+    17: ERROR cycle 4542: output beat 112 (beat 17 of its result): got 00000000000000000000000000000011 last 0,
+        expected 00000000000000000000000000000111 last 0
+    30: ERROR cycle 46352: output beat 1936 (beat 124 of its result): got 360c57a000000000458a5d9a00000000 last 0,
+        expected b60c57a000000000bf80000000000000 last 0
+
+Mutant 17's first error is the trailer of the panel with its pivot in row
+17 (row 0 named for column 1 instead of row 1). Mutant 30's is column 15 of
+the last panel.
+
+9.2 Proof
+---------
+
+Mutant 102 (``rtl/lu_lane.sv:455``) drops ``slots != 0`` from the prefetch
+request of row bank 1. It differs only at a scale start that asks for the
+next column's prefetch in a panel with no row in bank 1, that is of height
+1. Only a column before the last asks for it, so the panel would need two
+columns, and the ingress stores no size whose width exceeds its height.
+``tests/formal/scale_prefetch.sby`` (sby with yices, k-induction over 8
+cycles with ``multiclock on``, 7 s) proves from the first reset on that
+every scale start with ``scale_prefetch`` set finds bank 1 with a slot.
+The RTL is read whole. The lanes, the pivot reduction, the reciprocal and
+the permutation table are cut at their outputs to the sequencer, so their
+values are free, and the inductive invariants relate the stored size, the
+column, the ingress state and the egress registers. With an ingress that
+accepts a width above the height, the proof fails in its base case at step
+5. ``make mutant-proofs`` does not run it yet.
+
+9.3 Written reasons
+-------------------
+
+At four lanes a pass command never finds a bank with work left or waiting
+for the reciprocal. A pass starts only when every bank has at most one
+operation left, and the bank issues that operation in the same cycle: a
+scale issue then meets no prefetch write (``prefetch_done``) and no
+reciprocal wait (the reciprocal has reached every lane before the multiplier
+enters the broadcast register), and an update pass after pass 0 starts at
+least 16 cycles after pass 0, while the scale pass's last panel write comes
+at most 10 cycles after pass 0 starts. ``tb/lu_lane_check.sv`` now
+asserts this for bank 0 of every lane. The runs of ``make bound-checks``
+pass 16 of 16 with it, and 9 of 12 runs fail when ``bank_ready`` admits
+three operations left. The reasons below use it for mutants 29 and 15. They are
+arguments from the RTL and are not proved.
+
++-------+--------+-------------------------------------------------------------------------+
+| Draw  | Mutant | Reason                                                                  |
++=======+========+=========================================================================+
+| 19    | 7      | ``done`` is high in reset and in the first cycle after it, and the      |
+|       |        | sequencer takes it as a reciprocal: it loads the broadcast register and |
+|       |        | pulses ``b_load_r``, which sets ``b_is_r`` and loads b in every lane.   |
+|       |        | No operation issues before a panel start, which clears the middle       |
+|       |        | state, ``b_load_r`` and ``b_is_r``, and b and the broadcast register    |
+|       |        | are written again before any operation reads them                       |
++-------+--------+-------------------------------------------------------------------------+
+| 19    | 20     | lane 0's ``bank_loaded`` is never cleared, so the broadcast register is |
+|       |        | freed once lanes 1 to 3 have copied it. Every lane copies it at most 3  |
+|       |        | cycles after the pass command, and the next value, the next pass's      |
+|       |        | multiplier, arrives at least 9 cycles after a copy. With the mutant,    |
+|       |        | ``tb/run_bound_checks.sh`` passes all 12 runs, hand-over check included |
++-------+--------+-------------------------------------------------------------------------+
+| 19    | 29     | ``latched_k`` is loaded in the wrong cycles, but it is read only while  |
+|       |        | ``start_latched`` is set, after a pass command that found work left     |
++-------+--------+-------------------------------------------------------------------------+
+| 19    | 31     | the sticky bit of a clamped product is lost. A clamped product lies     |
+|       |        | below a quarter of the addend's last-place unit on either side, so the  |
+|       |        | sum rounds to the addend either way: a subtraction gives the addend     |
+|       |        | less one unit of window bit 0, rounded up, instead of the exact addend. |
+|       |        | The FMA and its mutated copy agreed on 6,000,000 random operand sets    |
+|       |        | (shift -40 to 5, and products just below the window at addend exponents |
+|       |        | 1, 2, 253 and 254), where a copy whose sign ignores the clamp differed  |
+|       |        | at once. A k-induction miter failed its step without invariants, and    |
+|       |        | its base case did not get past 6 cycles in 25 min                       |
++-------+--------+-------------------------------------------------------------------------+
+| 19    | 98     | the list is armed once more in a column's last pass, for a pass j that  |
+|       |        | does not exist. Its rows lie between logical rows j + 1 and j - 1, so   |
+|       |        | it stays empty. The next column's scale start arms it again at least 3  |
+|       |        | cycles before that column's first pass can start, which waits for the   |
+|       |        | multiplier from the prefetch                                            |
++-------+--------+-------------------------------------------------------------------------+
+| 19    | 107    | ``panel_a_word`` is also loaded at a pass command and at a pass start   |
+|       |        | without a read. An issue without a read loads the same word. A pass     |
+|       |        | start without an issue comes in a bank with no operation in pass k,     |
+|       |        | whose later passes have higher k, or in pass 0 behind a panel write,    |
+|       |        | where the scale start has cleared the valid flag and the read is made   |
++-------+--------+-------------------------------------------------------------------------+
+| 12    | 15     | ``active_last`` takes ``latched_last``, which every pass command loads  |
+|       |        | with that pass's flag, and differs only in the cycle of a pass command  |
+|       |        | that found work left                                                    |
++-------+--------+-------------------------------------------------------------------------+
+
+9.4 Draws
+---------
+
+Both draws were run with ``--only mutants -j 2`` on the final bench, with
+the configuration of commit 331ed10, into ``build/mutants_work/seed19`` and
+``build/mutants_work/seed12``. The following table gives the counts before
+(this tree, old cases) and after.
+
++------+---------------+---------------+---------------------------------------------+
+| Draw | All           | Control       | Survivors after                             |
+|      | before, after | before, after |                                             |
++======+===============+===============+=============================================+
+| 19   | 24, 26 of 30  | 17, 17 of 20  | all 7, 20, 29, 31; control 98, 102, 107     |
++------+---------------+---------------+---------------------------------------------+
+| 12   | 26, 26 of 30  | 18, 18 of 20  | all 11, 14, 15, 18; control 93, 108         |
++------+---------------+---------------+---------------------------------------------+
+
+Sample lines::
+
+    17,all,caught,"test=malformed_drops,seed=3","rtl/lu_lane.sv:1214: g_lane[1].u_lane.g_bank[0].store_slot[2] stuck at 0 ...
+    30,all,caught,"test=malformed_drops,seed=3","rtl/lu_permute.sv:63: bit 0 of 'displaced_row[i]' inverted ...
+    note: all: 86.7% by the design's own bench alone, which is what binds at a release
+
+Seed 19 now meets both bars (26 of 30, 17 of 20) and seed 12 still does.
+The sign-off command still counts mutant 102 as a survivor, since its own
+proof does not decide it, and mutant 15 of seed 12 remains one.
+
+9.5 Findings
+------------
+
+Neither the argument nor the simulation finds a result that mutant 31
+changes, so no case was built for it, and it is not proved. Mutants 15 and
+29 rest on the pass-command assertion, which is checked in simulation only.
+A proof needs invariants over every lane's pipeline and was not attempted.
+The proof of section 9.2 and the new assertion were each seen to fail once
+by hand, and ``make check-own-faults`` does not repeat that yet.

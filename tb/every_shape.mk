@@ -7,7 +7,7 @@ EVERY_SHAPE_JOBS ?= 6
 EVERY_SHAPE      := $(PYTHON) scripts/every_shape.py --jobs $(EVERY_SHAPE_JOBS)
 EVERY_SHAPE_BAD  := build/every_shape_fault
 
-.PHONY: every-shape every-shape-2-1 every-shape-sample check-fault-every-shape
+.PHONY: every-shape every-shape-2-1 every-shape-sample worst-data-bound worst-data check-fault-every-shape
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -23,6 +23,14 @@ every-shape-2-1: build/rtl_2_1/lu_sequencer.sv
 # Every width at 44 heights, 584 panels
 every-shape-sample:
 	$(EVERY_SHAPE) --work build/every_shape_sample --sample
+
+# The slowest panels found for the tight shapes, one a shape
+worst-data-bound:
+	tb/run_case.sh worst_data_bound
+
+# The data sweep of the tight shapes behind them (about 6 minutes)
+worst-data:
+	$(PYTHON) model/worst_data.py --jobs $(EVERY_SHAPE_JOBS) --work build/worst_data
 
 # ----------------------------------------------------------------------------
 # Bad input

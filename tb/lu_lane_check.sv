@@ -1,5 +1,5 @@
 // ============================================================================
-// lu_lane_check.sv: FMA result against the lane's operation tag
+// lu_lane_check.sv: FMA result and pass commands against the lane's state
 // ============================================================================
 
 module lu_lane_check #(
@@ -8,7 +8,10 @@ module lu_lane_check #(
   input logic       clk,
   input logic       reset,
   input logic [5:1] fma_valid,
-  input logic       t9_valid
+  input logic       t9_valid,
+  input logic       cmd_pass,
+  input logic [6:0] remaining,
+  input logic       r_wait
 );
 
   initial begin
@@ -32,6 +35,13 @@ module lu_lane_check #(
       else $error("lane %0d FMA result out of step with its tag", LANE);
   end
 
+  // At four lanes a pass command finds bank 0 with no work left, so the
+  // latched pass number and last flag are never used
+  always_ff @(posedge clk) begin
+    assert (reset || !cmd_pass || (remaining == 7'd0 && !r_wait))
+      else $error("lane %0d pass command with %0d operations left, reciprocal wait %0b", LANE, remaining, r_wait);
+  end
+
 endmodule
 
 bind lu_lane lu_lane_check #(
@@ -40,5 +50,8 @@ bind lu_lane lu_lane_check #(
   .clk       (clk),
   .reset     (reset),
   .fma_valid (u_fma.valid),
-  .t9_valid  (t9.valid)
+  .t9_valid  (t9.valid),
+  .cmd_pass  (cmd_pass),
+  .remaining (g_bank[0].remaining),
+  .r_wait    (g_bank[0].r_wait)
 );

@@ -56,7 +56,7 @@ foreach entry [split [read $stream] \n] {
   }
   set inst [odb::dbInst_create $block $cell $name]
   $inst setOrient $orient
-  $inst setOrigin $x $y
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr restored
 }

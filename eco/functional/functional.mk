@@ -137,4 +137,4 @@ do-feco-changes:
 
 # sign-off's [frozen] table, from the changes (committed; see the file)
 feco-frozen: $(FECO_DIR)/reports/changes.txt
-	$(PYTHON) eco/functional/frozen.py $< $(FLOW_DIR)/final.odb signoff/feco_frozen.toml
+	$(PYTHON) eco/functional/frozen.py $< $(FECO_DIR)/logs/cones.log $(FLOW_DIR)/final.odb signoff/feco_frozen.toml

@@ -21,7 +21,8 @@ set db [ord::get_db]
 set fill {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
-    lappend fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    set box [$inst getBBox]
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
   }
 }
 remove_fillers
