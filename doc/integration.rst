@@ -135,6 +135,14 @@ The partners learn of the reset from the tile's reset controller, not from
 the stream, since the engine shows a reset only as ``in_ready`` and
 ``out_valid`` held low.
 
+Release 2.2 changes no port, pin or protocol rule, and the result beats
+and their order are those of release 2.1. Only cycles move. The sequencer
+reads the first panel word for the unload in the cycle that begins the
+unload and refills each read register in the cycle that takes its last
+beat, so a panel's result leaves 1 to 16 cycles sooner than in release
+2.1, and every panel without stalls meets N(h, w) of ``doc/interface.rst``,
+section 4.4 (``runs/every_shape.rst``, ``runs/worst_data.rst``).
+
 4. Power
 ========
 

@@ -674,8 +674,11 @@ per-panel cycle bound in every cycle. Its runs are listed below.
 | short_fma_edges,          | cases above followed by more groups: pivot ties between    |
 | malformed_drops,          | lanes on every logical-row bit and zero pivots in every    |
 | config_after_bank_pivots  | column; FMA operands at the edges of the format; 200       |
-|                           | panels dropped at their last data beat; every pivot in one |
-|                           | row bank and heights of every odd slot count               |
+|                           | panels dropped at their last data beat, then column-0      |
+|                           | pivots from slots 4, 5, 8 and 9 of every lane followed by  |
+|                           | a zero pivot, and rows displaced at every step and tied    |
+|                           | two columns later; every pivot in one row bank and heights |
+|                           | of every odd slot count                                    |
 +---------------------------+------------------------------------------------------------+
 | reset, reset with seed 5  | resets of exactly 4 cycles while loading, factoring and    |
 |                           | unloading, on the edge before, at and after a transfer on  |
@@ -816,11 +819,14 @@ inverted) now fails on the panel RAM model's repeated-read rule.
 
 Seed 12's mutant 11 (the egress port reset without its first stage) changes
 no output under resets of at least four cycles, which ``make mutant-proofs``
-proves by k-induction. Seven more survivors fail a checker of the RAM pins
-that needs state beyond one RAM (``make ram-access-check``), which the
-sign-off bench cannot bind. The reasons for the others, and the one survivor
-that a case could still reach (seed 12's mutant 15), are in
-``runs/mutants_control.rst``.
+proves by k-induction. The same target proves that a scale start asking for
+a prefetch always finds a slot in bank 1 while the width is at most the
+height, which answers seed 19's control mutant 102. Seven more survivors
+fail a checker of the RAM pins that needs state beyond one RAM (``make
+ram-access-check``), which the sign-off bench cannot bind. Seed 12's mutant
+15 and seed 19's mutant 29 differ only if a pass command finds a bank with
+work left, which the lane checker asserts never happens at four lanes. The
+reasons for these and the others are in ``runs/mutants_control.rst``.
 
 7.4 Own checks
 --------------

@@ -138,3 +138,20 @@ do-feco-changes:
 # sign-off's [frozen] table, from the changes (committed; see the file)
 feco-frozen: $(FECO_DIR)/reports/changes.txt
 	$(PYTHON) eco/functional/frozen.py $< $(FECO_DIR)/logs/cones.log $(FLOW_DIR)/final.odb signoff/feco_frozen.toml
+
+# Worst setup (SS) and hold (FF) paths through the patch's cells, in both
+# modes, on one database: PATHS_DB, PATHS_SPEF, PATHS_PERIOD_PS, PATHS_OUT
+PATHS_DB        ?= $(FECO_DIR)/final.odb
+PATHS_SPEF      ?= $(FECO_DIR)/final.spef
+PATHS_PERIOD_PS ?= 1111
+PATHS_OUT       ?= $(FECO_DIR)/reports/patch_paths
+.PHONY: feco-paths
+feco-paths:
+	@mkdir -p $(PATHS_OUT)
+	@for mode in func shift; do for corner in SS FF; do \
+	  env ECO_DIR=$(PATHS_OUT) ECO_START=$(PATHS_DB) ECO_SPEF=$(PATHS_SPEF) ECO_THREADS=4 ECO_SETUP_MARGIN=1 ECO_HOLD_MARGIN=6 \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD_PS=$(PATHS_PERIOD_PS) PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	    PATHS_REPORT=$(PATHS_OUT)/$$mode.$$corner.rpt openroad -no_init -no_splash -threads 4 -exit eco/functional/patch_paths.tcl \
+	    > $(PATHS_OUT)/$$mode.$$corner.log 2>&1 || { tail -n 20 $(PATHS_OUT)/$$mode.$$corner.log; exit 1; }; \
+	  grep "^patch_paths: worst" $(PATHS_OUT)/$$mode.$$corner.log | sed "s/^/$$mode $$corner: /"; \
+	done; done
