@@ -2,7 +2,8 @@
 # aoraki_lu_900.toml: sign-off of the closed engine in the 900 MHz bin
 # ============================================================================
 
-include = ["signoff/aoraki_lu.limits.toml", "signoff/power_sources.toml"]
+# signoff/feco_frozen.toml holds the functional ECO to release 2.1's closure
+include = ["signoff/aoraki_lu.limits.toml", "signoff/power_sources.toml", "signoff/feco_frozen.toml"]
 design  = "design.json"
 patience = 4
 
@@ -10,7 +11,8 @@ patience = 4
 # Implementation files
 # ----------------------------------------------------------------------------
 [vars]
-flow = "build/flow"     # the flow's folder; -D flow=FOLDER judges another run
+flow    = "build/feco"  # the closure with the functional ECO; -D flow=FOLDER judges another run
+release = "build/flow"  # release 2.1's closure, where the functional ECO starts
 
 [files]
 synth = "$flow/1_synth.v"

@@ -17,7 +17,7 @@ patience = 4
 # Implementation files
 # ----------------------------------------------------------------------------
 [vars]
-flow = "build/flow"     # the closure's folder: synthesis and the ECO's start
+flow = "build/feco"     # the closure with the functional ECO: synthesis and the ECO's start
 eco  = "build/eco"      # the ECO's folder; -D eco=FOLDER judges another run
 
 [files]

@@ -50,6 +50,7 @@ endef
 # Synthesis of the corrected RTL
 # ----------------------------------------------------------------------------
 $(FECO_DIR)/synth/1_synth.sha256: $(FECO_RTL) flow/config.mk flow/flow.mk flow/synth_canonicalize.tcl flow/synth_report.tcl flow/aoraki_lu.sdc flow-force
+	@mkdir -p $(@D)
 	$(flow_hash)
 
 $(FECO_DIR)/synth/1_synth.v: $(FECO_DIR)/synth/1_synth.sha256 flow-force
@@ -62,6 +63,7 @@ do-feco-synth:
 # Changed cones
 # ----------------------------------------------------------------------------
 $(FECO_DIR)/patch.sha256: $(FLOW_DIR)/1_synth.v $(FECO_DIR)/synth/1_synth.v $(FLOW_DIR)/final.odb eco/functional/cones.py flow-force
+	@mkdir -p $(@D)
 	$(flow_hash)
 
 $(FECO_DIR)/patch.tsv: $(FECO_DIR)/patch.sha256 flow-force
@@ -82,6 +84,7 @@ do-feco-cones:
 # ----------------------------------------------------------------------------
 $(FECO_DIR)/1_patch.sha256: $(FLOW_DIR)/final.odb $(FECO_DIR)/patch.tsv eco/functional/patch.tcl eco/functional/access.tcl \
                             flow/eco_route.tcl flow/corners.tcl $(FECO_COMMON) flow-force
+	@mkdir -p $(@D)
 	$(flow_hash)
 
 $(FECO_DIR)/1_patch.odb: $(FECO_DIR)/1_patch.sha256 flow-force
@@ -92,6 +95,7 @@ do-feco-patch:
 
 $(FECO_DIR)/2_timing.sha256: $(FECO_DIR)/1_patch.odb eco/functional/timing.tcl eco/functional/access.tcl flow/eco.tcl \
                              flow/eco_route.tcl flow/corners.tcl constraints/shift.sdc $(FECO_COMMON) flow-force
+	@mkdir -p $(@D)
 	$(flow_hash)
 
 $(FECO_DIR)/2_timing.odb: $(FECO_DIR)/2_timing.sha256 flow-force
@@ -101,6 +105,7 @@ do-feco-timing:
 	$(call feco_run,2_timing,eco/functional/timing.tcl,)
 
 $(FECO_DIR)/6_1_fill.sha256: $(FECO_DIR)/2_timing.odb eco/functional/fill.tcl $(FECO_COMMON) flow-force
+	@mkdir -p $(@D)
 	$(flow_hash)
 
 $(FECO_DIR)/6_1_fill.odb: $(FECO_DIR)/6_1_fill.sha256 flow-force
@@ -110,6 +115,7 @@ do-feco-fill:
 	$(call feco_run,6_1_fill,eco/functional/fill.tcl,)
 
 $(FECO_DIR)/final.sha256: $(FECO_DIR)/6_1_fill.odb flow/final.tcl flow/corners.tcl $(FECO_COMMON) flow-force
+	@mkdir -p $(@D)
 	$(flow_hash)
 
 $(FECO_DIR)/final.odb: $(FECO_DIR)/final.sha256 flow-force
