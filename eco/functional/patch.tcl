@@ -266,10 +266,16 @@ if {[dict size $placed] < [llength $added]} {
   error "feco: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
+# The router computes pin access for each run of abutting cells together. A
+# new cell that abuts cells of the routed layout changes their run, and the
+# router then found no access point on an untouched neighbour's pin
+# (DRT-1231). A free site on each side keeps every new cell out of its
+# neighbours' runs.
 set locked [eco_lock]
 foreach inst $added {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -instances [get_cells [lmap inst $added { $inst getName }]] -left 1 -right 1
 detailed_placement
 eco_unlock $locked
 check_placement -verbose

@@ -86,6 +86,18 @@ if {$setup_vt < 0 || $hold_vt < $hold_floor || $electrical_before > 0} {
     repair_timing -setup -repair_tns 100 -verbose
   }
   repair_timing -hold -hold_margin $hold_target -verbose
+
+  # New cells keep a free site on each side, as in eco/functional/patch.tcl
+  set known [dict get $snapshot cells]
+  set new_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend new_cells $inst
+    }
+  }
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances [get_cells [lmap inst $new_cells { $inst getName }]] -left 1 -right 1
+  }
   detailed_placement
   eco_unlock $locked
   check_placement -verbose
