@@ -1,31 +1,35 @@
 # ============================================================================
-# access.tcl: stale access points before a reroute of a routed database
+# access.tcl: stored access points cleared before a reroute
 # ============================================================================
 
-# A Vt swap after detailed routing (replace_cell) keeps the preferred access
-# points that the router stored on each pin, and those belong to the old
-# master. A later router reads them, finds no access point of the new
-# master, and stops with DRT-1231 once it reroutes a net on such a pin. They
-# are cleared, so that the router assigns fresh ones. Returns the number of
-# cells cleared.
-proc feco_clear_stale_access {} {
-  set cleared 0
+# The router stores the preferred access point of every pin in the
+# database. A Vt swap after detailed routing (replace_cell) keeps them,
+# though they belong to the old master, and a rerun of the router on the
+# routed database stopped with DRT-1231 (a pin without an access point) at
+# untouched pins whose nets it ripped up: in runs d1 and e1, in trial t2,
+# and in run g1 with only the swapped cells' points cleared. Every stored
+# point is cleared, so that the rerun computes pin access for every cell as
+# the first detailed route did. Returns the number of cells whose points
+# belonged to another master, and the number of pins cleared.
+proc feco_clear_access {} {
+  set stale 0
+  set pins 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    set stale 0
+    set other 0
     foreach iterm [$inst getITerms] {
-      foreach point [$iterm getPrefAccessPoints] {
+      set points [$iterm getPrefAccessPoints]
+      foreach point $points {
         if {[[[$point getMPin] getMaster] getName] ne $master} {
-          set stale 1
+          set other 1
         }
       }
-    }
-    if {$stale} {
-      foreach iterm [$inst getITerms] {
+      if {[llength $points] > 0} {
         $iterm clearPrefAccessPoints
+        incr pins
       }
-      incr cleared
     }
+    incr stale $other
   }
-  return $cleared
+  return [list $stale $pins]
 }

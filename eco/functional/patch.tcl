@@ -34,7 +34,8 @@ close $stream
 # ----------------------------------------------------------------------------
 # Access points left from another master
 # ----------------------------------------------------------------------------
-puts "feco: access points of another master cleared on [feco_clear_stale_access] cells"
+lassign [feco_clear_access] stale pins
+puts "feco: stored access points cleared on $pins pins, of another master on $stale cells"
 
 # ----------------------------------------------------------------------------
 # Patch from eco/functional/cones.py

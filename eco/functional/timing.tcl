@@ -75,7 +75,8 @@ puts [format "feco: %d Vt swaps, setup at SS %.1f ps, hold %.1f ps" $swaps $setu
 # Repair with new cells and routing
 # ----------------------------------------------------------------------------
 if {$setup_vt < 0 || $hold_vt < $hold_floor || $electrical_before > 0} {
-  puts "feco: access points of another master cleared on [feco_clear_stale_access] cells"
+  lassign [feco_clear_access] stale pins
+puts "feco: stored access points cleared on $pins pins, of another master on $stale cells"
   set snapshot [eco_snapshot]
   set locked [eco_lock]
   global_route -start_incremental
