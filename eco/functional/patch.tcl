@@ -306,6 +306,23 @@ if {[info exists ::env(FECO_STOP)] && $::env(FECO_STOP) eq "place"} {
 set change [eco_changed_nets $snapshot]
 set nets [dict get $change nets]
 set destroyed [eco_destroy_wires $nets]
+
+# A rerun of the router on the routed database stopped with DRT-1231 (a pin
+# without an access point) at pins of untouched nets whenever its repair
+# passes ripped up such a net near the changes: runs d1, e1 and trial t2,
+# and run g1 three times, with the stored access points cleared and with
+# free sites beside the new cells. A pin passes once its net's wire is
+# removed before routing (trial t2). Every signal wire is therefore
+# removed, and the router routes every net again from the guides that the
+# flow's global route stored, as the detailed route stage did.
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend routed $net
+  }
+}
+set destroyed [expr {$destroyed + [eco_destroy_wires $routed]}]
+puts "feco: every signal wire removed, [llength $routed] nets besides the changed ones"
 puts "feco: [dict get $change added] cells added, [dict get $change changed] changed,\
   [dict get $change removed] removed; [llength $nets] nets to route, $destroyed wires removed"
 set stream [open $out_dir/reports/1_patch.nets.txt w]
