@@ -166,7 +166,9 @@ check-fault-pins:
 # an M2 rectangle of another net drawn over the first marker of the detailed
 # route stage's report must stand as a marker
 FAULT_ROUTED_DB ?= build/flow/5_2_detail_route.odb
-FAULT_MARKERS   ?= build/flow/reports/5_2_detail_route.drc.rpt
+# The detailed route stage leaves no marker since release 2.1, so the fault
+# draws over a marker written here on an M2 wire of u_sequencer/_0005_
+FAULT_MARKERS   ?= tests/faults/eco_markers.rpt
 
 check-fault-eco-markers:
 	@mkdir -p $(BAD_DIR)
