@@ -45,6 +45,7 @@ set_propagated_clock [all_clocks]
 read_spef $spef_before
 file delete $spef_before
 report_stage 2_timing_before
+puts "feco: [check_antennas -report_file $flow_dir/reports/2_timing.antenna.rpt] nets over the antenna ratio after the reroute"
 
 # Targets of flow/eco.tcl: hold 9 ps beyond the uncertainty, new cells only
 # below 7 ps, setup above zero at SS, no slew or load over the limits
