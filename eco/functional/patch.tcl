@@ -331,7 +331,13 @@ foreach net $nets {
 }
 close $stream
 
-set markers [eco_reroute $out_dir/reports/1_patch.drc.rpt [dict get $change insts] $out_dir/logs/1_patch.log]
+# The detailed route stage's settings, but with up to 20 repair passes: with
+# its 6, the new nets still crossed each other at 29 markers
+global_route -end_incremental -allow_congestion -verbose
+set drc_report $out_dir/reports/1_patch.drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 20 -verbose 1
+set markers [eco_marker_count $drc_report]
 puts "feco: $markers router markers left"
 
 set stream [open $out_dir/reports/1_patch.cells.txt w]
