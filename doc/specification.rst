@@ -817,6 +817,39 @@ inverted) now fails on the panel RAM model's repeated-read rule.
 | 16      | 29 of 30    | 19 of 20| 14; 98                    |
 +---------+-------------+---------+---------------------------+
 
+Seed 19's review draw caught 24 of 30 on release 2.1's bench. The cases
+for its mutants 17 and 30 raise it to 26 of 30, with 17 of 20 in control
+logic (``runs/mutants_control.rst``, section 9). Release 2.2's bench was
+then measured on draws that it was not built
+against, seeds 20 to 29, each run once on the final bench (commit
+bd3b017). Eight draws pass both bars, seeds 20 and 27 fail the all bar
+with 25 of 30, and every draw passes the control bar, as the following
+table shows. Their survivors have no answer yet.
+
++---------+--------------------+-----------+------------------------------------+
+| Draw    | All                | Control   | Survivors (all; control)           |
++=========+====================+===========+====================================+
+| 20      | 25 of 30 (fail)    | 19 of 20  | 1, 9, 11, 22, 25; 90               |
++---------+--------------------+-----------+------------------------------------+
+| 21      | 27 of 30           | 19 of 20  | 1, 17, 18; 101                     |
++---------+--------------------+-----------+------------------------------------+
+| 22      | 27 of 30           | 16 of 20  | 0, 8, 13; 95, 97, 102, 110         |
++---------+--------------------+-----------+------------------------------------+
+| 23      | 29 of 30           | 17 of 20  | 14; 90, 95, 97                     |
++---------+--------------------+-----------+------------------------------------+
+| 24      | 28 of 30           | 18 of 20  | 0, 14; 90, 105                     |
++---------+--------------------+-----------+------------------------------------+
+| 25      | 28 of 30           | 19 of 20  | 25, 27; 93                         |
++---------+--------------------+-----------+------------------------------------+
+| 26      | 28 of 30           | 17 of 20  | 16, 17; 94, 99, 100                |
++---------+--------------------+-----------+------------------------------------+
+| 27      | 25 of 30 (fail)    | 18 of 20  | 2, 7, 23, 25, 27; 92, 99           |
++---------+--------------------+-----------+------------------------------------+
+| 28      | 28 of 30           | 18 of 20  | 14, 24; 95, 99                     |
++---------+--------------------+-----------+------------------------------------+
+| 29      | 27 of 30           | 19 of 20  | 11, 20, 28; 92                     |
++---------+--------------------+-----------+------------------------------------+
+
 Seed 12's mutant 11 (the egress port reset without its first stage) changes
 no output under resets of at least four cycles, which ``make mutant-proofs``
 proves by k-induction. The same target proves that a scale start asking for

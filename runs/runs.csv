@@ -75,3 +75,8 @@ f1,2026-12-26,ecb1ff0,make signoff in a clean clone,4,61731,8742.6,36.7,0.0,6.8,
 t2,2026-12-26,1c4d129 (eco_route.tcl retry also clearing the nets of pins named by DRT-1231),5_3_eco on run e1's routed database (ended),4,61791,,36.7,,4.2,,,16.3,"60 hold buffers; router stopped with DRT-1231 at two SE pins, retry cleared 394 nets and passed them, then stopped at two other untouched pins; third attempt ended by the kernel for lack of memory beside sign-off (raised OOM score); change not adopted (runs/release_2_1/trial_t2.txt)"
 d1-draws,2026-12-26,21949eb,mutants check of release 2.0 on the default draw and seeds 11 to 16,4,,,,,,,,,"design's own bench: all 28 (default) and 25, 24, 25, 27, 23, 27 of 30 for seeds 11 to 16, so seeds 11, 12, 13 and 15 fail the 85% bar; control 17 and 15 to 18 of 20, all pass (runs/release_2_1/mutant_draws_2_0.txt)"
 f2,2026-12-26,7bc35bd moved to c9a71f1 during detailed routing,make signoff in a clean clone,4,61731,8742.6,36.7,0.0,6.8,0,0,16.3,"exit 0 after 167 min; SIGNOFF PASS for all four configurations with lock compared and the hold goal met (+6.8 ps at FF on the closure and both ECO databases); own checks passed on both bins; databases byte-equal to run f1's, views equal to the committed ones; release 2.1 (runs/release_2_1.rst)"
+every-shape-2-1,2026-12-26,331ed10 (release 2.1's sequencer),every-shape run (RTL simulation),4,,,,,,,,,"3,961 of 3,976 shapes within N(h, w); 15 two-column shapes miss by 0.28 to 1.42 cycles (runs/every_shape.rst)"
+every-shape-2-2,2026-12-26,331ed10 (release 2.2's sequencer),every-shape run (RTL simulation),4,,,,,,,,,"3,976 of 3,976 within N(h, w), least margin 0.58 cycles at 18 x 2; 256 x 16 in 11,114 cycles; about 70 s at 6 jobs (runs/every_shape.rst)"
+worst-data,2026-12-26,caa7ddf,data sweep of the 277 tightest shapes (RTL simulation),4,,,,,,,,,"292,860 stall-free panels, none above N(h, w); longest counts set by the pivot rows alone; least margin 0.58 at 17 to 20 x 2 (runs/worst_data.rst)"
+t1,2026-12-26,caa7ddf (eco/functional/patch.tcl),functional ECO patch and reroute on run f2's closure (ended),4,61841,,,,,,,,"433 cells added, 323 swept, 542 nets to route; router passed its first iteration (2,921 violations) without DRT-1231 and was ended in its second to free memory for run g1's flow"
+g1-draws,2026-12-26,bd3b017,mutants check of release 2.2 on seeds 20 to 29,4,,,,,,,,,"design's own bench, one draw a run: all 25 27 27 29 28 28 28 25 28 27 of 30 for seeds 20 to 29, so seeds 20 and 27 fail the 85% bar; control 16 to 19 of 20, all pass (runs/release_2_2/mutant_draws.txt)"

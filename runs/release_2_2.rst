@@ -1,0 +1,201 @@
+.. ===========================================================================
+.. release_2_2.rst: release 2.2, the cycle-bound fix as a functional ECO
+.. ===========================================================================
+
+==========================================================
+Run record: release 2.2, the cycle-bound fix as an ECO
+==========================================================
+
+1. Summary
+==========
+
+Release 2.2 corrects the sequencer so that every panel shape meets the
+interface's cycle bound N(h, w), and carries the correction into release
+2.1's signed-off layout as a functional ECO. Placement, clock tree and
+wiring of everything that the fix does not touch stay as released. The
+deciding run is run g1, ``make signoff`` in a clean clone (section 5),
+which is in progress.
+
+2. Every shape against the bound
+================================
+
+The every-shape run (``runs/every_shape.rst``) takes each of the 3,976
+legal shapes once without stalls. On release 2.1's RTL, 15 two-column
+shapes miss N(h, w), by 0.28 to 1.42 cycles (``runs/every_shape/misses_2_1.tsv``).
+On release 2.2's RTL every shape meets it, with a least margin of 0.58
+cycles at 18 x 2, and the 256 x 16 panel takes 11,114 cycles. The data
+sweep of the 277 tightest shapes (``runs/worst_data.rst``, 292,860 panels)
+found no panel above the bound and the same least margin.
+
+3. The RTL change
+=================
+
+The change is ``eco/functional/rtl_2_2.patch``, to ``rtl/lu_sequencer.sv``
+alone, with its reason in the specification's RTL-freeze section. It adds
+and removes no flip-flop and changes no port. Synthesis of the corrected
+RTL and equivalence of each compare point against release 2.1's netlist
+(``eco/functional/cones.py``, Yosys ``equiv_simple``) give 37 changed
+points out of the sequencer's 310: the next state of 36 registers and the
+enable of the read clock gate ``u_gate_read/u_icg``.
+
+The registers fall into three groups, as the table shows.
+
++------------------------------------------+------+------------------------------------------+
+| Registers                                | Bits | Change of next state                     |
++==========================================+======+==========================================+
+| ``reads_left``, ``read_column``,         | 18   | set up at the panel start instead of the |
+| ``read_word``, ``read_buffer``           |      | unload's start; the read clock gate's    |
+|                                          |      | enable gains ``panel_start``             |
++------------------------------------------+------+------------------------------------------+
+| ``unload_addr``, ``unload_buffer``,      | 10   | follow the new read condition, true from |
+| ``unload_read``                          |      | the cycle that begins the unload and in  |
+|                                          |      | the cycle of a register's last beat      |
++------------------------------------------+------+------------------------------------------+
+| ``buffer_busy``, ``buffer_full``,        | 8    | kept through the cycle that begins the   |
+| ``buffer_count``                         |      | unload; a register is filled again from  |
+|                                          |      | the cycle that takes its last beat       |
++------------------------------------------+------+------------------------------------------+
+
+4. The functional ECO
+=====================
+
+4.1 Start database
+------------------
+
+The make builds release 2.1's layout itself. The flow's RTL is ``rtl/``
+with the ECO's change taken out (``eco/functional/rtl_2_2.patch``
+reversed), and the result is checked against the SHA-256 of release 2.1's
+sequencer before synthesis. The flow's stages then run as in release 2.1.
+
+4.2 Steps
+---------
+
+``make feco`` (``eco/functional/functional.mk``) runs these steps, each
+hashed like a flow stage:
+
+1. Synthesis of ``rtl/`` with the flow's settings. A whole new synthesis
+   also restructures unchanged modules, because other names reach ABC (the
+   four FMAs came out different), so only the sequencer and the modules
+   inside it are taken from it and spliced into release 2.1's netlist
+   (``build/feco/1_synth.v``, the netlist that the equivalence check
+   compares with).
+2. ``cones.py`` flattens the old and the new sequencer, cuts them at the
+   flip-flops and clock gates, and proves each data input and output port
+   of the new one equal to the old one's with Yosys. The fan-in cone of each
+   point that is not proved equal is written out as a patch, back to
+   register outputs, the module's inputs and gates whose structure matches
+   a gate still in the layout.
+3. ``patch.tcl`` reads ``build/flow/final.odb``, takes the filler cells
+   out, creates the patch's cells and nets, rewires the changed inputs,
+   sweeps the gates that then drive nothing, places the new cells near
+   their neighbours with a free site on each side and legalizes them with
+   every other cell locked. It then removes every signal wire and routes
+   every net again from the guides that the flow's global route stored,
+   with the detailed route stage's settings (section 4.3), and writes
+   ``1_patch.odb``.
+4. ``timing.tcl`` extracts the patched layout and mends setup, hold with
+   the 6 ps allowance (target 9 ps, new cells only below 7 ps), slew and
+   load at SS and FF in both modes, as the routed stage does.
+5. ``fill.tcl`` puts each of release 2.1's filler cells back where it was
+   unless a cell now covers its place, and fills the gaps that are left.
+   The flow's ``final.tcl`` and GDS step then write the final database.
+6. ``compare.py`` lists the cells added, removed, moved and resized and the
+   nets whose wires changed, against ``build/flow/final.odb``
+   (``build/feco/reports/changes.txt``), and ``make feco-frozen`` writes
+   ``signoff/feco_frozen.toml`` from it.
+
+Both bins' leakage ECOs then run again on the patched closure. They only
+swap Vt flavours of one footprint, so the bins keep the patched closure's
+placement and wires, and one routing run serves both bins. The closure had
+36.7 ps of setup slack at 1,111 ps to take the new logic, where each
+bin's leakage ECO database had about 1 ps.
+
+4.3 DRT-1231
+------------
+
+The router's rerun of a routed database stopped with DRT-1231 (a pin
+without an access point) in runs d1 and e1 and in trial t2, and run g1's
+first three reroutes of the changed nets stopped in the same way, at
+``g_lane[0].u_lane/g_bank[0].panel_b[21]$_DFF_P_/SE`` and
+``g_lane[1].u_lane/op2[0][1]$_SDFFCE_PN0P_/SE``, the two pins where run e1
+stopped first. Each stop came in the router's second repair pass, after
+the pass had ripped up the pin's scan-enable net, which no change had
+touched. What was tried, in order:
+
++------------------------------------------+------------------------------+
+| Attempt                                  | Result                       |
++==========================================+==============================+
+| stored access points of the 75 cells     | stopped at both pins, pass 2 |
+| swapped to another Vt after routing      |                              |
+| cleared (they named the old master)      |                              |
++------------------------------------------+------------------------------+
+| a free site beside each new cell, so     | stopped before routing, as   |
+| that none joins a run of abutting cells  | neither failing flop had a   |
+| of the layout (kept after)               | new cell in its run          |
++------------------------------------------+------------------------------+
+| every stored access point cleared, with  | stopped at both pins, pass 2 |
+| the free sites                           |                              |
++------------------------------------------+------------------------------+
+| every signal wire removed, every net     | no stop; 29 markers left,    |
+| routed again from its stored guides, 6   | all between the patch's own  |
+| repair passes                            | nets                         |
++------------------------------------------+------------------------------+
+| the same with up to 20 repair passes     | in progress in run g1        |
++------------------------------------------+------------------------------+
+
+A fresh ``pin_access`` on release 2.1's closure found an access point for
+every pin (0 pins without one), so the cells are accessible. In trial t2
+the router passed the named pins once their nets' wires were removed
+before routing, and stopped at other untouched pins. The stops therefore
+come from nets that enter the rerun already routed and are then ripped up
+by a repair pass: the router has no access point for their pins. The
+router's source is not on this machine, so this rests on the runs above
+and was not traced in the code. The ECO therefore routes every net again,
+and release 2.1's wiring is not kept.
+
+5. Run g1
+=========
+
+Run g1 is ``make signoff`` in a clean clone with an empty build folder.
+The clone was taken at commit caa7ddf, and its flow (``make
+build/flow/final.gds``) rebuilt release 2.1's layout in 87 min, 50 min of
+it in detailed routing, beside other runs. The clone then moved forward
+to the commits of the ECO stage for ``make feco``. None of the commits in
+between changes an input of a flow stage, so the flow's stages were not
+run again. The ECO's routing is in progress, and its timing, both bins'
+leakage ECOs, the views and the sign-off follow.
+
+5.1 Release 2.1's database
+--------------------------
+
+All 16 databases that the flow wrote, from ``2_1_floorplan.odb`` to
+``final.odb``, and ``final.def`` and ``final.v`` are byte-equal to run
+f2's (SHA-256). ``1_synth.v`` differs only in its ``src`` attributes, which
+name each RTL file by its path in the clone (the sequencer's is now
+``build/rtl_2_1/lu_sequencer.sv``).
+``final.spef`` differs only in its ``*DATE`` line, and ``final.gds`` only
+in the dates that KLayout writes into it: KLayout's ``LayoutDiff`` finds
+the two layouts equal, 219 cells each.
+
+
+8. What failed on the way
+=========================
+
+* Trial t1 ran the patch step on run f2's closure with six threads while
+  run g1's flow routed. Its router passed its first iteration (2,921
+  violations) without DRT-1231 and was ended in its second, to keep the
+  memory for run g1. Its placed database served the smoke tests below.
+* A smoke test of the fill step on that placed database failed with 76
+  overlaps: the step had recorded each filler cell's origin, which for a
+  flipped row is its upper edge, and checked overlaps as if it were the
+  lower one. The patch step now records the lower-left corner, and the
+  fill step places by it (1,625 filler cells dropped, 1,376 new, no
+  overlap). On the same database ``signoff run --only frozen,equiv,rtl``
+  with the generated frozen table passed.
+* Run g1's first ``make feco`` stopped at once: a step's hash rule opened
+  its lock in a folder that did not exist yet. The rules now make it.
+* The first CI run on a75f71d failed: that commit took in the sign-off
+  configurations' include of ``signoff/feco_frozen.toml`` before the file
+  was committed, so the bench's ``signoff run`` stopped with SIGNOFF
+  ERROR. The file was committed next, generated from the smoke test's
+  changes.

@@ -12,36 +12,35 @@ valid/ready streams. One layout serves two speed bins, 800 MHz and 900 MHz.
 It is closed at 1,111 ps, and a leakage ECO for each bin then trades the
 slack of its own period for higher-Vt cells.
 
-Release 2.1 (commit c9a71f1, run f2) signs off both bins from one layout
-that keeps 6 ps of hold beyond the uncertainty for flat timing at the
-tile, in both modes, at every corner and on the closure and both leakage
-ECO databases. Its detailed route ends with no router marker, the clock
-tree's own spacing rule counted, and its abstract obstructs the whole
-outline. `make signoff` from a clean checkout ends with the four sign-off
-configurations at SIGNOFF PASS and every own check passed on both bins.
-Release 2.0 (commit f9615af, run d1) and release 1.0 (800 MHz only, run
-c4, commit d309bd8) stay buildable from their commits.
+Release 2.2 is in progress. Its RTL corrects the sequencer so that every
+panel shape meets the interface's cycle bound N(h, w), which releases 1.0
+to 2.1 missed at fifteen two-column shapes, and the functional ECO that
+carries the correction into release 2.1's layout is written
+(`eco/functional/`). Run g1, `make signoff` in a clean clone, has rebuilt
+release 2.1's database byte-equal to run f2's and is routing the ECO
+(`runs/release_2_2.rst`); until it signs off, the layout figures below are
+release 2.1's. Release 2.1 (commit c9a71f1, run f2) is the latest
+signed-off release, and release 2.0 (commit f9615af, run d1) and release
+1.0 (800 MHz only, run c4, commit d309bd8) stay buildable from their
+commits.
 
 ![Run f2's final database, by unit: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_1/final_layout.png)
 
 ## Targets and results
 
-The table below compares each bin of release 2.1 with release 2.0. Release
-2.1's figures come from run f2 (`runs/release_2_1.rst`), `make signoff` in
-a clean clone of commit 7bc35bd moved forward to c9a71f1, whose databases
-are byte-equal to those of run f1 (a clean clone of ecb1ff0). Release 2.0's come from run d1
-(`runs/release_2_0.rst`), and release 1.0's are in `runs/release.rst`. Both
-bins of a release share one layout, so their closure figures differ only
-in the period. Figures with a RAM in them rest on the RAMs' typical-only
-views and are estimates. `doc/generated/bin_figures.rst` has the full set
-by mode and corner.
+The table below gives each bin of release 2.1 from run f2
+(`runs/release_2_1.rst`), with the cycle-bound figures of release 2.2's
+RTL beside it. Both bins share one layout, so their closure figures differ
+only in the period. Figures with a RAM in them rest on the RAMs'
+typical-only views and are estimates. `doc/generated/bin_figures.rst` has
+release 2.1's full set by mode and corner.
 
 | Target                              | Limit                 | 2.1, 800 MHz (run f2)   | 2.1, 900 MHz (run f2)   | 2.0, 800 MHz (run d1)   | 2.0, 900 MHz (run d1)   |
 |-------------------------------------|-----------------------|-------------------------|-------------------------|-------------------------|-------------------------|
 | period                              | 1,250 ps; 900 MHz bin 1,111 ps | 1,250 ps       | 1,111 ps                | 1,250 ps                | 1,111 ps                |
 | sign-off, closure / leakage ECO     | SIGNOFF PASS          | PASS / PASS             | PASS / PASS             | PASS / PASS             | PASS / PASS             |
 | 256 x 16 panel, load to trailer     | 12,000 cycles         | 11,138                  | 11,138                  | 11,138                  | 11,138                  |
-| every panel within N(h, w), no stall | interface, section 4.4 | missed at 17 to 20 x 2 (103 cycles against 101.58) | same | same | same |
+| every panel within N(h, w), no stall | interface, section 4.4 | 3,961 of 3,976 shapes; 15 two-column shapes miss (18 x 2: 103 cycles against 101.58); release 2.2's RTL meets all 3,976, least margin 0.58 cycles | same | missed (as 2.1) | same |
 | column turnaround                   | 24 cycles             | 14                      | 14                      | 14                      | 14                      |
 | bench runs, bit-exact to the model  | all pass              | 12 of 12 on the RTL and both final netlists; lockstep with the RTL | same | 12 of 12; lockstep with the RTL | same |
 | mutants caught, all / control       | 26 of 30 / 14 of 20   | 29 of 30 / 18 of 20     | same                    | 28 of 30 / 17 of 20     | same                    |
@@ -65,10 +64,13 @@ by mode and corner.
 | clock insertion / skew at SS        | 300 ps / 40 ps        | 274.6 / 35.8 ps         | 274.6 / 35.8 ps         | 273.2 / 35.4 ps         | 273.2 / 35.4 ps         |
 | placed cells                        |                       | 61,731                  | 61,731                  | 61,729                  | 61,729                  |
 
-The mutants by draw ran on commit 6fe251e, whose bench and RTL are those
-of release 2.1 (`runs/run_e1/mutant_draws.txt`), and on 21949eb for
-release 2.0 (`runs/release_2_1/mutant_draws_2_0.txt`). The cycle-bound miss of two-column panels is the same in
-every release (`runs/width_two_bound.rst`).
+The shape figures come from the every-shape run (`runs/every_shape.rst`,
+one panel a shape) and the data sweep of the tightest shapes
+(`runs/worst_data.rst`). The mutants by draw ran on commit 6fe251e, whose
+bench and RTL are those of release 2.1 (`runs/run_e1/mutant_draws.txt`),
+and on 21949eb for release 2.0 (`runs/release_2_1/mutant_draws_2_0.txt`).
+Release 2.2's bench on seeds 20 to 29 is in
+`runs/release_2_2/mutant_draws.txt`.
 
 ## Releases
 
@@ -90,23 +92,34 @@ The test command, which CI runs through `.ci/run`, is:
 
 It checks the reference model and regenerates the cases, runs the unit tests
 of the FMA and the reciprocal, the checkers bound into the RTL over every
-bench run and the four seeded cases without stalls, the pin file against
-the committed abstract, the stage hash files and the stage locks under four
-makes at once, the port reset proof and its fault, runs `signoff run
-signoff/aoraki_lu.toml --only lock,design,bench,coverage,mutants`, takes
-the design from RTL through detailed placement at 1,111 ps, runs `signoff
-run --early` of both bins on the placed database and holds it to the
-floorplan, pin and scan targets (`scripts/check_floorplan.py`). It takes
-about 11 to 16 minutes on 15 cores.
+bench run and the four seeded cases without stalls, every panel shape
+against the cycle bound and the slowest panels of the tightest shapes, the
+pin file against the committed abstract, the stage hash files and the stage
+locks under four makes at once and under a failing run, the mutant proofs
+and their faults, runs `signoff run signoff/aoraki_lu.toml --only
+lock,design,bench,coverage,mutants`, takes the design from RTL through
+detailed placement at 1,111 ps, runs `signoff run --early` of both bins on
+the placed database and holds it to the floorplan, pin and scan targets
+(`scripts/check_floorplan.py`). It takes about 15 to 20 minutes on 15 cores.
 
 Other targets:
 
-- `make signoff`: the flow from RTL to GDS at 1,111 ps, the leakage ECO
-  and the views of each bin, then `signoff run` on the four configurations
-  (both bins, on the closure's database and on each bin's ECO database) two
-  at a time, then the own checks on both bins. It fails if any part fails,
-  and takes about 2 h 40 min on 15 cores, 41 min of it in detailed
-  routing. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`;
+- `make signoff`: release 2.1's flow from RTL to GDS at 1,111 ps, the
+  functional ECO of release 2.2, the leakage ECO and the views of each
+  bin, then `signoff run` on the four configurations (both bins, on the
+  patched closure and on each bin's ECO database) two at a time, then the
+  own checks on both bins. It fails if any part fails, and takes about
+  four hours (run g1 is the first) on 15 cores. `SIGNOFF_ARGS=--record` renews
+  `runs/signoff.csv`;
+- `make feco`: the functional ECO alone (`eco/functional/`), into
+  `build/feco`, with the changes against release 2.1 in
+  `build/feco/reports/changes.txt`; `make feco-frozen` writes
+  `signoff/feco_frozen.toml` from them; `make feco-paths`: the worst
+  setup and hold paths through the patch's cells;
+- `make every-shape`: every legal panel shape once without stalls against
+  N(h, w) and the 12,000-cycle limit (about a minute); `make
+  every-shape-2-1`: the same on release 2.1's sequencer, which fails; `make
+  worst-data`: the data sweep of the tightest shapes (about 6 minutes);
 - `make eco`, `make eco-900`: the leakage ECO (`eco/`) of each bin, with
   the Vt mix and leakage before and after under `build/eco/reports` and
   `build/eco_900/reports`;
@@ -117,15 +130,15 @@ Other targets:
   check-liberty` compares the models with flat timing;
 - `make own-checks`: floorplan and pins, scan shift, four-state reset,
   clock, constant-register and Vt-mix checks, and the final netlists in
-  lockstep with the RTL (`scripts/rtl_lockstep.py`), on both bins; `make
-  check-own-faults` shows each failing on a bad input;
+  lockstep with the RTL over every case (`scripts/rtl_lockstep.py`), on
+  both bins; `make check-own-faults` shows each failing on a bad input;
 - `make reciprocal-equiv`: the reciprocal proved equal to that of release
   1.0; `make unit-reciprocal-full`: the reciprocal over every fraction;
 - `make mutant-proofs`: the egress port reset equal without its first
-  stage, under resets of four cycles (sby); `make ram-access-check`: RAM
-  pin rules that need more than one RAM, over every bench run, outside the
-  sign-off bench; `make bound-width-two`: two-column panels against the
-  interface's cycle bound, a listed miss that fails today;
+  stage, and a scale start's prefetch always finding a slot (sby); `make
+  ram-access-check`: RAM pin rules that need more than one RAM, over every
+  bench run, outside the sign-off bench; `make bound-width-two`:
+  two-column panels of 2 to 60 rows against the cycle bound;
 - `make synth`, `make place`, `make cts`, `make route`, `make gds`, `make
   bench`, `make unit`, `make bound-checks`, `make power-sources`, `make
   picture`.
@@ -145,75 +158,89 @@ only).
 - `doc/integration.rst`: notes for the compute tile, with the pin table
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/generated/bin_figures.rst`: sign-off figures of both bins by mode
-  and corner, release 2.1 against release 2.0 (`scripts/bin_figures.py`)
+  and corner, release 2.2 against release 2.1 (`scripts/bin_figures.py`)
 - `runs/`: the run table (`runs.csv`), the sign-off figures
   (`signoff.csv`; release 1.0's in `release/signoff_1_0.csv`), and a
-  record of each deciding run: `release_2_1.rst` with `runs/release_2_1/`
-  (runs f1 and f2, release 2.1), `run_e1.rst` with `runs/run_e1/` (the
-  first runs toward 2.1), `width_two_bound.rst` (the cycle-bound miss of
-  two-column panels), `trial_1111.rst`
-  (release 1.0 at 1,111 ps), `release_2_0.rst` with `runs/release_2_0/`
-  (run d1),
-  `mutants_control.rst` (survivors of the mutant draws by seed),
-  `release.rst` with `runs/release/` (run c4, release 1.0),
-  `run_c2.rst` and `closure.rst` for the earlier runs
+  record of each deciding run: `release_2_2.rst` with `runs/release_2_2/`
+  (run g1, release 2.2: the functional ECO), `every_shape.rst` with
+  `runs/every_shape/` (every shape against the cycle bound, releases 2.1
+  and 2.2), `worst_data.rst` (the data sweep of the tightest shapes),
+  `release_2_1.rst` with `runs/release_2_1/` (runs f1 and f2, release 2.1),
+  `run_e1.rst` with `runs/run_e1/` (the first runs toward 2.1),
+  `width_two_bound.rst` (the cause of the two-column miss),
+  `trial_1111.rst` (release 1.0 at 1,111 ps), `release_2_0.rst` with
+  `runs/release_2_0/` (run d1), `mutants_control.rst` (survivors of the
+  mutant draws by seed), `release.rst` with `runs/release/` (run c4,
+  release 1.0), `run_c2.rst` and `closure.rst` for the earlier runs
 
 ## Closed and open
 
 Closed: the specification, the reference model and its cases, the full
 RTL at four lanes, the testbench with its mutants and coverage (in CI), the
 constraints of both modes and both bins, release 1.0 (commit d309bd8),
-release 2.0 (commit f9615af, both bins signed off from run d1) and release
-2.1 (commit c9a71f1, run f2). The earlier steps are recorded in
-`runs/release.rst`, `runs/trial_1111.rst` and `runs/release_2_0.rst`.
-Release 2.1 closes these items:
+release 2.0 (commit f9615af, run d1), release 2.1 (commit c9a71f1, run f2)
+and the RTL, bench and ECO stage of release 2.2. The earlier steps are recorded in
+`runs/release.rst`, `runs/trial_1111.rst`, `runs/release_2_0.rst` and
+`runs/release_2_1.rst`. Release 2.2 has closed these items so far:
 
-- hold allowance: the routed stage mends hold with Vt swaps, the launching
-  register included, to 9 ps at FF and SS, and adds cells only below 7 ps.
-  Run f2 needed 70 swaps and no cell, and sign-off reads +6.8 ps at FF on
-  the closure and on both leakage ECO databases, against the goal of 6 ps
-  in all four configurations. The integration notes state the allowance;
-- clock spacing rule: the free leaf clock nets keep the default spacing
-  instead of inheriting the root's double spacing from `insert_buffer`, and
-  detailed routing ends with no router marker, the rule counted;
-- abstract: the LEF obstruction covers the whole outline
-  (`views/aoraki_lu.lef`, `views/900/aoraki_lu.lef`);
-- bench on other draws: the mutants check passes both bars on the default
-  draw and on seeds 11 to 16 (all 26 to 29 of 30, control 15 to 19 of 20,
-  on 6fe251e); the four new cases, which the bench runs only with stalls,
-  also run without stalls within the cycle bound in `make bound-checks` (in
-  CI) and `make ram-access-check`;
-- one make per stage: each flow stage and each ECO, view and GDS step holds
-  a lock, so a second make waits and then skips it (`make
-  check-stage-hash`, in CI, with faults);
-- the four-state check's RTL half, which the RAM models' assertions had
-  broken since 6fe251e, passes again (commit c9a71f1);
-- `make signoff` in a clean clone: run f1 at ecb1ff0 (160 min; the closure
-  configurations passed, and the ECO configurations failed only the views'
-  rebuild check, since the views of 2.0 were still committed) and run f2
-  (167 min, exit 0, every configuration SIGNOFF PASS, own checks passed) in a clean clone of 7bc35bd, with the views committed, moved
-  forward to c9a71f1 before its own checks (`runs/release_2_1.rst`);
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on c9a71f1 in
-  13 min 24 s; later commits change only records and documents.
+- every shape against the bound: `make every-shape` (in CI) runs all 3,976
+  legal shapes once without stalls. Release 2.1's RTL misses N(h, w) at
+  15 two-column shapes, by up to 1.42 cycles (18 x 2 at 103 cycles against
+  101.58). Release 2.2 meets it at every shape, with a least margin of 0.58
+  cycles at 17 to 20 x 2, and the 256 x 16 panel takes 11,114 cycles. The
+  data sweep of the 277 tightest shapes (292,860 panels) found no panel
+  above the bound;
+- the RTL fix: the sequencer's unload read-ahead
+  (`eco/functional/rtl_2_2.patch`) changes the next state of 36 registers
+  and the read clock gate's enable, adds no flip-flop, and keeps the column
+  turnaround at 14 cycles. Results stay bit-exact to the model, and the
+  specification's RTL-freeze section records the change;
+- the bench on new draws: seed 19's survivors each have an answer (two
+  cases, one proof, the rest written reasons; seed 19 now passes both
+  bars), and seed 12's mutant 15 has a written reason backed by a checker
+  assertion. Seeds 20 to 29 on the final bench: 8 of 10 draws pass both
+  bars, and seeds 20 and 27 fail the all bar (listed below);
+- a failed run's partial output: every stage and step output is judged
+  under its lock by every make, and a run that fails removes its output
+  while it holds the lock (`scripts/step_fail_race.sh`, with two faults, in
+  CI);
+- the hold allowance is stated as the block's own requirement for flat
+  timing at the tile, not as a figure measured on other blocks;
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on 45a8e7b in
+  19 min 28 s, beside a detailed route;
+  later commits change the ECO stage, records and documents.
 
 Open:
 
-- the router's rerun of a routed database stops with DRT-1231 at untouched
-  pins (runs d1 and e1, trials t1-eco2 and t2). Trial t2 also cleared the
-  nets of the named pins: the router then passed those pins but stopped at
-  two others. A layout that needs new cells after routing would meet this
-  stop, so the routed stage adds cells only below 7 ps of hold;
-- the engine takes 103 cycles for two-column panels of 17 to 20 rows,
-  against the interface's bound of 101.58 (`make bound-width-two`, kept out
-  of the bench runs), and heights 22 to 24, 33 to 36 and 49 to 52 also
-  exceed it. The cause and a proposed sequencer patch, simulated only, are
-  in `runs/width_two_bound.rst`. A fix changes the RTL or the interface;
-- survivors remain in every draw (`runs/mutants_control.rst`): seed 12's
-  mutant 11 is proved equivalent, seven fail only the RAM access checker,
-  which the sign-off bench may not bind, one (seed 12's mutant 15) could be
-  reached by a case not yet written, and the others have written reasons,
-  not proofs;
-- a make that waited for a step whose run failed after writing part of its
-  output takes that output as made;
+- release 2.2's layout: run g1 is routing the functional ECO. Its cones,
+  patch and sweep are done (433 cells added, 323 removed, no cell of
+  release 2.1 moved), and on a placed smoke test the equivalence and rtl
+  checks and the frozen table passed; timing, both bins' leakage ECOs,
+  the views and the sign-off of the four configurations follow;
+- mutants on the ten new draws: seeds 20 and 27 fail the all bar with 25 of
+  30 (83%), the other eight pass, and every draw passes the control bar
+  (`runs/release_2_2/mutant_draws.txt`). Seed 27's control survivor 92
+  lies in the new unload code (the `!unload_begin` term of the read
+  registers' clear). The survivors of these draws have no answer yet;
+- seed 19's mutant 31 (the FMA's clamped sticky bit) has a written reason
+  and 6,000,000 aimed operand sets without a difference, not a proof, and
+  it was not seen to change a result. Seed 12's mutant 15 and seed 19's
+  mutant 29 rest on a checker assertion in simulation, not a proof. Seven
+  older survivors are caught only by the RAM access checker, which the
+  sign-off bench cannot bind;
+- the cycle bound is shown by simulation, not proved: one panel a shape
+  for every shape, and 292,860 panels for the 277 tightest shapes of two
+  and three columns;
+- DRT-1231 and the wiring: a rerun of the router on the routed database
+  stops at untouched pins when a repair pass rips up a net that entered
+  the run already routed. Clearing the stored access points and keeping
+  new cells out of their neighbours' runs did not help. The ECO therefore
+  routes every net again from its stored guides, so the wiring of nets
+  that the fix does not touch is not kept, against the requirement; the
+  cause rests on the runs, not on the router's code
+  (`runs/release_2_2.rst`, section 4.3);
+- a make judges every step's output under its lock, but a tool outside
+  make that reads a database while a step writes it can still see a
+  partial file;
 - the RAMs have typical-only Liberty views, so every timing, power and drop
   figure that includes a RAM is an estimate.
