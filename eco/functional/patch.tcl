@@ -244,7 +244,18 @@ for {set round 0} {$round < 20 && [dict size $placed] < [llength $added]} {incr 
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst || ([lsearch -exact $added $neighbour] >= 0 && ![dict exists $placed $neighbour])} {
+        if {$neighbour eq $inst} {
+          continue
+        }
+        # A new neighbour counts by the place given to it, which it takes
+        # only at the end of the round
+        if {[lsearch -exact $added $neighbour] >= 0} {
+          if {![dict exists $placed $neighbour]} {
+            continue
+          }
+          lassign [dict get $placed $neighbour] x y
+          lappend xs $x
+          lappend ys $y
           continue
         }
         set box [$neighbour getBBox]
