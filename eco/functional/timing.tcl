@@ -100,6 +100,16 @@ puts "feco: stored access points cleared on $pins pins, of another master on $st
   if {[llength $new_cells] > 0} {
     set_placement_padding -instances [get_cells [lmap inst $new_cells { $inst getName }]] -left 1 -right 1
   }
+
+  # A cell sized up in place overlaps its neighbours, so it is legalized
+  # too; run g1's first repair left five such overlaps with it held
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $known $name] && [lindex [dict get $known $name] 0] ne [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   eco_unlock $locked
   check_placement -verbose
