@@ -140,7 +140,8 @@ touched. What was tried, in order:
 | routed again from its stored guides, 6   | all between the patch's own  |
 | repair passes                            | nets                         |
 +------------------------------------------+------------------------------+
-| the same with up to 20 repair passes     | in progress in run g1        |
+| the same with up to 20 repair passes     | no stop; 0 markers after 8   |
+|                                          | passes, in 48 min            |
 +------------------------------------------+------------------------------+
 
 A fresh ``pin_access`` on release 2.1's closure found an access point for
@@ -162,8 +163,41 @@ build/flow/final.gds``) rebuilt release 2.1's layout in 87 min, 50 min of
 it in detailed routing, beside other runs. The clone then moved forward
 to the commits of the ECO stage for ``make feco``. None of the commits in
 between changes an input of a flow stage, so the flow's stages were not
-run again. The ECO's routing is in progress, and its timing, both bins'
-leakage ECOs, the views and the sign-off follow.
+run again.
+
+5.2 The ECO so far
+------------------
+
+The cones, the patch and the sweep came out the same in every attempt:
+433 cells added, 37 inputs rewired, 323 cells swept, no cell of release
+2.1 moved, 542 nets with changed pins. The reroutes are those of section
+4.3. The fifth attempt routed every net with 0 markers and no net over
+the antenna ratio, and its timing step read, at 1,111 ps:
+
++--------------------------------+-------------------+---------------------+
+| Check                          | After the reroute | After 82 Vt swaps   |
++================================+===================+=====================+
+| setup at SS, func              | -333.0 ps         | -133.9 ps           |
++--------------------------------+-------------------+---------------------+
+| hold at FF / SS, func          | +7.9 / +26.6 ps   | +9.0 ps (worst)     |
++--------------------------------+-------------------+---------------------+
+| pins over the slew or load     | 26                |                     |
+| limit                          |                   |                     |
++--------------------------------+-------------------+---------------------+
+
+Every failing path ends at a changed register or the read clock gate's
+enable, and most start at ``u_ingress/height``, through the new
+``word_end`` term of the read condition. The cause was the patch step's
+placement: a new cell's start place counted the new cells placed before it
+in the same round at their unplaced origin, so the new cells lay a median
+of 96 um from the sequencer's median place, against 9 um for its old
+cells. The repair that followed sized 36 cells up in place, and the
+legalizer, which held them, stopped on five overlaps (DPL-0033).
+
+The placement now takes a new neighbour's given place (a placed trial: a
+median of 23 um, 1.2 um of legalization), and sized cells are legalized.
+The sixth attempt, with both fixes, is in progress; its timing, both
+bins' leakage ECOs, the views and the sign-off follow.
 
 5.1 Release 2.1's database
 --------------------------
@@ -192,6 +226,8 @@ the two layouts equal, 219 cells each.
   fill step places by it (1,625 filler cells dropped, 1,376 new, no
   overlap). On the same database ``signoff run --only frozen,equiv,rtl``
   with the generated frozen table passed.
+* Run g1's fifth attempt missed setup by 333 ps after routing, from the
+  placement fault of section 5.2.
 * Run g1's first ``make feco`` stopped at once: a step's hash rule opened
   its lock in a folder that did not exist yet. The rules now make it.
 * The first CI run on a75f71d failed: that commit took in the sign-off

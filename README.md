@@ -17,7 +17,7 @@ panel shape meets the interface's cycle bound N(h, w), which releases 1.0
 to 2.1 missed at fifteen two-column shapes, and the functional ECO that
 carries the correction into release 2.1's layout is written
 (`eco/functional/`). Run g1, `make signoff` in a clean clone, has rebuilt
-release 2.1's database byte-equal to run f2's and is routing the ECO
+release 2.1's database byte-equal to run f2's and is running the ECO
 (`runs/release_2_2.rst`); until it signs off, the layout figures below are
 release 2.1's. Release 2.1 (commit c9a71f1, run f2) is the latest
 signed-off release, and release 2.0 (commit f9615af, run d1) and release
@@ -212,11 +212,16 @@ and the RTL, bench and ECO stage of release 2.2. The earlier steps are recorded 
 
 Open:
 
-- release 2.2's layout: run g1 is routing the functional ECO. Its cones,
-  patch and sweep are done (433 cells added, 323 removed, no cell of
-  release 2.1 moved), and on a placed smoke test the equivalence and rtl
-  checks and the frozen table passed; timing, both bins' leakage ECOs,
-  the views and the sign-off of the four configurations follow;
+- release 2.2's layout: run g1 has rebuilt release 2.1's database and made
+  the patch (433 cells added, 323 swept, no cell of release 2.1 moved;
+  the equivalence and rtl checks and the frozen table passed on a placed
+  smoke test). Its fifth attempt routed every net with 0 markers, but
+  missed setup at SS by 333 ps (134 ps after 82 Vt swaps), because the
+  patch step placed the new cells a median of 96 um from the sequencer
+  through a fault in its start places. The fault is fixed (a median of
+  23 um on a placed trial), and the sixth attempt is running; timing,
+  both bins' leakage ECOs, the views and the sign-off follow
+  (`runs/release_2_2.rst`, section 5.2);
 - mutants on the ten new draws: seeds 20 and 27 fail the all bar with 25 of
   30 (83%), the other eight pass, and every draw passes the control bar
   (`runs/release_2_2/mutant_draws.txt`). Seed 27's control survivor 92
