@@ -80,3 +80,9 @@ every-shape-2-2,2026-12-26,331ed10 (release 2.2's sequencer),every-shape run (RT
 worst-data,2026-12-26,caa7ddf,data sweep of the 277 tightest shapes (RTL simulation),4,,,,,,,,,"292,860 stall-free panels, none above N(h, w); longest counts set by the pivot rows alone; least margin 0.58 at 17 to 20 x 2 (runs/worst_data.rst)"
 t1,2026-12-26,caa7ddf (eco/functional/patch.tcl),functional ECO patch and reroute on run f2's closure (ended),4,61841,,,,,,,,"433 cells added, 323 swept, 542 nets to route; router passed its first iteration (2,921 violations) without DRT-1231 and was ended in its second to free memory for run g1's flow"
 g1-draws,2026-12-26,bd3b017,mutants check of release 2.2 on seeds 20 to 29,4,,,,,,,,,"design's own bench, one draw a run: all 25 27 27 29 28 28 28 25 28 27 of 30 for seeds 20 to 29, so seeds 20 and 27 fail the 85% bar; control 16 to 19 of 20, all pass (runs/release_2_2/mutant_draws.txt)"
+g1-flow,2026-12-26,caa7ddf,make build/flow/final.gds in a clean clone (release 2.1's layout),4,61731,8742.6,36.7,0.0,,0,0,16.3,"87 min, 50 of them in detailed routing beside other runs; every database from 2_1_floorplan to final, final.def and final.v byte-equal to run f2's; final.spef differs only in its date line and final.gds only in its dates (KLayout LayoutDiff equal) (runs/release_2_2.rst)"
+g1-eco1,2026-12-26,a75f71d,make feco in run g1's clone (ended),4,61841,,,,,,,,"433 cells added, 323 swept; reroute of the 542 changed nets stopped in repair pass 2 with DRT-1231 at the scan-enable pins of panel_b[21] and op2[0][1], the pins of run e1, with the stored access points of the 75 Vt-swapped cells cleared; retry ended"
+g1-eco2,2026-12-26,a9c7b09,make feco in run g1's clone (ended before routing),4,61841,,,,,,,,"a free site beside each new cell (0 new cells abutting, against 594); ended when neither failing flop was found to have a new cell in its run"
+g1-eco3,2026-12-26,4c09d41,make feco in run g1's clone (ended),4,61841,,,,,,,,"every stored access point cleared and a free site beside each new cell: stopped again in pass 2 with DRT-1231 at the same two pins; retry ended"
+g1-eco4,2026-12-26,7dd6fae,make feco in run g1's clone (ended),4,61841,,,,,,,,"every signal wire removed, every net routed from its stored guides: no stop, 29 markers after 6 passes, all between the patch's own nets; ended"
+g1-eco5,2026-12-26,0ce55a3,make feco in run g1's clone (timing step failed),4,61841,,-333.0,-2498.8,7.9,,0,16.3,"up to 20 passes: 0 markers after 8 passes in 48 min, 0 antenna nets; setup at SS -333.0 ps (new cells placed a median of 96 um from the sequencer by a start-place fault), -133.9 ps after 82 Vt swaps; repair sized 36 cells up in place and legalization stopped on 5 overlaps (DPL-0033)"
