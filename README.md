@@ -206,9 +206,8 @@ and the RTL, bench and ECO stage of release 2.2. The earlier steps are recorded 
   CI);
 - the hold allowance is stated as the block's own requirement for flat
   timing at the tile, not as a figure measured on other blocks;
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on 45a8e7b in
-  19 min 28 s, beside a detailed route;
-  later commits change the ECO stage, records and documents.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on 073700b in
+  18 min 54 s, beside a detailed route.
 
 Open:
 
