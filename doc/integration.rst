@@ -352,14 +352,14 @@ before any logic (``doc/specification.rst``, section 4).
 9. Figures of the present run
 =============================
 
-The present run is run f2 of release 2.1 (``runs/release_2_1.rst``), whose
-databases are byte-equal to those of run f1, on which the generated tables
-below were made: the flow at 1,111 ps to ``build/flow/final.odb``, and the
-leakage ECO of each bin, ``build/eco/final.odb`` (800 MHz) and
+The present run is run g1 of release 2.2 (``runs/release_2_2.rst``): the
+functional ECO of ``build/feco/final.odb`` on release 2.1's closure, and
+the leakage ECO of each bin, ``build/eco/final.odb`` (800 MHz) and
 ``build/eco_900/final.odb`` (900 MHz), which the views are written from.
-The ECO swaps Vt flavours only, so pins, wires and parasitics are the
-closure's and the same in both bins. After a new layout, run the
-generators again and replace the figures of section 9.3.
+The generated timing tables below are of run g1. The ECO swaps Vt
+flavours only, so pins, wires and parasitics are the patched closure's
+and the same in both bins. Where the text of section 9.3 names run f1 or
+f2, its figures are release 2.1's.
 
 9.1 Pins and supply grid
 ------------------------

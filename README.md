@@ -12,65 +12,65 @@ valid/ready streams. One layout serves two speed bins, 800 MHz and 900 MHz.
 It is closed at 1,111 ps, and a leakage ECO for each bin then trades the
 slack of its own period for higher-Vt cells.
 
-Release 2.2 is in progress. Its RTL corrects the sequencer so that every
+Release 2.2 (commit 01dec46, run g1) corrects the sequencer so that every
 panel shape meets the interface's cycle bound N(h, w), which releases 1.0
-to 2.1 missed at fifteen two-column shapes, and the functional ECO that
-carries the correction into release 2.1's layout is written
-(`eco/functional/`). Run g1, `make signoff` in a clean clone, has rebuilt
-release 2.1's database byte-equal to run f2's and is running the ECO
-(`runs/release_2_2.rst`); until it signs off, the layout figures below are
-release 2.1's. Release 2.1 (commit c9a71f1, run f2) is the latest
-signed-off release, and release 2.0 (commit f9615af, run d1) and release
-1.0 (800 MHz only, run c4, commit d309bd8) stay buildable from their
-commits.
+to 2.1 missed at fifteen two-column shapes. The correction is carried into
+release 2.1's layout as a functional ECO: 433 cells added, 323 removed and
+none of release 2.1's cells moved, with the clock tree kept. The router
+could not reroute the changed nets alone (DRT-1231 at untouched pins), so
+every net was routed again from its stored guides, and release 2.1's
+wiring is not kept. In a clean clone, run g1 rebuilt release 2.1's
+database byte-equal to run f2's, applied the ECO, and all four sign-off
+configurations reached SIGNOFF PASS, hold goal and `[frozen]` included.
+Release 2.1 (commit c9a71f1, run f2), release 2.0 (commit f9615af, run d1)
+and release 1.0 (800 MHz only, run c4, commit d309bd8) stay buildable
+from their commits.
 
-![Run f2's final database, by unit: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_1/final_layout.png)
+![Run g1's final database, by unit, with the functional ECO's cells in black: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_2/final_layout.png)
 
 ## Targets and results
 
-The table below gives each bin of release 2.1 from run f2
-(`runs/release_2_1.rst`), with the cycle-bound figures of release 2.2's
-RTL beside it. Both bins share one layout, so their closure figures differ
+The table below compares each bin of release 2.2 (run g1,
+`runs/release_2_2.rst`) with release 2.1 (run f2, `runs/release_2_1.rst`).
+Both bins of a release share one layout, so their closure figures differ
 only in the period. Figures with a RAM in them rest on the RAMs'
-typical-only views and are estimates. `doc/generated/bin_figures.rst` has
-release 2.1's full set by mode and corner.
+typical-only views and are estimates. `doc/generated/bin_figures.rst`
+still holds release 2.1's full set by mode and corner.
 
-| Target                              | Limit                 | 2.1, 800 MHz (run f2)   | 2.1, 900 MHz (run f2)   | 2.0, 800 MHz (run d1)   | 2.0, 900 MHz (run d1)   |
-|-------------------------------------|-----------------------|-------------------------|-------------------------|-------------------------|-------------------------|
-| period                              | 1,250 ps; 900 MHz bin 1,111 ps | 1,250 ps       | 1,111 ps                | 1,250 ps                | 1,111 ps                |
-| sign-off, closure / leakage ECO     | SIGNOFF PASS          | PASS / PASS             | PASS / PASS             | PASS / PASS             | PASS / PASS             |
-| 256 x 16 panel, load to trailer     | 12,000 cycles         | 11,138                  | 11,138                  | 11,138                  | 11,138                  |
-| every panel within N(h, w), no stall | interface, section 4.4 | 3,961 of 3,976 shapes; 15 two-column shapes miss (18 x 2: 103 cycles against 101.58); release 2.2's RTL meets all 3,976, least margin 0.58 cycles | same | missed (as 2.1) | same |
-| column turnaround                   | 24 cycles             | 14                      | 14                      | 14                      | 14                      |
-| bench runs, bit-exact to the model  | all pass              | 12 of 12 on the RTL and both final netlists; lockstep with the RTL | same | 12 of 12; lockstep with the RTL | same |
-| mutants caught, all / control       | 26 of 30 / 14 of 20   | 29 of 30 / 18 of 20     | same                    | 28 of 30 / 17 of 20     | same                    |
-| mutants by draw, seeds 11 to 16     | each 26 of 30 / 14 of 20 | all pass: 26 to 29 / 15 to 19 | same         | seeds 11, 12, 13 and 15 fail: 25, 24, 25 and 23 of 30; control 15 to 18 | same |
-| line / branch coverage              | 90% / 90%             | 99.6% / 99.5%           | same                    | 99.6% / 99.5%           | same                    |
-| setup at SS, func, closure / ECO    | 0 ps                  | +175.7 / +1.3 ps        | +36.7 / +1.0 ps         | +155.5 / +1.3 ps        | +16.5 / +1.1 ps         |
-| hold, every corner and mode, closure / ECO | 0 ps           | +6.8 / +6.8 ps (FF)     | +6.8 / +6.8 ps (FF)     | +0.7 / +3.1 ps (FF)     | +0.7 / +3.1 ps (FF)     |
-| hold allowance for flat timing (goal `hold_slack_ns`) | at least 6 ps | met | met              | not met, no goal        | not met, no goal        |
-| hold repair after routing           |                       | 70 Vt swaps, 0 buffers  | same                    | 0 swaps, 0 buffers      | same                    |
-| rtl check (final netlist against RTL) | proved              | passes (6 of 6)         | passes (6 of 6)         | passes (6 of 6)         | passes (6 of 6)         |
-| router markers at sign-off          | 0                     | 0                       | 0                       | 0                       | 0                       |
-| router markers after detailed routing, clock rule counted | 0 | 0             | 0                       | 3 (M2, clock leaf nets) | 3                       |
-| abstract obstruction                | the whole outline     | 180.576 x 129.060 um    | same                    | 0.517 um strip open along the north edge | same |
-| utilization (scan-inserted, placed) | 56% +/- 2%            | 57.0%                   | same                    | 57.0%                   | same                    |
-| outline and pins                    | 1.0's die and pins    | 180.576 x 129.060 um; 284 of 284 pins as in `flow/pins.tsv` | same | same | same |
-| SLVT share at closure               | at most 35%           | 16.3%                   | same                    | 16.3%                   | same                    |
-| RVT share after the leakage ECO     | at least 30%          | 83.7%                   | 82.2%                   | 83.4%                   | 82.1%                   |
-| leakage at SS / TT, after the ECO   | as low as the slack allows | 1.394 / 1.069 mW   | 1.408 / 1.071 mW        | 1.396 / 1.069 mW        | 1.410 / 1.071 mW        |
-| workload power at SS (estimate)     |                       | 61.3 mW                 | 66.2 mW                 | 61.3 mW                 | 66.2 mW                 |
-| static IR drop, VDD / VSS           | 3%                    | 1.10% / 1.40%           | 1.20% / 1.56%           | 1.10% / 1.39%           | 1.20% / 1.55%           |
-| clock insertion / skew at SS        | 300 ps / 40 ps        | 274.6 / 35.8 ps         | 274.6 / 35.8 ps         | 273.2 / 35.4 ps         | 273.2 / 35.4 ps         |
-| placed cells                        |                       | 61,731                  | 61,731                  | 61,729                  | 61,729                  |
+| Target | Limit | 2.2, 800 MHz | 2.2, 900 MHz | 2.1, 800 MHz | 2.1, 900 MHz |
+|---|---|---|---|---|---|
+| period | 1,250 ps; 900 MHz bin 1,111 ps | 1,250 ps | 1,111 ps | 1,250 ps | 1,111 ps |
+| sign-off, closure / leakage ECO | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
+| panel shapes within N(h, w), no stall | all 3,976 | 3,976 | same | 3,961 (15 two-column shapes miss) | same |
+| least margin to N(h, w) | at least 0 | 0.58 cycles (17 to 20 x 2) | same | -1.42 cycles (18 x 2) | same |
+| 256 x 16 panel, load to trailer | 12,000 cycles | 11,137 | same | 11,138 | same |
+| column turnaround | 24 cycles | 14 | 14 | 14 | 14 |
+| bench runs, bit-exact to the model | all pass | 12 of 12; three final netlists in lockstep with the RTL | same | 12 of 12; lockstep with the RTL | same |
+| mutants caught, all / control (default draw) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | same | 29 of 30 / 18 of 20 | same |
+| mutants by draw | each 26 of 30 / 14 of 20 | seeds 20 to 29: 8 pass; 20 and 27 fail with 25 of 30 | same | seeds 11 to 16 all pass | same |
+| line / branch coverage | 90% / 90% | 99.6% / 99.5% | same | 99.6% / 99.5% | same |
+| setup at SS, func, closure / ECO | 0 ps | +176.4 / +1.1 ps | +37.4 / +1.2 ps | +175.7 / +1.3 ps | +36.7 / +1.0 ps |
+| hold, every corner and mode, closure / ECO | 0 ps | +7.0 / +7.0 ps (FF) | +7.0 / +7.0 ps (FF) | +6.8 / +6.8 ps (FF) | +6.8 / +6.8 ps (FF) |
+| hold allowance (goal `hold_slack_ns`) | at least 6 ps | met | met | met | met |
+| functional ECO: cells added / removed / moved | only the fix's cells | 433 / 323 / 0 (13 Vt swaps) | same | | |
+| functional ECO: nets rerouted | only those it names | every net (31,195 with new wires as sign-off counts) | same | | |
+| equiv / rtl check | proved | pass / pass | pass / pass | pass / pass | pass / pass |
+| router markers at sign-off | 0 | 0 | 0 | 0 | 0 |
+| outline and pins | 1.0's die and pins | 180.576 x 129.060 um; 284 of 284 pins | same | same | same |
+| RVT share after the leakage ECO | at least 30% | 83.7% | 82.1% | 83.7% | 82.2% |
+| SLVT share after the leakage ECO | at most 35% | 0.5% | 0.8% | 0.5% | 0.8% |
+| leakage at SS / TT, after the ECO | as low as the slack allows | 1.394 / 1.069 mW | 1.410 / 1.071 mW | 1.394 / 1.069 mW | 1.408 / 1.071 mW |
+| workload power at SS (estimate) | | 61.3 mW | 66.2 mW | 61.3 mW | 66.2 mW |
+| static IR drop, worst rail | 3% | 1.40% | 1.56% | 1.40% | 1.56% |
+| placed cells | | 61,841 | 61,841 | 61,731 | 61,731 |
 
 The shape figures come from the every-shape run (`runs/every_shape.rst`,
 one panel a shape) and the data sweep of the tightest shapes
 (`runs/worst_data.rst`). The mutants by draw ran on commit 6fe251e, whose
 bench and RTL are those of release 2.1 (`runs/run_e1/mutant_draws.txt`),
 and on 21949eb for release 2.0 (`runs/release_2_1/mutant_draws_2_0.txt`).
-Release 2.2's bench on seeds 20 to 29 is in
-`runs/release_2_2/mutant_draws.txt`.
+Release 2.2's draws ran on commit bd3b017, whose bench and RTL are those of
+release 2.2 (`runs/release_2_2/mutant_draws.txt`).
 
 ## Releases
 
@@ -83,6 +83,7 @@ named by their commit.
 | 1.0     | d309bd8 | 800 MHz (1,250 ps) | SIGNOFF OPEN for the closure and the leakage ECO (rtl open as a 'tool:' row) | c4 (`runs/release.rst`) |
 | 2.0     | f9615af | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations | d1 (`runs/release_2_0.rst`) |
 | 2.1     | c9a71f1 | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal included | f2 (`runs/release_2_1.rst`) |
+| 2.2     | 01dec46 | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal and `[frozen]` included | g1 (`runs/release_2_2.rst`) |
 
 ## Use
 
@@ -179,9 +180,9 @@ Closed: the specification, the reference model and its cases, the full
 RTL at four lanes, the testbench with its mutants and coverage (in CI), the
 constraints of both modes and both bins, release 1.0 (commit d309bd8),
 release 2.0 (commit f9615af, run d1), release 2.1 (commit c9a71f1, run f2)
-and the RTL, bench and ECO stage of release 2.2. The earlier steps are recorded in
+and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
 `runs/release.rst`, `runs/trial_1111.rst`, `runs/release_2_0.rst` and
-`runs/release_2_1.rst`. Release 2.2 has closed these items so far:
+`runs/release_2_1.rst`. Release 2.2 closes these items:
 
 - every shape against the bound: `make every-shape` (in CI) runs all 3,976
   legal shapes once without stalls. Release 2.1's RTL misses N(h, w) at
@@ -195,6 +196,13 @@ and the RTL, bench and ECO stage of release 2.2. The earlier steps are recorded 
   and the read clock gate's enable, adds no flip-flop, and keeps the column
   turnaround at 14 cycles. Results stay bit-exact to the model, and the
   specification's RTL-freeze section records the change;
+- the functional ECO (`make feco`): 433 cells added, 323 swept, no cell of
+  release 2.1 moved, 13 Vt swaps for hold, every net routed again with 0
+  markers; setup at SS +37.4 ps at 1,111 ps and hold +7.0 ps at FF in
+  sign-off. Both bins' leakage ECOs ran again on the patched closure (RVT
+  83.7% and 82.1%), and all four configurations sign off. The three final
+  netlists run in lockstep with the RTL over every case, the shapes that
+  release 2.1 missed included;
 - the bench on new draws: seed 19's survivors each have an answer (two
   cases, one proof, the rest written reasons; seed 19 now passes both
   bars), and seed 12's mutant 15 has a written reason backed by a checker
@@ -211,16 +219,14 @@ and the RTL, bench and ECO stage of release 2.2. The earlier steps are recorded 
 
 Open:
 
-- release 2.2's layout: run g1 has rebuilt release 2.1's database and made
-  the patch (433 cells added, 323 swept, no cell of release 2.1 moved;
-  the equivalence and rtl checks and the frozen table passed on a placed
-  smoke test). Its fifth attempt routed every net with 0 markers, but
-  missed setup at SS by 333 ps (134 ps after 82 Vt swaps), because the
-  patch step placed the new cells a median of 96 um from the sequencer
-  through a fault in its start places. The fault is fixed (a median of
-  23 um on a placed trial), and the sixth attempt is running; timing,
-  both bins' leakage ECOs, the views and the sign-off follow
-  (`runs/release_2_2.rst`, section 5.2);
+- release 2.2's sign-off ran as the steps of `make signoff`, made one by
+  one in the clean clone (flow, ECO, leakage ECOs and views, then the four
+  `signoff run`s by hand, the closure pair before the views were
+  committed), not as one `make signoff` from start to end;
+- the own clock check fails on both bins of release 2.2 without a
+  verdict: the rerouted layout's `report_parasitic_annotation` lists more
+  lines than its count, which the check does not parse. Sign-off's clock
+  check passed;
 - mutants on the ten new draws: seeds 20 and 27 fail the all bar with 25 of
   30 (83%), the other eight pass, and every draw passes the control bar
   (`runs/release_2_2/mutant_draws.txt`). Seed 27's control survivor 92
