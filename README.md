@@ -214,8 +214,8 @@ and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
   CI);
 - the hold allowance is stated as the block's own requirement for flat
   timing at the tile, not as a figure measured on other blocks;
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on 073700b in
-  18 min 54 s, beside a detailed route.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on f7a0ab2 in
+  13 min 3 s.
 
 Open:
 
