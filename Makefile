@@ -192,7 +192,7 @@ own-checks-bin:
 	  --work $(OWN_DIR)/shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory check-four-state FOUR_STATE_NETLIST=$(OWN_ECO)/final.v \
 	  CHECKS_DIR=$(OWN_DIR) || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory check-clocks CLOCKS_DB=$(OWN_ECO)/final.odb CHECKS_DIR=$(OWN_DIR) \
+	$(MAKE) --no-print-directory check-clocks CLOCKS_DB=$(OWN_ECO)/final.odb CLOCKS_SPEF=$(OWN_ECO)/final.spef CHECKS_DIR=$(OWN_DIR) \
 	  || failed="$$failed clocks"; \
 	openroad -python -exit -no_splash scripts/vt_mix.py $(OWN_ECO)/final.odb --check \
 	  --out $(OWN_DIR)/vt_mix.txt || failed="$$failed vt-mix"; \

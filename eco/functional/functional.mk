@@ -13,7 +13,12 @@
 #                 changed register and clock gate inputs with their cones
 #   1_patch.odb   eco/functional/patch.tcl: the cones copied into
 #                 build/flow/final.odb, dead gates swept, the new cells
-#                 placed with every other cell held, changed nets routed
+#                 placed with every other cell held, the changed nets'
+#                 wires removed (1_patch_placed.odb and .def);
+#                 eco/functional/route.tcl: the changed nets routed in a
+#                 scratch session with every other wire held as fixed
+#                 shapes (1_patch_scratch.odb); eco/functional/splice.py:
+#                 their wires copied into 1_patch_placed.odb
 #   2_timing.odb  eco/functional/timing.tcl: setup, hold, slew and load
 #                 mended as flow/eco.tcl does
 #   6_1_fill.odb  eco/functional/fill.tcl: release 2.1's filler cells back
@@ -43,7 +48,7 @@ define feco_run
 	@echo "== feco $(1): $(2)"
 	@set -o pipefail; ( time env $(3) $(FECO_OPENROAD) $(2) ) 2>&1 | tee $(FECO_DIR)/logs/$(1).log > /dev/null \
 	  || { grep -v '^\[WARNING STA-1\(212\|111\|140\)\]' $(FECO_DIR)/logs/$(1).log | tail -n 30; exit 1; }
-	@grep -E "^(real|feco|fill|\[stage\]|worst)" $(FECO_DIR)/logs/$(1).log || true
+	@grep -E "^(real|feco|route|fill|\[stage\]|worst)" $(FECO_DIR)/logs/$(1).log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -82,8 +87,9 @@ do-feco-cones:
 # ----------------------------------------------------------------------------
 # Patch, timing, fill and the final database
 # ----------------------------------------------------------------------------
-$(FECO_DIR)/1_patch.sha256: $(FLOW_DIR)/final.odb $(FECO_DIR)/patch.tsv eco/functional/patch.tcl eco/functional/access.tcl \
-                            flow/eco_route.tcl flow/corners.tcl $(FECO_COMMON) flow-force
+$(FECO_DIR)/1_patch.sha256: $(FLOW_DIR)/final.odb $(FECO_DIR)/patch.tsv eco/functional/patch.tcl \
+                            eco/functional/route.tcl eco/functional/splice.py flow/eco_route.tcl flow/corners.tcl \
+                            $(FECO_COMMON) flow-force
 	@mkdir -p $(@D)
 	$(flow_hash)
 
@@ -91,7 +97,20 @@ $(FECO_DIR)/1_patch.odb: $(FECO_DIR)/1_patch.sha256 flow-force
 	$(call flow_locked,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-feco-patch)
 
 do-feco-patch:
+	@rm -f $(FECO_DIR)/1_patch_placed.odb $(FECO_DIR)/1_patch_scratch.odb
 	$(call feco_run,1_patch,eco/functional/patch.tcl,)
+	@rm -f $(FECO_DIR)/reports/1_patch.markers.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "== feco 1_patch_route: eco/functional/route.tcl, attempt $$attempt"; \
+	  ( time $(FECO_OPENROAD) eco/functional/route.tcl ) > $(FECO_DIR)/logs/1_patch_route_$$attempt.log 2>&1; status=$$?; \
+	  grep -E "^(real|route)" $(FECO_DIR)/logs/1_patch_route_$$attempt.log; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { grep -v '^\[WARNING' $(FECO_DIR)/logs/1_patch_route_$$attempt.log | tail -n 30; exit 1; }; \
+	done; echo "feco: router markers left after four attempts"; exit 1
+	@echo "== feco 1_patch_splice: eco/functional/splice.py"
+	@set -o pipefail; ( time openroad -python -exit -no_splash eco/functional/splice.py $(FECO_DIR)/1_patch_placed.odb \
+	  $(FECO_DIR)/1_patch_scratch.odb $(FECO_DIR)/reports/1_patch.nets.txt $(FECO_DIR)/reports/1_patch.released.txt \
+	  $(FECO_DIR)/1_patch.odb ) 2>&1 | tee $(FECO_DIR)/logs/1_patch_splice.log | grep -E "^(real|splice)"
 
 $(FECO_DIR)/2_timing.sha256: $(FECO_DIR)/1_patch.odb eco/functional/timing.tcl eco/functional/access.tcl flow/eco.tcl \
                              flow/eco_route.tcl flow/corners.tcl constraints/shift.sdc $(FECO_COMMON) flow-force

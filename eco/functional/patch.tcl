@@ -7,7 +7,6 @@ set out_dir $::env(FECO_DIR)
 set ::env(FLOW_DIR) $::env(FECO_START_DIR)
 source flow/corners.tcl
 source flow/eco_route.tcl
-source eco/functional/access.tcl
 set ::clock_tree_built 1
 set start [clock seconds]
 
@@ -30,12 +29,6 @@ puts "feco: [llength $fill] filler cells removed"
 set stream [open $out_dir/fill.txt w]
 puts $stream [join $fill \n]
 close $stream
-
-# ----------------------------------------------------------------------------
-# Access points left from another master
-# ----------------------------------------------------------------------------
-lassign [feco_clear_access] stale pins
-puts "feco: stored access points cleared on $pins pins, of another master on $stale cells"
 
 # ----------------------------------------------------------------------------
 # Patch from eco/functional/cones.py
@@ -124,7 +117,6 @@ proc feco_net {fields} {
 }
 
 set snapshot [eco_snapshot]
-global_route -start_incremental
 
 set added {}
 foreach fields $lines {
@@ -278,11 +270,12 @@ if {[dict size $placed] < [llength $added]} {
   error "feco: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
-# The router computes pin access for each run of abutting cells together. A
-# new cell that abuts cells of the routed layout changes their run, and the
-# router then found no access point on an untouched neighbour's pin
-# (DRT-1231). A free site on each side keeps every new cell out of its
-# neighbours' runs.
+# The router computes pin access for each run of abutting cells together,
+# so a new cell that abuts cells of the routed layout would change their
+# run. A free site on each side keeps every new cell out of its neighbours'
+# runs. It was first tried against DRT-1231, which it did not cure
+# (runs/release_2_2.rst, section 4.3), and it is kept so that the untouched
+# cells' pin access stays as the router computed it.
 set locked [eco_lock]
 foreach inst $added {
   $inst setPlacementStatus PLACED
@@ -303,53 +296,28 @@ foreach inst $added {
 puts [format "feco: new cells legalized, %.1f um from their start places on average" \
   [expr {$moved / 1000.0 / max(1, [llength $added])}]]
 
-# A trial may stop here, with the placed database written
-if {[info exists ::env(FECO_STOP)] && $::env(FECO_STOP) eq "place"} {
-  global_connect
-  write_db $out_dir/1_patch_placed.odb
-  puts "feco: stopped after placement"
-  exit
-}
-
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Nets to route
 # ----------------------------------------------------------------------------
+# The nets whose pins changed lose their wires; every other wire stays. The
+# router's own rerun on this database stopped with DRT-1231 at pins of
+# untouched nets that its repair passes ripped up (runs d1, e1, g1 and
+# trial t2), so no router runs on it: eco/functional/route.tcl routes the
+# changed nets, and the few nets of release 2.1 whose M2 wires cross a new
+# cell's pin, in a session of its own in which every other net is held as
+# fixed shapes, and eco/functional/splice.py copies their wires into this
+# database. The router's stored access points therefore stay as release
+# 2.1's routing left them.
 set change [eco_changed_nets $snapshot]
 set nets [dict get $change nets]
 set destroyed [eco_destroy_wires $nets]
-
-# A rerun of the router on the routed database stopped with DRT-1231 (a pin
-# without an access point) at pins of untouched nets whenever its repair
-# passes ripped up such a net near the changes: runs d1, e1 and trial t2,
-# and run g1 three times, with the stored access points cleared and with
-# free sites beside the new cells. A pin passes once its net's wire is
-# removed before routing (trial t2). Every signal wire is therefore
-# removed, and the router routes every net again from the guides that the
-# flow's global route stored, as the detailed route stage did.
-set routed {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    lappend routed $net
-  }
-}
-set destroyed [expr {$destroyed + [eco_destroy_wires $routed]}]
-puts "feco: every signal wire removed, [llength $routed] nets besides the changed ones"
 puts "feco: [dict get $change added] cells added, [dict get $change changed] changed,\
   [dict get $change removed] removed; [llength $nets] nets to route, $destroyed wires removed"
 set stream [open $out_dir/reports/1_patch.nets.txt w]
-foreach net $nets {
-  puts $stream [$net getName]
+foreach net [lsort [lmap net $nets { $net getName }]] {
+  puts $stream $net
 }
 close $stream
-
-# The detailed route stage's settings, but with up to 20 repair passes: with
-# its 6, the new nets still crossed each other at 29 markers
-global_route -end_incremental -allow_congestion -verbose
-set drc_report $out_dir/reports/1_patch.drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 20 -verbose 1
-set markers [eco_marker_count $drc_report]
-puts "feco: $markers router markers left"
 
 set stream [open $out_dir/reports/1_patch.cells.txt w]
 foreach inst $added {
@@ -361,5 +329,6 @@ foreach entry $removed {
 close $stream
 
 global_connect
-write_db $out_dir/1_patch.odb
-puts "feco: 1_patch.odb written after [expr {([clock seconds] - $start) / 60}] min"
+write_db $out_dir/1_patch_placed.odb
+write_def $out_dir/1_patch_placed.def
+puts "feco: 1_patch_placed.odb and .def written after [expr {([clock seconds] - $start) / 60}] min"
