@@ -31,7 +31,7 @@ CHECKS_OPENROAD    := env CORE_PERIOD_PS=$(CHECKS_PERIOD_PS) openroad -no_init -
 .PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
 .PHONY: check-fault-constant-bit check-fault-lockstep check-fault-reciprocal-equiv check-fault-mutant-proofs check-fault-pins check-fault-bound-checks
-.PHONY: check-fault-eco-markers check-fault-stage-hash
+.PHONY: check-fault-eco-markers check-fault-splice check-fault-stage-hash
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -87,7 +87,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reciprocal-equiv check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
                   check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks \
-                  check-fault-eco-markers check-fault-stage-hash check-fault-mutant-proofs eco-vt-faults
+                  check-fault-eco-markers check-fault-splice check-fault-stage-hash check-fault-mutant-proofs eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -178,6 +178,21 @@ check-fault-eco-markers:
 	@line=$$(grep -E -m1 '^eco markers fault: [1-9][0-9]* of [0-9]+ markers stand' $(BAD_DIR)/eco_markers.log) \
 	  || { echo "fault eco-markers: NOT CAUGHT: $$(grep '^eco markers fault' $(BAD_DIR)/eco_markers.log)"; exit 1; }; \
 	  echo "fault eco-markers: caught: $$line"
+
+# The functional ECO's wire copy with each wire's last entry left out: the
+# copy read back must differ from the scratch wire, and splice.py must stop
+# without writing its database. Reads the ECO's own intermediate databases
+# (make feco).
+FAULT_FECO_DIR ?= build/feco
+check-fault-splice:
+	@rm -rf $(BAD_DIR)/splice && mkdir -p $(BAD_DIR)/splice
+	@cp --parents eco/functional/splice.py $(BAD_DIR)/splice/ && patch -s -d $(BAD_DIR)/splice -p1 < tests/faults/splice_drop.patch
+	@openroad -python -exit -no_splash $(BAD_DIR)/splice/eco/functional/splice.py $(FAULT_FECO_DIR)/1_patch_placed.odb \
+	  $(FAULT_FECO_DIR)/1_patch_scratch.odb $(FAULT_FECO_DIR)/reports/1_patch.nets.txt \
+	  $(FAULT_FECO_DIR)/reports/1_patch.released.txt $(BAD_DIR)/splice/out.odb > $(BAD_DIR)/splice.log 2>&1; \
+	  echo $$? > $(BAD_DIR)/splice.log.status
+	@if [ -e $(BAD_DIR)/splice/out.odb ]; then echo "fault splice: NOT CAUGHT, the database was written"; exit 1; fi
+	$(call expect_failure,splice,$(BAD_DIR)/splice.log,^splice: the copy of net .* differs from its scratch wire$$)
 
 # The stage hash written by every make into one shared temporary file and
 # without the stage's lock, as before both fixes: four makes at once must
