@@ -89,10 +89,15 @@ hashed like a flow stage:
    out, creates the patch's cells and nets, rewires the changed inputs,
    sweeps the gates that then drive nothing, places the new cells near
    their neighbours with a free site on each side and legalizes them with
-   every other cell locked. It then removes every signal wire and routes
-   every net again from the guides that the flow's global route stored,
-   with the detailed route stage's settings (section 4.3), and writes
-   ``1_patch.odb``.
+   every other cell locked. It removes the wires of the nets whose pins
+   changed and writes ``1_patch_placed.odb`` and its DEF. ``route.tcl``
+   builds a scratch session from that DEF, releases the signal nets of
+   release 2.1 whose M2 wire crosses a new cell's pin, holds every other
+   wire as fixed special shapes, and routes the changed and released nets
+   (section 4.4). ``splice.py`` copies their wires into
+   ``1_patch_placed.odb`` and writes ``1_patch.odb``. Run g1 used an
+   earlier form of this step, which routed every net again (section
+   4.3).
 4. ``timing.tcl`` extracts the patched layout and mends setup, hold with
    the 6 ps allowance (target 9 ps, new cells only below 7 ps), slew and
    load at SS and FF in both modes, as the routed stage does.
@@ -151,8 +156,67 @@ before routing, and stopped at other untouched pins. The stops therefore
 come from nets that enter the rerun already routed and are then ripped up
 by a repair pass: the router has no access point for their pins. The
 router's source is not on this machine, so this rests on the runs above
-and was not traced in the code. The ECO therefore routes every net again,
-and release 2.1's wiring is not kept.
+and was not traced in the code. Run g1's ECO therefore routed every net
+again, and release 2.1's wiring was not kept. Section 4.4 gives the step
+that replaced it.
+
+4.4 Routing only the changed nets
+---------------------------------
+
+The cure follows from the cause above: no net that enters the router
+already routed may be ripped up by it. ``route.tcl`` runs the router in a
+scratch session built from the patched DEF, in which every routed net but
+those to route is made special and its wire becomes special shapes
+(segments and vias from ``dbWirePathItr``, and the router's patches from
+the wire decoder, which that iterator skips: 1,312,155 shapes over 61,907
+nets of release 2.1's closure, counted both ways). The router treats
+special shapes as fixed: it routes around them and never rips them up. The
+nets that it routes have no wires, so each of their pins gets its access
+points afresh. ``splice.py`` then copies each routed wire into the patched
+database entry by entry, reads it back and compares it with the scratch
+wire, both decoded and as encoded; any difference stops it (fault
+``check-fault-splice``). Every other net keeps release 2.1's wire
+untouched, since no router runs on the patched database.
+
+Three trials (t3 to t5) ran on the placed patch of run g1's ECO, with
+eight threads and the flow's closure from run g1's clone:
+
++------------------------------------+------------------------------------+
+| Trial                              | Result                             |
++====================================+====================================+
+| t3: the 542 changed nets alone     | no DRT-1231; 28 markers after 20   |
+|                                    | passes, 16 of them shorts on M2,   |
+|                                    | each on a new cell, between a      |
+|                                    | changed net and a held net whose   |
+|                                    | M2 wire crossed the new cell's pin |
++------------------------------------+------------------------------------+
+| t4: also every net of release 2.1  | 1 marker (spacing on M2 beside     |
+| whose M2 wire crosses a new cell's | ``u_permute/_4325_``); the second  |
+| pin, widened by 100 nm along M2    | attempt, with that net released    |
+| and 50 nm across (351 nets)        | too, 0 markers. ``splice.py``      |
+|                                    | stopped: 31 of the released nets   |
+|                                    | were clock nets with a non-default |
+|                                    | rule                               |
++------------------------------------+------------------------------------+
+| t5: as t4, clock nets held (320    | 1 marker, the same; second attempt |
+| nets released)                     | 0 markers in 11 min; 863 wires     |
+|                                    | copied, each read back equal       |
++------------------------------------+------------------------------------+
+
+Trial t5's database then went through the timing, fill and final steps by
+hand: setup at SS +31.2 ps at 1,111 ps and hold at FF +7.5 ps after 9 Vt
+swaps, 0 nets over the antenna ratio, 0 pins over the slew or load limit.
+``compare.py`` against release 2.1's closure finds 0 cells moved and 420
+nets of release 2.1 with new wires, where run g1 had 32,914; every other
+net's wire is byte-equal. ``signoff run signoff/aoraki_lu_900.toml --only
+timing,frozen`` on it passed, with setup +31.2 ps, hold +6.9 ps at FF and
+``nets_rerouted`` 1,176: the 420 nets, the 433 new nets and the 323
+removed ones. No DRT-1231 came in any of the five scratch sessions.
+
+The make step runs ``route.tcl`` up to four times: when markers are left,
+the signal nets of release 2.1 that they name are released for the next
+attempt. ``reports/1_patch.nets.txt`` and ``reports/1_patch.released.txt``
+name every net that the ECO routes, the latter with its reason.
 
 5. Run g1
 =========

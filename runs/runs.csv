@@ -86,4 +86,7 @@ g1-eco2,2026-12-26,a9c7b09,make feco in run g1's clone (ended before routing),4,
 g1-eco3,2026-12-26,4c09d41,make feco in run g1's clone (ended),4,61841,,,,,,,,"every stored access point cleared and a free site beside each new cell: stopped again in pass 2 with DRT-1231 at the same two pins; retry ended"
 g1-eco4,2026-12-26,7dd6fae,make feco in run g1's clone (ended),4,61841,,,,,,,,"every signal wire removed, every net routed from its stored guides: no stop, 29 markers after 6 passes, all between the patch's own nets; ended"
 g1-eco5,2026-12-26,0ce55a3,make feco in run g1's clone (timing step failed),4,61841,,-333.0,-2498.8,7.9,,0,16.3,"up to 20 passes: 0 markers after 8 passes in 48 min, 0 antenna nets; setup at SS -333.0 ps (new cells placed a median of 96 um from the sequencer by a start-place fault), -133.9 ps after 82 Vt swaps; repair sized 36 cells up in place and legalization stopped on 5 overlaps (DPL-0033)"
-g1,2026-12-26,caa7ddf moved to 01dec46,release 2.2: flow in a clean clone, functional ECO and leakage ECOs by make; the four signoff runs by hand,4,61841,8752.7,37.4,0.0,7.0,0,0,16.3,"sixth ECO attempt (patch b5c1af8): 433 cells added, 323 swept, 0 moved, 13 Vt swaps; every net rerouted from its guides, 0 markers after 8 passes in 56 min; SIGNOFF PASS for all four configurations with the hold goal (+7.0 ps at FF) and [frozen] (31,195 nets rerouted as sign-off counts); RVT 83.7% / 82.1%; own checks: lockstep 102 of 102 on three netlists, clock check failed without a verdict (runs/release_2_2.rst)"
+g1,2026-12-26,caa7ddf moved to 01dec46,"release 2.2: flow in a clean clone, functional ECO and leakage ECOs by make; the four signoff runs by hand",4,61841,8752.7,37.4,0.0,7.0,0,0,16.3,"sixth ECO attempt (patch b5c1af8): 433 cells added, 323 swept, 0 moved, 13 Vt swaps; every net rerouted from its guides, 0 markers after 8 passes in 56 min; SIGNOFF PASS for all four configurations with the hold goal (+7.0 ps at FF) and [frozen] (31,195 nets rerouted as sign-off counts); RVT 83.7% / 82.1%; own checks: lockstep 102 of 102 on three netlists, clock check failed without a verdict (runs/release_2_2.rst)"
+t3,2026-12-26,before f66ab0d (route.tcl first form),scratch routing session on run g1's placed patch (8 threads),4,61841,,,,,,28,,"the 542 changed nets routed with every other wire held as special shapes: no DRT-1231; 28 markers after 20 passes, 16 shorts on M2 at new cells' pins crossed by held M2 wires"
+t4,2026-12-26,before f66ab0d (route.tcl second form),scratch routing session on run g1's placed patch (8 threads),4,61841,,,,,,0,,"also the 351 nets of release 2.1 whose M2 wire crosses a new cell's pin: 1 marker, then 0 on the second attempt with its held net released; splice.py stopped on 31 released clock nets with a non-default rule"
+t5,2026-12-26,f66ab0d,scratch routing session on run g1's placed patch (8 threads); timing fill and final by hand,4,61841,8752.7,31.2,0.0,7.5,0,0,16.3,"clock nets held, 320 nets released: 1 marker, then 0 on the second attempt; 863 wires copied and read back equal; 9 Vt swaps; 420 nets of release 2.1 with new wires (compare.py); signoff --only timing,frozen: PASS, setup +31.2 ps, hold +6.9 ps at FF, nets_rerouted 1,176"
