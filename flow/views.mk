@@ -86,7 +86,7 @@ check-liberty: views scripts/check_liberty.tcl
 	@set -o pipefail; CHECK_NETLIST=$(VIEWS_DIR)/aoraki_lu.v CHECK_SPEF=$(VIEWS_DIR)/aoraki_lu.spef \
 	  CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(LIBERTY_WORK) CHECK_RST=$(LIBERTY_RST) \
 	  CHECK_RUN="$(VIEW_RUN)" CORE_PERIOD_PS=$(VIEW_PERIOD_PS) sta -no_init -no_splash -exit scripts/check_liberty.tcl \
-	  | tee build/checks/liberty/check.txt
+	  | tee $(LIBERTY_WORK)/check.txt
 
 pin-table: $(VIEW_SOURCE)/final.odb scripts/pin_table.py
 	openroad -python -exit -no_splash scripts/pin_table.py $(VIEW_SOURCE)/final.odb doc/generated/pins.rst
