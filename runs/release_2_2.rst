@@ -14,7 +14,11 @@ interface's cycle bound N(h, w), and carries the correction into release
 2.1's signed-off layout as a functional ECO. Placement, clock tree and
 wiring of everything that the fix does not touch stay as released. The
 deciding run is run g1 in a clean clone (section 5). All four sign-off
-configurations reach SIGNOFF PASS on its databases.
+configurations reach SIGNOFF PASS on its databases, but its ECO routes
+every net again. Run g2 (section 6) routed only the changed nets and 321
+named ones, with every other wire held, and failed sign-off's routing and
+DRC checks on 181 corner-spacing violations between new and held wires;
+release 2.2 therefore stays run g1's, commit 01dec46.
 
 2. Every shape against the bound
 ================================
@@ -89,15 +93,13 @@ hashed like a flow stage:
    out, creates the patch's cells and nets, rewires the changed inputs,
    sweeps the gates that then drive nothing, places the new cells near
    their neighbours with a free site on each side and legalizes them with
-   every other cell locked. It removes the wires of the nets whose pins
-   changed and writes ``1_patch_placed.odb`` and its DEF. ``route.tcl``
-   builds a scratch session from that DEF, releases the signal nets of
-   release 2.1 whose M2 wire crosses a new cell's pin, holds every other
-   wire as fixed special shapes, and routes the changed and released nets
-   (section 4.4). ``splice.py`` copies their wires into
-   ``1_patch_placed.odb`` and writes ``1_patch.odb``. Run g1 used an
-   earlier form of this step, which routed every net again (section
-   4.3).
+   every other cell locked. It then removes every signal wire and routes
+   every net again from the guides that the flow's global route stored,
+   with the detailed route stage's settings (section 4.3), and writes
+   ``1_patch.odb``. With ``FECO_ROUTE=held`` it removes only the changed
+   nets' wires instead, and ``route.tcl`` and ``splice.py`` route them
+   with every other wire held (section 4.4); run g2 took that way and
+   failed sign-off's routing check (section 6).
 4. ``timing.tcl`` extracts the patched layout and mends setup, hold with
    the 6 ps allowance (target 9 ps, new cells only below 7 ps), slew and
    load at SS and FF in both modes, as the routed stage does.
@@ -216,7 +218,10 @@ removed ones. No DRT-1231 came in any of the five scratch sessions.
 The make step runs ``route.tcl`` up to four times: when markers are left,
 the signal nets of release 2.1 that they name are released for the next
 attempt. ``reports/1_patch.nets.txt`` and ``reports/1_patch.released.txt``
-name every net that the ECO routes, the latter with its reason.
+name every net that the ECO routes, the latter with its reason. Run g2's
+full sign-off of this step then failed on corner spacing between new and
+held wires, which neither the scratch router nor the checks above judged
+(section 6).
 
 5. Run g1
 =========
@@ -367,11 +372,115 @@ that release 2.1 missed (``bound_misses_2_1``) and the slowest panels
 shift, four-state and Vt-mix checks passed. The clock check failed on both
 bins without a verdict: ``report_parasitic_annotation lists 1456 drivers
 but counts 1167``. The report of the rerouted layout has more lines than
-its count of unannotated drivers, which the check's parser does not take,
-and the cause was not looked into. Sign-off's own clock check passed.
+its count of unannotated drivers, which the check's parser does not take;
+the cause, found after run g1, is in section 6.4. Sign-off's own clock check passed.
 
 
-6. What failed on the way
+6. Run g2: the held routing through make, failed at sign-off
+============================================================
+
+Run g2 carried the step of section 4.4 through ``make`` in a clean clone
+(a fresh ``git clone``, ``build/`` linked to an empty folder, every make
+with an empty ``HOME``). The clone was taken at be7f6cb and its flow
+(``make build/flow/final.gds``) rebuilt release 2.1's layout in 69 min,
+beside trials t4 and t5. The clone then moved to 29bedaa, whose changes
+touch no input of a flow stage, for ``make feco`` (24 min), ``make eco
+eco-900`` (12 min) and ``make views views-900`` (11 min). The views were
+committed from the clone (a9f1142), since the leakage ECO configurations
+hold the committed views to the rebuilt ones, and at that commit ``make
+signoff SIGNOFF_ARGS=--record`` started. Its closure pair failed, and the
+run was ended before the leakage ECO pair and the own checks finished.
+That step is now ``FECO_ROUTE=held``, into ``build/feco_held``; the
+default, ``FECO_ROUTE=all``, is run g1's, and release 2.2 stays commit
+01dec46. The views committed at a9f1142 were put back to run g1's.
+
+6.1 Release 2.1's database
+--------------------------
+
+As in run g1, the 16 databases of the flow, ``final.def`` and ``final.v``
+are byte-equal to run f2's (SHA-256); ``1_synth.v``, ``final.spef`` and
+``final.gds`` differ as section 5.1 says.
+
+6.2 The ECO
+-----------
+
+The cones, the patch, the sweep and the placement came out as in run g1:
+433 cells added, 37 inputs rewired, 323 cells swept, no cell moved, 1.2 um
+of legalization on average, 542 nets with changed pins. The route ran
+twice at twelve threads with trial t5's outcome: 320 nets released for
+M2 over a new cell's pin and 1 marker (beside ``u_permute/_4325_``) after
+the first attempt (7 min), that net released too and 0 markers after the
+second (7 min), and 863 wires copied and read back equal
+(``runs/release_2_2/g2/feco_log.txt``). Every net routed is named, with its
+reason, in ``runs/release_2_2/g2/1_patch.nets.txt`` and
+``runs/release_2_2/g2/1_patch.released.txt``.
+
++--------------------------------+-------------------+---------------------+
+| Check (1,111 ps)               | After the route   | After 9 Vt swaps    |
++================================+===================+=====================+
+| setup at SS, func              | +31.2 ps          | +31.2 ps            |
++--------------------------------+-------------------+---------------------+
+| hold at FF / SS, func          | +7.2 / +28.4 ps   | +7.5 / +28.4 ps     |
++--------------------------------+-------------------+---------------------+
+| pins over the slew or load     | 0                 | 0                   |
+| limit; nets over the antenna   |                   |                     |
+| ratio                          |                   |                     |
++--------------------------------+-------------------+---------------------+
+
+``compare.py`` (``runs/release_2_2/g2/changes.txt``, filler cells left out)
+finds 433 cells added, 323 removed, 9 resized and 0 moved, and 420 nets of
+release 2.1 with new wires: the 109 changed nets that had wires and 311 of
+the 321 released ones. The other 10 released nets came out of the router
+with their old wires, byte for byte, and so did every net that was held.
+The worst paths through the patch's cells (``make feco-paths``,
+``runs/release_2_2/g2/patch_paths/``) have +83.4 ps of setup at SS and
++31.6 ps of hold at FF in both modes. The leakage ECOs ended at +1.3 ps
+(800 MHz) and +1.0 ps (900 MHz) of setup at SS, and +6.8 ps of hold at FF,
+by their own timing.
+
+6.3 Sign-off
+------------
+
+Both closure configurations failed with the same two checks, and passed
+the other 27 (``runs/release_2_2/g2/verdicts.txt``, and the violations in
+``runs/release_2_2/g2/routing_violations_900.txt``)::
+
+    FAIL  routing      5 of 8 items passed
+          fail rules/Corner_Spacing/M2: 32, M3: 147, M4: 2 (181)
+    FAIL  drc          3 of 5 items passed
+          fail rule/M2.S.6: 12, M3.S.6: 56 of 'Min. corner-to-corner spacing ... : 20nm'
+    SIGNOFF FAIL aoraki_lu_900 (not signed off): 27 passed; failed: routing, drc
+
+``[frozen]`` passed with 433 cells added, 323 removed, 9 resized, 0 moved
+and ``nets_rerouted`` 1,176. Setup at SS was +170.2 ps at 1,250 ps and
++31.2 ps at 1,111 ps, hold +6.9 ps at FF; equiv, rtl, the bench, coverage,
+mutants and gate simulation passed.
+
+Each of the 181 routing violations lies between a net routed in the
+scratch session and a held net: corner-to-corner spacing, which the
+scratch session's router did not report (0 markers), since it did not
+judge its wires' corners against the held special shapes. The router's
+own checker (``drt::check_drc``) on the spliced database, against the
+same check on release 2.1's closure, finds 222 new markers, 182 of them
+corner spacing between a routed and a held net. The held routing is
+therefore open: the next step is to run that checker on the spliced
+database in each attempt and release the held nets that its new markers
+name, or to give the scratch session's held shapes a form whose corners
+the router judges.
+
+6.4 Own clock check
+-------------------
+
+The own clock check had read release 2.1's SPEF with each bin's patched
+database (``CLOCKS_SPEF`` was not passed), so drivers were left
+unannotated and the report could not be parsed, in run g1. It now reads
+the bin's own SPEF. On run g1's databases it passes at SS, TT and FF in
+both bins, 5 of 5 items at each: the latest clock at a flip-flop 275.6 ps
+at SS against the plan's 300, skew 36.6 ps at SS against 40, no clock
+net driver without parasitics, and 90.1% of the flip-flops behind a clock
+gate (``runs/release_2_2/clock_check.txt``).
+
+7. What failed on the way
 =========================
 
 * Trial t1 ran the patch step on run f2's closure with six threads while

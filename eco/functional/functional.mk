@@ -4,6 +4,7 @@
 #
 #   make feco          the corrected RTL carried into release 2.1's closure
 #                      database, routed, timed and filled, into build/feco
+#                      (FECO_ROUTE=held: into build/feco_held)
 #
 # The steps are hashed like the flow's stages, each from the one before:
 #
@@ -13,12 +14,15 @@
 #                 changed register and clock gate inputs with their cones
 #   1_patch.odb   eco/functional/patch.tcl: the cones copied into
 #                 build/flow/final.odb, dead gates swept, the new cells
-#                 placed with every other cell held, the changed nets'
-#                 wires removed (1_patch_placed.odb and .def);
-#                 eco/functional/route.tcl: the changed nets routed in a
-#                 scratch session with every other wire held as fixed
-#                 shapes (1_patch_scratch.odb); eco/functional/splice.py:
-#                 their wires copied into 1_patch_placed.odb
+#                 placed with every other cell held; then, with
+#                 FECO_ROUTE=all, every net routed again in the same
+#                 session; with FECO_ROUTE=held, the changed nets' wires
+#                 removed (1_patch_placed.odb and .def,
+#                 eco/functional/patch_held.tcl), those nets and the ones
+#                 that eco/functional/route.tcl names routed in a scratch
+#                 session with every other wire held as fixed shapes
+#                 (1_patch_scratch.odb), and eco/functional/splice.py
+#                 copying their wires into 1_patch_placed.odb
 #   2_timing.odb  eco/functional/timing.tcl: setup, hold, slew and load
 #                 mended as flow/eco.tcl does
 #   6_1_fill.odb  eco/functional/fill.tcl: release 2.1's filler cells back
@@ -30,7 +34,15 @@ ifndef flow_hash
 $(error eco/functional/functional.mk needs the stage hash of flow/flow.mk: run it through the top Makefile)
 endif
 
-FECO_DIR      := build/feco
+# FECO_ROUTE=all (the default, release 2.2) routes every net again in the
+# patch step; FECO_ROUTE=held routes only the changed nets and the nets that
+# eco/functional/route.tcl names, with every other wire held, into
+# build/feco_held (run g2, which failed sign-off's routing check)
+FECO_ROUTE    ?= all
+ifeq ($(filter all held,$(FECO_ROUTE)),)
+$(error FECO_ROUTE is '$(FECO_ROUTE)', not all or held)
+endif
+FECO_DIR      := build/feco$(if $(filter held,$(FECO_ROUTE)),_held)
 FECO_RTL      := $(sort $(wildcard rtl/*.sv))
 FECO_MODULE   := lu_sequencer
 FECO_COMMON   := eco/functional/functional.mk $(FLOW_COMMON)
@@ -38,7 +50,8 @@ FECO_OPENROAD  = env FLOW_DIR=$(FECO_DIR) FECO_DIR=$(FECO_DIR) FECO_START_DIR=$(
                  NUM_CORES=$(ROUTE_THREADS) CORE_PERIOD_PS=$(FLOW_PERIOD_PS) \
                  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
-.PHONY: feco feco-frozen do-feco-synth do-feco-cones do-feco-patch do-feco-timing do-feco-fill do-feco-final do-feco-changes
+.PHONY: feco feco-frozen do-feco-synth do-feco-cones do-feco-patch do-feco-patch-all do-feco-patch-held do-feco-timing do-feco-fill \
+        do-feco-final do-feco-changes
 
 feco: $(FECO_DIR)/final.gds $(FECO_DIR)/reports/changes.txt
 
@@ -87,18 +100,24 @@ do-feco-cones:
 # ----------------------------------------------------------------------------
 # Patch, timing, fill and the final database
 # ----------------------------------------------------------------------------
-$(FECO_DIR)/1_patch.sha256: $(FLOW_DIR)/final.odb $(FECO_DIR)/patch.tsv eco/functional/patch.tcl \
-                            eco/functional/route.tcl eco/functional/splice.py flow/eco_route.tcl flow/corners.tcl \
-                            $(FECO_COMMON) flow-force
+$(FECO_DIR)/1_patch.sha256: $(FLOW_DIR)/final.odb $(FECO_DIR)/patch.tsv eco/functional/patch.tcl eco/functional/access.tcl \
+                            flow/eco_route.tcl flow/corners.tcl $(FECO_COMMON) \
+                            $(if $(filter held,$(FECO_ROUTE)),eco/functional/patch_held.tcl eco/functional/route.tcl eco/functional/splice.py) \
+                            flow-force
 	@mkdir -p $(@D)
 	$(flow_hash)
 
 $(FECO_DIR)/1_patch.odb: $(FECO_DIR)/1_patch.sha256 flow-force
 	$(call flow_locked,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) do-feco-patch)
 
-do-feco-patch:
-	@rm -f $(FECO_DIR)/1_patch_placed.odb $(FECO_DIR)/1_patch_scratch.odb
+do-feco-patch: do-feco-patch-$(FECO_ROUTE)
+
+do-feco-patch-all:
 	$(call feco_run,1_patch,eco/functional/patch.tcl,)
+
+do-feco-patch-held:
+	@rm -f $(FECO_DIR)/1_patch_placed.odb $(FECO_DIR)/1_patch_scratch.odb
+	$(call feco_run,1_patch,eco/functional/patch.tcl,FECO_ROUTE=held)
 	@rm -f $(FECO_DIR)/reports/1_patch.markers.txt
 	@for attempt in 1 2 3 4; do \
 	  echo "== feco 1_patch_route: eco/functional/route.tcl, attempt $$attempt"; \

@@ -7,8 +7,22 @@ set out_dir $::env(FECO_DIR)
 set ::env(FLOW_DIR) $::env(FECO_START_DIR)
 source flow/corners.tcl
 source flow/eco_route.tcl
+source eco/functional/access.tcl
 set ::clock_tree_built 1
 set start [clock seconds]
+
+# FECO_ROUTE selects the routing of the patch:
+#   all    every signal wire removed and every net routed again in this
+#          session, from the guides that the flow's global route stored
+#          (release 2.2, run g1)
+#   held   only the changed nets lose their wires; the placed database and
+#          its DEF are written for eco/functional/route.tcl and splice.py,
+#          which route them with every other wire held (run g2; sign-off's
+#          routing check failed on it, runs/release_2_2.rst, section 6)
+set route_mode [expr {[info exists ::env(FECO_ROUTE)] ? $::env(FECO_ROUTE) : "all"}]
+if {$route_mode ni {all held}} {
+  error "feco: FECO_ROUTE is '$route_mode', not all or held"
+}
 
 open_stage final.odb
 set block [ord::get_db_block]
@@ -29,6 +43,14 @@ puts "feco: [llength $fill] filler cells removed"
 set stream [open $out_dir/fill.txt w]
 puts $stream [join $fill \n]
 close $stream
+
+# ----------------------------------------------------------------------------
+# Access points left from another master
+# ----------------------------------------------------------------------------
+if {$route_mode eq "all"} {
+  lassign [feco_clear_access] stale pins
+  puts "feco: stored access points cleared on $pins pins, of another master on $stale cells"
+}
 
 # ----------------------------------------------------------------------------
 # Patch from eco/functional/cones.py
@@ -117,6 +139,9 @@ proc feco_net {fields} {
 }
 
 set snapshot [eco_snapshot]
+if {$route_mode eq "all"} {
+  global_route -start_incremental
+}
 
 set added {}
 foreach fields $lines {
@@ -296,39 +321,73 @@ foreach inst $added {
 puts [format "feco: new cells legalized, %.1f um from their start places on average" \
   [expr {$moved / 1000.0 / max(1, [llength $added])}]]
 
+# A trial may stop here, with the placed database written
+if {[info exists ::env(FECO_STOP)] && $::env(FECO_STOP) eq "place"} {
+  global_connect
+  write_db $out_dir/1_patch_placed.odb
+  puts "feco: stopped after placement"
+  exit
+}
+
+# The cells added and removed, for the record and for route.tcl
+proc feco_write_cells {path added removed} {
+  set stream [open $path w]
+  foreach inst $added {
+    puts $stream "added [$inst getName] [[$inst getMaster] getName] [$inst getOrigin]"
+  }
+  foreach entry $removed {
+    puts $stream "removed $entry"
+  }
+  close $stream
+}
+
+if {$route_mode eq "held"} {
+  source eco/functional/patch_held.tcl
+  exit
+}
+
 # ----------------------------------------------------------------------------
-# Nets to route
+# Routing of the changed nets
 # ----------------------------------------------------------------------------
-# The nets whose pins changed lose their wires; every other wire stays. The
-# router's own rerun on this database stopped with DRT-1231 at pins of
-# untouched nets that its repair passes ripped up (runs d1, e1, g1 and
-# trial t2), so no router runs on it: eco/functional/route.tcl routes the
-# changed nets, and the few nets of release 2.1 whose M2 wires cross a new
-# cell's pin, in a session of its own in which every other net is held as
-# fixed shapes, and eco/functional/splice.py copies their wires into this
-# database. The router's stored access points therefore stay as release
-# 2.1's routing left them.
 set change [eco_changed_nets $snapshot]
 set nets [dict get $change nets]
 set destroyed [eco_destroy_wires $nets]
+
+# A rerun of the router on the routed database stopped with DRT-1231 (a pin
+# without an access point) at pins of untouched nets whenever its repair
+# passes ripped up such a net near the changes: runs d1, e1 and trial t2,
+# and run g1 three times, with the stored access points cleared and with
+# free sites beside the new cells. A pin passes once its net's wire is
+# removed before routing (trial t2). Every signal wire is therefore
+# removed, and the router routes every net again from the guides that the
+# flow's global route stored, as the detailed route stage did.
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend routed $net
+  }
+}
+set destroyed [expr {$destroyed + [eco_destroy_wires $routed]}]
+puts "feco: every signal wire removed, [llength $routed] nets besides the changed ones"
 puts "feco: [dict get $change added] cells added, [dict get $change changed] changed,\
   [dict get $change removed] removed; [llength $nets] nets to route, $destroyed wires removed"
 set stream [open $out_dir/reports/1_patch.nets.txt w]
-foreach net [lsort [lmap net $nets { $net getName }]] {
-  puts $stream $net
+foreach net $nets {
+  puts $stream [$net getName]
 }
 close $stream
 
-set stream [open $out_dir/reports/1_patch.cells.txt w]
-foreach inst $added {
-  puts $stream "added [$inst getName] [[$inst getMaster] getName] [$inst getOrigin]"
-}
-foreach entry $removed {
-  puts $stream "removed $entry"
-}
-close $stream
+# The detailed route stage's settings, but with up to 20 repair passes: with
+# its 6, the new nets still crossed each other at 29 markers
+global_route -end_incremental -allow_congestion -verbose
+set drc_report $out_dir/reports/1_patch.drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -or_seed 1 -droute_end_iter 20 -verbose 1
+set markers [eco_marker_count $drc_report]
+puts "feco: $markers router markers left"
+
+feco_write_cells $out_dir/reports/1_patch.cells.txt $added $removed
 
 global_connect
-write_db $out_dir/1_patch_placed.odb
-write_def $out_dir/1_patch_placed.def
-puts "feco: 1_patch_placed.odb and .def written after [expr {([clock seconds] - $start) / 60}] min"
+write_db $out_dir/1_patch.odb
+puts "feco: 1_patch.odb written after [expr {([clock seconds] - $start) / 60}] min"

@@ -5,7 +5,7 @@
 # DRT-1231 (a pin without an access point) at pins of untouched nets that
 # its repair passes had ripped up, in runs d1, e1 and g1 and in trial t2.
 # Here the router never holds such a net: the session is built from the
-# patched DEF that eco/functional/patch.tcl writes, every routed net but
+# patched DEF that eco/functional/patch_held.tcl writes, every routed net but
 # those to route is made special, with its wire turned into special shapes
 # (segments, vias and the router's patches), and the router sees those as
 # fixed shapes that it may neither move nor rip up. The nets routed here
@@ -24,6 +24,12 @@
 #   markers   reports/1_patch.markers.txt: untouched signal nets named in
 #             the router's markers of an earlier attempt, if there was one
 # Clock nets are always held, so that the clock tree keeps its wires.
+#
+# Open: the router does not judge corner spacing between its wires and the
+# held special shapes. In run g2 sign-off's routing check found 181 corner
+# spacing violations (M2 to M4), each between a net routed here and a held
+# one, where this session's router had left 0 markers
+# (runs/release_2_2.rst, section 6).
 #
 # Inputs in FECO_DIR: 1_patch_placed.def, reports/1_patch.nets.txt,
 # reports/1_patch.cells.txt, and reports/1_patch.markers.txt if it exists.

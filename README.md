@@ -22,9 +22,13 @@ every net was routed again from its stored guides, and release 2.1's
 wiring is not kept. In a clean clone, run g1 rebuilt release 2.1's
 database byte-equal to run f2's, applied the ECO, and all four sign-off
 configurations reached SIGNOFF PASS, hold goal and `[frozen]` included.
-Release 2.1 (commit c9a71f1, run f2), release 2.0 (commit f9615af, run d1)
-and release 1.0 (800 MHz only, run c4, commit d309bd8) stay buildable
-from their commits.
+A second form of the ECO, which routes only the changed nets and 321
+named ones with every other wire held (`make feco FECO_ROUTE=held`, run
+g2), meets the router without DRT-1231 but failed sign-off's routing and
+DRC checks on corner spacing between new and held wires, so it is not
+released. Release 2.1 (commit c9a71f1, run f2), release 2.0 (commit
+f9615af, run d1) and release 1.0 (800 MHz only, run c4, commit d309bd8)
+stay buildable from their commits.
 
 ![Run g1's final database, by unit, with the functional ECO's cells in black: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_2/final_layout.png)
 
@@ -114,7 +118,9 @@ Other targets:
   `runs/signoff.csv`;
 - `make feco`: the functional ECO alone (`eco/functional/`), into
   `build/feco`, with the changes against release 2.1 in
-  `build/feco/reports/changes.txt`; `make feco-frozen` writes
+  `build/feco/reports/changes.txt`; `make feco FECO_ROUTE=held`: the form
+  that routes only the changed and named nets with every other wire held,
+  into `build/feco_held` (not signed off); `make feco-frozen` writes
   `signoff/feco_frozen.toml` from them; `make feco-paths`: the worst
   setup and hold paths through the patch's cells;
 - `make every-shape`: every legal panel shape once without stalls against
@@ -163,7 +169,8 @@ only).
 - `runs/`: the run table (`runs.csv`), the sign-off figures
   (`signoff.csv`; release 1.0's in `release/signoff_1_0.csv`), and a
   record of each deciding run: `release_2_2.rst` with `runs/release_2_2/`
-  (run g1, release 2.2: the functional ECO), `every_shape.rst` with
+  (run g1, release 2.2: the functional ECO; run g2's held routing in
+  `g2/`), `every_shape.rst` with
   `runs/every_shape/` (every shape against the cycle bound, releases 2.1
   and 2.2), `worst_data.rst` (the data sweep of the tightest shapes),
   `release_2_1.rst` with `runs/release_2_1/` (runs f1 and f2, release 2.1),
@@ -214,6 +221,11 @@ and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
   CI);
 - the hold allowance is stated as the block's own requirement for flat
   timing at the tile, not as a figure measured on other blocks;
+- the own clock check: it had read release 2.1's SPEF with each bin's
+  patched database, which left drivers unannotated and its report
+  unparsed. It now reads the bin's own SPEF and passes on both bins of run
+  g1 at SS, TT and FF (`runs/release_2_2/clock_check.txt`: latest clock
+  275.6 ps and skew 36.6 ps at SS, against 300 and 40);
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on f7a0ab2 in
   13 min 3 s.
 
@@ -222,11 +234,10 @@ Open:
 - release 2.2's sign-off ran as the steps of `make signoff`, made one by
   one in the clean clone (flow, ECO, leakage ECOs and views, then the four
   `signoff run`s by hand, the closure pair before the views were
-  committed), not as one `make signoff` from start to end;
-- the own clock check fails on both bins of release 2.2 without a
-  verdict: the rerouted layout's `report_parasitic_annotation` lists more
-  lines than its count, which the check does not parse. Sign-off's clock
-  check passed;
+  committed), not as one `make signoff` from start to end. In run g2's
+  clone `make signoff` did run as one command, after the flow, the held
+  ECO, the leakage ECOs and the views had been made and the views
+  committed, and failed in the closure pair as above;
 - mutants on the ten new draws: seeds 20 and 27 fail the all bar with 25 of
   30 (83%), the other eight pass, and every draw passes the control bar
   (`runs/release_2_2/mutant_draws.txt`). Seed 27's control survivor 92
@@ -243,12 +254,24 @@ Open:
   and three columns;
 - DRT-1231 and the wiring: a rerun of the router on the routed database
   stops at untouched pins when a repair pass rips up a net that entered
-  the run already routed. Clearing the stored access points and keeping
-  new cells out of their neighbours' runs did not help. The ECO therefore
-  routes every net again from its stored guides, so the wiring of nets
-  that the fix does not touch is not kept, against the requirement; the
-  cause rests on the runs, not on the router's code
-  (`runs/release_2_2.rst`, section 4.3);
+  the run already routed; this rests on the runs, not on the router's
+  code. The released ECO therefore routes every net again from its stored
+  guides, so the wiring of nets that the fix does not touch is not kept,
+  against the requirement (`runs/release_2_2.rst`, section 4.3). The held
+  form (`FECO_ROUTE=held`, section 4.4) routes the 542 changed nets and
+  321 nets whose M2 wire crossed a new cell's pin in a scratch session
+  where every other wire is a fixed special shape, and copies their
+  wires back (read back equal): no DRT-1231 in seven sessions, 0 router
+  markers, 420 nets of release 2.1 with new wires against 32,914, and
+  timing, `[frozen]`, equiv, rtl and the bench pass in sign-off. But the
+  scratch router does not judge corner spacing against the held shapes,
+  and sign-off's routing check fails on 181 corner-spacing violations
+  (DRC: 68 of M2.S.6 and M3.S.6) between new and held wires (run g2,
+  section 6). The next step is the router's checker on the spliced
+  database in each attempt, releasing the held nets that it names;
+- the ECO's timing step, should it need new cells after its Vt swaps,
+  routes in place on the patched database, where DRT-1231 can stop it;
+  neither run g1 nor run g2 needed it;
 - a make judges every step's output under its lock, but a tool outside
   make that reads a database while a step writes it can still see a
   partial file;
