@@ -462,13 +462,46 @@ scratch session's router did not report (0 markers), since it did not
 judge its wires' corners against the held special shapes. The router's
 own checker (``drt::check_drc``) on the spliced database, against the
 same check on release 2.1's closure, finds 222 new markers, 182 of them
-corner spacing between a routed and a held net. The held routing is
-therefore open: the next step is to run that checker on the spliced
-database in each attempt and release the held nets that its new markers
-name, or to give the scratch session's held shapes a form whose corners
-the router judges.
+corner spacing between a routed and a held net.
 
-6.4 Own clock check
+6.4 Trial t6: releasing the nets that the checker names
+-------------------------------------------------------
+
+``eco/functional/check.tcl`` runs that checker on the spliced database and
+on release 2.1's closure (845 markers, which sign-off does not count
+against it), takes the markers of the first that the second lacks, and
+adds the held nets that they name to the nets that ``route.tcl`` releases
+in the next attempt; the make step of ``FECO_ROUTE=held`` now loops over
+route, splice and check, six times at most. Trial t6 ran the loop by hand
+from trial t5's databases, eight threads:
+
++---------+------------------------------+----------------------------------+
+| Attempt | Nets routed                  | New markers of the checker       |
++=========+==============================+==================================+
+| t5      | 542 changed, 321 released    | 222, of which 182 corner spacing |
+|         |                              | between a routed and a held net  |
+|         |                              | (168 held nets)                  |
++---------+------------------------------+----------------------------------+
+| t6, 1   | 542 changed, 489 released    | router: 1 marker, its held net   |
+|         | (169 by the checker and the  | released                         |
+|         | router)                      |                                  |
++---------+------------------------------+----------------------------------+
+| t6, 2   | 542 changed, 490 released    | router: 0; checker: 270 new, 230 |
+|         |                              | of them corner spacing with a    |
+|         |                              | held net (218 held nets)         |
++---------+------------------------------+----------------------------------+
+
+The loop does not converge: each net released and routed again meets new
+held wires at its corners, and the count grew from 182 to 230. It was
+ended there. The 40 new markers that name only routed nets (end-of-line
+and spacing of one net, the kinds that make up most of the closure's own
+845) are listed, not acted on. Releasing nets cannot cure the scratch
+router's blind spot; the held shapes need a form whose corners the router
+judges, or the new wires a repair that knows the held ones. The held
+routing stays open, and the make step now fails on it instead of writing
+a database that sign-off then fails.
+
+6.5 Own clock check
 -------------------
 
 The own clock check had read release 2.1's SPEF with each bin's patched

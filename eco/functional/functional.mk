@@ -102,7 +102,8 @@ do-feco-cones:
 # ----------------------------------------------------------------------------
 $(FECO_DIR)/1_patch.sha256: $(FLOW_DIR)/final.odb $(FECO_DIR)/patch.tsv eco/functional/patch.tcl eco/functional/access.tcl \
                             flow/eco_route.tcl flow/corners.tcl $(FECO_COMMON) \
-                            $(if $(filter held,$(FECO_ROUTE)),eco/functional/patch_held.tcl eco/functional/route.tcl eco/functional/splice.py) \
+                            $(if $(filter held,$(FECO_ROUTE)),eco/functional/patch_held.tcl eco/functional/route.tcl \
+                              eco/functional/splice.py eco/functional/check.tcl eco/functional/names.tcl) \
                             flow-force
 	@mkdir -p $(@D)
 	$(flow_hash)
@@ -119,17 +120,26 @@ do-feco-patch-held:
 	@rm -f $(FECO_DIR)/1_patch_placed.odb $(FECO_DIR)/1_patch_scratch.odb
 	$(call feco_run,1_patch,eco/functional/patch.tcl,FECO_ROUTE=held)
 	@rm -f $(FECO_DIR)/reports/1_patch.markers.txt
-	@for attempt in 1 2 3 4; do \
+	@set -o pipefail; env FECO_CHECK=start $(FECO_OPENROAD) eco/functional/check.tcl 2>&1 \
+	  | tee $(FECO_DIR)/logs/1_patch_check_start.log | grep -E "^check"
+	@for attempt in 1 2 3 4 5 6; do \
 	  echo "== feco 1_patch_route: eco/functional/route.tcl, attempt $$attempt"; \
 	  ( time $(FECO_OPENROAD) eco/functional/route.tcl ) > $(FECO_DIR)/logs/1_patch_route_$$attempt.log 2>&1; status=$$?; \
 	  grep -E "^(real|route)" $(FECO_DIR)/logs/1_patch_route_$$attempt.log; \
+	  [ $$status -eq 3 ] && continue; \
+	  [ $$status -eq 0 ] || { grep -v '^\[WARNING' $(FECO_DIR)/logs/1_patch_route_$$attempt.log | tail -n 30; exit 1; }; \
+	  echo "== feco 1_patch_splice: eco/functional/splice.py, attempt $$attempt"; \
+	  ( time openroad -python -exit -no_splash eco/functional/splice.py $(FECO_DIR)/1_patch_placed.odb \
+	    $(FECO_DIR)/1_patch_scratch.odb $(FECO_DIR)/reports/1_patch.nets.txt $(FECO_DIR)/reports/1_patch.released.txt \
+	    $(FECO_DIR)/1_patch.odb ) > $(FECO_DIR)/logs/1_patch_splice_$$attempt.log 2>&1 \
+	    || { tail -n 20 $(FECO_DIR)/logs/1_patch_splice_$$attempt.log; exit 1; }; \
+	  grep -E "^(real|splice)" $(FECO_DIR)/logs/1_patch_splice_$$attempt.log; \
+	  echo "== feco 1_patch_check: eco/functional/check.tcl, attempt $$attempt"; \
+	  $(FECO_OPENROAD) eco/functional/check.tcl > $(FECO_DIR)/logs/1_patch_check_$$attempt.log 2>&1; status=$$?; \
+	  grep -E "^check" $(FECO_DIR)/logs/1_patch_check_$$attempt.log; \
 	  [ $$status -eq 0 ] && exit 0; \
-	  [ $$status -eq 3 ] || { grep -v '^\[WARNING' $(FECO_DIR)/logs/1_patch_route_$$attempt.log | tail -n 30; exit 1; }; \
-	done; echo "feco: router markers left after four attempts"; exit 1
-	@echo "== feco 1_patch_splice: eco/functional/splice.py"
-	@set -o pipefail; ( time openroad -python -exit -no_splash eco/functional/splice.py $(FECO_DIR)/1_patch_placed.odb \
-	  $(FECO_DIR)/1_patch_scratch.odb $(FECO_DIR)/reports/1_patch.nets.txt $(FECO_DIR)/reports/1_patch.released.txt \
-	  $(FECO_DIR)/1_patch.odb ) 2>&1 | tee $(FECO_DIR)/logs/1_patch_splice.log | grep -E "^(real|splice)"
+	  [ $$status -eq 3 ] || { tail -n 20 $(FECO_DIR)/logs/1_patch_check_$$attempt.log; exit 1; }; \
+	done; rm -f $(FECO_DIR)/1_patch.odb; echo "feco: markers on held nets left after six attempts"; exit 1
 
 $(FECO_DIR)/2_timing.sha256: $(FECO_DIR)/1_patch.odb eco/functional/timing.tcl eco/functional/access.tcl flow/eco.tcl \
                              flow/eco_route.tcl flow/corners.tcl constraints/shift.sdc $(FECO_COMMON) flow-force

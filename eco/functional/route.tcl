@@ -29,7 +29,9 @@
 # held special shapes. In run g2 sign-off's routing check found 181 corner
 # spacing violations (M2 to M4), each between a net routed here and a held
 # one, where this session's router had left 0 markers
-# (runs/release_2_2.rst, section 6).
+# (runs/release_2_2.rst, section 6). Releasing the held nets that the
+# router's checker then names (eco/functional/check.tcl) did not converge
+# in trial t6 (182, then 230 such violations).
 #
 # Inputs in FECO_DIR: 1_patch_placed.def, reports/1_patch.nets.txt,
 # reports/1_patch.cells.txt, and reports/1_patch.markers.txt if it exists.
@@ -44,6 +46,7 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
 source flow/eco_route.tcl
+source eco/functional/names.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -166,12 +169,12 @@ foreach net [$block getNets] {
 }
 set access [dict size $released]
 foreach name [read_lines $out_dir/reports/1_patch.markers.txt] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed $name]} {
+  set net [feco_find_net $block $name]
+  if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed [$net getName]]} {
     error "route: net $name of reports/1_patch.markers.txt is no routed net of release 2.1"
   }
-  if {![dict exists $released $name]} {
-    dict set released $name markers
+  if {![dict exists $released [$net getName]]} {
+    dict set released [$net getName] markers
   }
 }
 set stream [open $out_dir/reports/1_patch.released.txt w]
@@ -312,10 +315,9 @@ if {$markers > 0} {
       if {![string match net:* $source]} {
         continue
       }
-      set name [string map {\\ ""} [string range $source 4 end]]
-      set net [$block findNet $name]
+      set net [feco_find_net $block [string range $source 4 end]]
       if {$net ne "NULL" && [$net isSpecial] && [$net getSWires] ne "" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-        lappend named $name
+        lappend named [$net getName]
       }
     }
   }

@@ -12,11 +12,12 @@ only the changed nets and the nets of release 2.1 that it released
 (RELEASED.txt, name and reason) were routed. The released nets' wires are
 removed from the patched database; then each routed net's wire is decoded
 in the scratch database and encoded again in the patched one, with layers
-and vias matched by name and junctions by their new ids. The copy is then decoded
-again and compared entry by entry with the scratch wire, and its encoding
-with the scratch wire's; any difference, or an entry that this script does
-not copy (a non-default rule, a mask colour, a pin or a virtual wire),
-stops it without writing OUT.odb.
+and vias matched by name, a non-default rule (a clock net's) by its name
+and layer, and junctions by their new ids. The copy is then decoded again
+and compared entry by entry with the scratch wire, and its encoding with
+the scratch wire's; any difference, or an entry that this script does not
+copy (a mask colour, a pin or a virtual wire), stops it without writing
+OUT.odb.
 """
 
 import sys
@@ -75,8 +76,13 @@ def entries(wire, name):
             out.append(("via", dec.getJunctionId(), dec.getVia().getName()))
         elif op == D.RECT:
             out.append(("rect", dec.getJunctionId(), *rect_offsets(wire, dec.getJunctionId(), name)))
+        elif op == D.RULE:
+            if not out or out[-1][0] not in ("path", "junction", "short"):
+                sys.exit(f"splice: a non-default rule of net {name} follows no path")
+            rule = dec.getRule()
+            out.append(("rule", rule.getNonDefaultRule().getName(), rule.getLayer().getName()))
         else:
-            kinds = {D.VWIRE: "virtual wire", D.ITERM: "pin", D.BTERM: "port", D.RULE: "non-default rule"}
+            kinds = {D.VWIRE: "virtual wire", D.ITERM: "pin", D.BTERM: "port"}
             sys.exit(f"splice: net {name} has a {kinds.get(op, f'entry of opcode {op}')}, which is not copied")
 
 
@@ -96,14 +102,25 @@ def copy(source_entries, wire, tech, block, name):
             sys.exit(f"splice: net {name} branches from junction {src}, which was not copied")
         return ids[src]
 
-    for entry in source_entries:
+    def rule(entry):
+        ndr = block.findNonDefaultRule(entry[1]) or tech.findNonDefaultRule(entry[1])
+        if ndr is None:
+            sys.exit(f"splice: non-default rule {entry[1]} of net {name} is not in the patched database")
+        found = ndr.getLayerRule(layer(entry[2]))
+        if found is None:
+            sys.exit(f"splice: non-default rule {entry[1]} of net {name} has no {entry[2]} in the patched database")
+        return found
+
+    for index, entry in enumerate(source_entries):
         kind = entry[0]
+        follows = source_entries[index + 1] if index + 1 < len(source_entries) else ("",)
+        ruled = (rule(follows),) if follows[0] == "rule" else ()
         if kind == "path":
-            enc.newPath(layer(entry[1]), entry[2])
+            enc.newPath(layer(entry[1]), entry[2], *ruled)
         elif kind == "junction":
-            enc.newPath(junction(entry[1]), entry[2])
+            enc.newPath(junction(entry[1]), entry[2], *ruled)
         elif kind == "short":
-            enc.newPathShort(junction(entry[1]), layer(entry[2]), entry[3])
+            enc.newPathShort(junction(entry[1]), layer(entry[2]), entry[3], *ruled)
         elif kind == "point":
             ids[entry[1]] = enc.addPoint(entry[2], entry[3])
         elif kind == "point_ext":

@@ -267,8 +267,9 @@ Open:
   scratch router does not judge corner spacing against the held shapes,
   and sign-off's routing check fails on 181 corner-spacing violations
   (DRC: 68 of M2.S.6 and M3.S.6) between new and held wires (run g2,
-  section 6). The next step is the router's checker on the spliced
-  database in each attempt, releasing the held nets that it names;
+  section 6). Releasing the held nets that the router's checker names and
+  routing again does not converge (trial t6: 182, then 230 such
+  violations), so the held form's make step now fails on them;
 - the ECO's timing step, should it need new cells after its Vt swaps,
   routes in place on the patched database, where DRT-1231 can stop it;
   neither run g1 nor run g2 needed it;
