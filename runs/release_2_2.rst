@@ -501,7 +501,30 @@ judges, or the new wires a repair that knows the held ones. The held
 routing stays open, and the make step now fails on it instead of writing
 a database that sign-off then fails.
 
-6.5 Own clock check
+6.5 Trial t7: the held wires as obstructions
+--------------------------------------------
+
+Trial t7 ran ``route.tcl`` with one change, by a copy outside the
+repository: each held wire's segments, patches and via boxes become
+routing obstructions (``dbObstruction_create``) in place of special
+shapes, and the held nets are made special with no wire. It started from
+trial t5's placed patch with the same 321 released nets and
+``u_permute/_4325_``, at eight and then twelve threads (the same pass
+counts both times). The router kept 2 markers after 20 passes, both
+end-of-line keep-out between a routed net and obstructions, in 16 min;
+its peak memory was 32.8 GB, against about 8 GB with special shapes. With
+the database written regardless and spliced (863 wires, read back
+equal), ``check.tcl`` found 32 new markers against release 2.1's
+closure: 1 corner spacing and 1 end-of-line spacing with a held net
+(``clknet_2_1__leaf_u_reciprocal/digit_clock``, a clock net, and
+``u_sequencer/net3268``), and 30 of routed nets alone, against 182
+corner-spacing markers with held nets in trial t5. The router judges
+corner spacing against obstructions, not against special shapes. What
+remains for this form: its router markers name obstructions, not nets,
+so the held net behind each must be found by place before it can be
+released; and the memory. Sign-off did not run on it.
+
+6.6 Own clock check
 -------------------
 
 The own clock check had read release 2.1's SPEF with each bin's patched

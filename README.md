@@ -226,8 +226,8 @@ and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
   unparsed. It now reads the bin's own SPEF and passes on both bins of run
   g1 at SS, TT and FF (`runs/release_2_2/clock_check.txt`: latest clock
   275.6 ps and skew 36.6 ps at SS, against 300 and 40);
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on f7a0ab2 in
-  13 min 3 s.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on c48e1ad in
+  16 min 29 s, beside a routing trial.
 
 Open:
 
@@ -269,7 +269,11 @@ Open:
   (DRC: 68 of M2.S.6 and M3.S.6) between new and held wires (run g2,
   section 6). Releasing the held nets that the router's checker names and
   routing again does not converge (trial t6: 182, then 230 such
-  violations), so the held form's make step now fails on them;
+  violations), so the held form's make step now fails on them. With the
+  held wires as routing obstructions instead (trial t7, a copy of
+  `route.tcl` outside the repository), the router's checker finds 2 new
+  markers with held nets instead of 182, and the router 2 of its own;
+  that form is not in the make step yet (section 6.5);
 - the ECO's timing step, should it need new cells after its Vt swaps,
   routes in place on the patched database, where DRT-1231 can stop it;
   neither run g1 nor run g2 needed it;
