@@ -215,9 +215,10 @@ timing,frozen`` on it passed, with setup +31.2 ps, hold +6.9 ps at FF and
 ``nets_rerouted`` 1,176: the 420 nets, the 433 new nets and the 323
 removed ones. No DRT-1231 came in any of the five scratch sessions.
 
-The make step runs ``route.tcl`` up to four times: when markers are left,
-the signal nets of release 2.1 that they name are released for the next
-attempt. ``reports/1_patch.nets.txt`` and ``reports/1_patch.released.txt``
+The make step (``FECO_ROUTE=held``) runs ``route.tcl`` several times: when
+markers are left, the signal nets of release 2.1 that they name are
+released for the next attempt (since trial t6 it also checks the spliced
+database, section 6.4). ``reports/1_patch.nets.txt`` and ``reports/1_patch.released.txt``
 name every net that the ECO routes, the latter with its reason. Run g2's
 full sign-off of this step then failed on corner spacing between new and
 held wires, which neither the scratch router nor the checks above judged
