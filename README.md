@@ -226,8 +226,8 @@ and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
   unparsed. It now reads the bin's own SPEF and passes on both bins of run
   g1 at SS, TT and FF (`runs/release_2_2/clock_check.txt`: latest clock
   275.6 ps and skew 36.6 ps at SS, against 300 and 40);
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on c48e1ad in
-  16 min 29 s, beside a routing trial.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on fb0aadf in
+  17 min 20 s, beside a routing trial.
 
 Open:
 
