@@ -1,21 +1,25 @@
 # ============================================================================
 # check.tcl: the router's checker on the held routing's spliced database
 # ============================================================================
-# The scratch router of eco/functional/route.tcl does not judge corner
-# spacing between its wires and the held special shapes: run g2 left 0
-# router markers, and sign-off's routing check then found 181 corner-spacing
-# violations between new and held wires. This session runs the router's
-# checker (drt::check_drc, as sign-off's routing check does) on the spliced
-# database and on release 2.1's closure, and takes the markers of the first
-# that the second lacks (same type, layer, box and nets). The held nets
-# that such a new marker names are added to reports/1_patch.markers.txt,
-# for route.tcl to release in the next attempt, and the session exits with
-# code 3. New markers that name only routed nets are listed but not acted
-# on: release 2.1's closure has 845 markers of the checker that sign-off
-# does not count against it, most of them of one net. In trial t6 the loop
-# did not converge: 182 corner-spacing markers with held nets, then 230
-# once their 168 nets were released (runs/release_2_2.rst, section 6.4),
-# so the held routing's make step fails after its sixth attempt.
+# The scratch router of eco/functional/route.tcl does not judge every rule
+# between its wires and the held ones as the checker does: with the held
+# wires as special shapes (run g2) it left 0 markers, and sign-off's routing
+# check then found 181 corner-spacing violations between new and held
+# wires; with them as obstructions (trial t7) it left 2 markers that the
+# checker did not confirm, and the checker found 2 new markers that named a
+# held net. This session runs the router's checker (drt::check_drc, as
+# sign-off's routing check does) on the spliced database and on release
+# 2.1's closure, and takes the markers of the first that the second lacks
+# (same type, layer, box and nets). The held nets that such a new marker
+# names are added to reports/1_patch.markers.txt, for route.tcl to release
+# in the next attempt, and the session exits with code 3. New markers that
+# name only routed nets are listed but not acted on: release 2.1's closure
+# has 845 markers of the checker that sign-off does not count against it
+# (sign-off leaves out the checker's false markers at its tiles' edges),
+# most of them of one net. With the held wires as special shapes the loop
+# did not converge (trial t6: 182 corner-spacing markers with held nets,
+# then 230 once their 168 nets were released; runs/release_2_2.rst,
+# section 6.4); the make step fails after its sixth attempt.
 #
 # Inputs: FECO_DIR/1_patch.odb, FECO_START_DIR/final.odb,
 # reports/1_patch.nets.txt and reports/1_patch.released.txt.

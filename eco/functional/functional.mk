@@ -126,7 +126,6 @@ do-feco-patch-held:
 	  echo "== feco 1_patch_route: eco/functional/route.tcl, attempt $$attempt"; \
 	  ( time $(FECO_OPENROAD) eco/functional/route.tcl ) > $(FECO_DIR)/logs/1_patch_route_$$attempt.log 2>&1; status=$$?; \
 	  grep -E "^(real|route)" $(FECO_DIR)/logs/1_patch_route_$$attempt.log; \
-	  [ $$status -eq 3 ] && continue; \
 	  [ $$status -eq 0 ] || { grep -v '^\[WARNING' $(FECO_DIR)/logs/1_patch_route_$$attempt.log | tail -n 30; exit 1; }; \
 	  echo "== feco 1_patch_splice: eco/functional/splice.py, attempt $$attempt"; \
 	  ( time openroad -python -exit -no_splash eco/functional/splice.py $(FECO_DIR)/1_patch_placed.odb \

@@ -6,12 +6,12 @@
 # its repair passes had ripped up, in runs d1, e1 and g1 and in trial t2.
 # Here the router never holds such a net: the session is built from the
 # patched DEF that eco/functional/patch_held.tcl writes, every routed net but
-# those to route is made special, with its wire turned into special shapes
-# (segments, vias and the router's patches), and the router sees those as
-# fixed shapes that it may neither move nor rip up. The nets routed here
-# have no wires. eco/functional/splice.py then copies their wires into the
-# patched database. The scratch database is written for that, and nothing
-# else of it is used.
+# those to route is made special without a wire, its shapes (segments, vias
+# and the router's patches) turned into routing obstructions, and the router
+# sees those as fixed shapes that it may neither move nor rip up. The nets
+# routed here have no wires. eco/functional/splice.py then copies their
+# wires into the patched database. The scratch database is written for
+# that, and nothing else of it is used.
 #
 # Nets routed:
 #   changed   reports/1_patch.nets.txt: the nets whose pins changed, from
@@ -21,25 +21,26 @@
 #             for a via to M2: the first trial of this session ended with
 #             16 shorts on M2, each on a new cell, between its net and such
 #             a wire.
-#   markers   reports/1_patch.markers.txt: untouched signal nets named in
-#             the router's markers of an earlier attempt, if there was one
-# Clock nets are always held, so that the clock tree keeps its wires.
+#   markers   reports/1_patch.markers.txt: nets of release 2.1 that
+#             eco/functional/check.tcl found in new markers of an earlier
+#             attempt, if there was one (a clock net among them keeps its
+#             non-default rule)
+# Other clock nets are held, so that the clock tree keeps its wires.
 #
-# Open: the router does not judge corner spacing between its wires and the
-# held special shapes. In run g2 sign-off's routing check found 181 corner
-# spacing violations (M2 to M4), each between a net routed here and a held
-# one, where this session's router had left 0 markers
-# (runs/release_2_2.rst, section 6). Releasing the held nets that the
-# router's checker then names (eco/functional/check.tcl) did not converge
-# in trial t6 (182, then 230 such violations).
+# Held as special wires (run g2), the shapes were kept, but the router did
+# not judge corner spacing between its wires and them: sign-off's routing
+# check found 181 corner-spacing violations (M2 to M4), each between a net
+# routed here and a held one, where this session's router had left 0
+# markers (runs/release_2_2.rst, section 6), and releasing the nets named
+# did not converge (trial t6: 182, then 230). Held as obstructions (trial
+# t7), the checker's new markers named 2 held nets.
 #
 # Inputs in FECO_DIR: 1_patch_placed.def, reports/1_patch.nets.txt,
 # reports/1_patch.cells.txt, and reports/1_patch.markers.txt if it exists.
 # Outputs: 1_patch_scratch.odb, reports/1_patch.released.txt (the access
-# and marker nets, which splice.py reroutes too) and reports/1_patch.drc.rpt.
-# With router markers left, the nets of release 2.1 that they name are
-# added to reports/1_patch.markers.txt and the session exits with code 3,
-# so that eco/functional/functional.mk starts another attempt (four at most).
+# and marker nets, which splice.py reroutes too), reports/1_patch.drc.rpt
+# (the router's markers) and reports/1_patch.route_markers.txt (those
+# markers with the held nets near them).
 
 set out_dir $::env(FECO_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -186,15 +187,38 @@ puts "route: [dict size $changed] changed nets; [dict size $released] nets of re
   $access with M2 over a new cell's pin ($new_cells new cells), [expr {[dict size $released] - $access}] named by markers"
 
 # ----------------------------------------------------------------------------
-# Every other wire held as special shapes
+# Every other wire held as routing obstructions
 # ----------------------------------------------------------------------------
+# Each held shape becomes an obstruction on its layer (a via, one for each
+# of its boxes), and its net is made special without a wire, so that the
+# router neither routes it nor rips it up. Held as special wires instead
+# (run g2), the shapes were kept but the router did not judge corner
+# spacing against them: sign-off's routing check found 181 violations.
+# Against obstructions it does: in trial t7, 2 of the checker's new markers
+# named a held net (runs/release_2_2.rst, section 6.5).
 # dbWirePathItr gives segments and vias, but not the router's patches (RECT
 # entries of the wire, offsets from the point before them), so those are
 # read with the wire decoder. On release 2.1's closure the two agree once
 # the patches are counted: 1,312,155 shapes over 61,907 nets.
+# Each box is also filed by layer and 2 um tile with its net, so that a
+# router marker against an obstruction can be traced to the held nets there.
+set held_tile [expr {round(2.0 * $dbu)}]
+set held_index [dict create]
+proc feco_obstruct {name layer x0 y0 x1 y1} {
+  global block held_tile held_index
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+  set entry [list $name $x0 $y0 $x1 $y1]
+  set layer_name [$layer getName]
+  for {set tx [expr {$x0 / $held_tile}]} {$tx <= $x1 / $held_tile} {incr tx} {
+    for {set ty [expr {$y0 / $held_tile}]} {$ty <= $y1 / $held_tile} {incr ty} {
+      dict lappend held_index $layer_name,$tx,$ty $entry
+    }
+  }
+}
+
 proc feco_hold {net} {
+  set name [$net getName]
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
   set shapes 0
   set itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -209,9 +233,12 @@ proc feco_hold {net} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          feco_obstruct $name [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        feco_obstruct $name [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
       }
       incr shapes
     }
@@ -226,7 +253,7 @@ proc feco_hold {net} {
       lassign [$decoder getPoint] x y
     } elseif {$op == $::odb::dbWireDecoder_RECT} {
       if {$x eq ""} {
-        error "route: a patch of net [$net getName] has no point before it"
+        error "route: a patch of net $name has no point before it"
       }
       # The decoder's getRect has no Tcl binding: the four offsets are the
       # entry's own datum and the three operands after it, as the DEF
@@ -236,13 +263,12 @@ proc feco_hold {net} {
       for {set k 0} {$k < 4} {incr k} {
         set code [expr {[$wire getOpcode [expr {$j + $k}]] & 0x1f}]
         if {$code != [expr {$k == 0 ? 14 : 11}]} {
-          error "route: patch $k of net [$net getName] reads opcode $code"
+          error "route: patch $k of net $name reads opcode $code"
         }
         lappend offsets [$wire getData [expr {$j + $k}]]
       }
       lassign $offsets x1 y1 x2 y2
-      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] \
-        [expr {$x + $x2}] [expr {$y + $y2}] NONE
+      feco_obstruct $name [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
       incr patches
     } elseif {$op == $::odb::dbWireDecoder_PATH} {
       set x ""
@@ -251,6 +277,31 @@ proc feco_hold {net} {
   odb::dbWire_destroy $wire
   $net setSpecial
   return [list $shapes $patches]
+}
+
+# The held nets with a box on a layer within a margin of a marker's box
+proc feco_held_near {layer box margin} {
+  global held_tile held_index
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {$x0 - $margin}]
+  set y0 [expr {$y0 - $margin}]
+  set x1 [expr {$x1 + $margin}]
+  set y1 [expr {$y1 + $margin}]
+  set names {}
+  for {set tx [expr {$x0 / $held_tile}]} {$tx <= $x1 / $held_tile} {incr tx} {
+    for {set ty [expr {$y0 / $held_tile}]} {$ty <= $y1 / $held_tile} {incr ty} {
+      if {![dict exists $held_index $layer,$tx,$ty]} {
+        continue
+      }
+      foreach entry [dict get $held_index $layer,$tx,$ty] {
+        lassign $entry name a0 b0 a1 b1
+        if {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
 }
 
 set held 0
@@ -282,7 +333,7 @@ foreach net [$block getNets] {
 if {[llength $unrouted] > 0} {
   error "route: [llength $unrouted] nets of two or more pins have no wire and are not to be routed: [lrange $unrouted 0 9]"
 }
-puts "route: $held nets held as fixed shapes ($shapes segments and vias, $patches patches);\
+puts "route: $held nets held as obstructions ($shapes segments and vias, $patches patches);\
   [expr {[dict size $changed] + [dict size $released]}] nets to route"
 
 # ----------------------------------------------------------------------------
@@ -307,29 +358,22 @@ foreach name [concat [dict keys $changed] [dict keys $released]] {
   }
 }
 
+# Router markers are listed with the held nets whose boxes lie within 100 nm
+# of them (an obstruction carries no net name), but they do not stop the
+# step: the router judges some rules more strictly against an obstruction
+# than against a net (trial t7: 2 end-of-line keep-out markers against
+# obstructions, neither found by the checker on the spliced database), and
+# eco/functional/check.tcl judges the spliced database as sign-off does.
+set stream [open $out_dir/reports/1_patch.route_markers.txt w]
+set margin [expr {round(0.100 * $dbu)}]
+foreach marker [eco_markers $drc_report] {
+  set near [feco_held_near [dict get $marker layer] [dict get $marker box] $margin]
+  puts $stream "[dict get $marker type]\t[dict get $marker layer]\t[join [dict get $marker box] ,]\t[dict get $marker srcs]\theld near: $near"
+}
+close $stream
 if {$markers > 0} {
-  # The nets of release 2.1 that the markers name, for the next attempt
-  set named {}
-  foreach marker [eco_markers $drc_report] {
-    foreach source [dict get $marker srcs] {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set net [feco_find_net $block [string range $source 4 end]]
-      if {$net ne "NULL" && [$net isSpecial] && [$net getSWires] ne "" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-        lappend named [$net getName]
-      }
-    }
-  }
-  set named [lsort -unique $named]
-  if {[llength $named] == 0} {
-    error "route: $markers router markers left, none on a held signal net"
-  }
-  set stream [open $out_dir/reports/1_patch.markers.txt a]
-  puts $stream [join $named \n]
-  close $stream
-  puts "route: [llength $named] held nets named by the markers, for the next attempt: [lrange $named 0 19]"
-  exit 3
+  puts "route: the router's markers and the held nets near them are in reports/1_patch.route_markers.txt;\
+    eco/functional/check.tcl judges the spliced database"
 }
 
 write_db $out_dir/1_patch_scratch.odb
