@@ -182,8 +182,8 @@ check-fault-eco-markers:
 # The functional ECO's wire copy with each wire's last entry left out: the
 # copy read back must differ from the scratch wire, and splice.py must stop
 # without writing its database. Reads the intermediate databases of the
-# ECO's held routing (make feco FECO_ROUTE=held).
-FAULT_FECO_DIR ?= build/feco_held
+# ECO's held routing (make feco).
+FAULT_FECO_DIR ?= build/feco
 check-fault-splice:
 	@rm -rf $(BAD_DIR)/splice && mkdir -p $(BAD_DIR)/splice
 	@cp --parents eco/functional/splice.py $(BAD_DIR)/splice/ && patch -s -d $(BAD_DIR)/splice -p1 < tests/faults/splice_drop.patch

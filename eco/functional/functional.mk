@@ -4,7 +4,7 @@
 #
 #   make feco          the corrected RTL carried into release 2.1's closure
 #                      database, routed, timed and filled, into build/feco
-#                      (FECO_ROUTE=held: into build/feco_held)
+#                      (FECO_ROUTE=all: into build/feco_all)
 #
 # The steps are hashed like the flow's stages, each from the one before:
 #
@@ -15,14 +15,17 @@
 #   1_patch.odb   eco/functional/patch.tcl: the cones copied into
 #                 build/flow/final.odb, dead gates swept, the new cells
 #                 placed with every other cell held; then, with
-#                 FECO_ROUTE=all, every net routed again in the same
-#                 session; with FECO_ROUTE=held, the changed nets' wires
+#                 FECO_ROUTE=held (the default), the changed nets' wires
 #                 removed (1_patch_placed.odb and .def,
 #                 eco/functional/patch_held.tcl), those nets and the ones
-#                 that eco/functional/route.tcl names routed in a scratch
-#                 session with every other wire held as fixed shapes
-#                 (1_patch_scratch.odb), and eco/functional/splice.py
-#                 copying their wires into 1_patch_placed.odb
+#                 that eco/functional/route.tcl and check.tcl name routed
+#                 in a scratch session with every other wire held as
+#                 routing obstructions (1_patch_scratch.odb),
+#                 eco/functional/splice.py copying their wires into
+#                 1_patch_placed.odb, and check.tcl judging the result
+#                 against release 2.1's closure (six attempts at most);
+#                 with FECO_ROUTE=all, every net routed again in the same
+#                 session
 #   2_timing.odb  eco/functional/timing.tcl: setup, hold, slew and load
 #                 mended as flow/eco.tcl does
 #   6_1_fill.odb  eco/functional/fill.tcl: release 2.1's filler cells back
@@ -34,15 +37,15 @@ ifndef flow_hash
 $(error eco/functional/functional.mk needs the stage hash of flow/flow.mk: run it through the top Makefile)
 endif
 
-# FECO_ROUTE=all (the default, release 2.2) routes every net again in the
-# patch step; FECO_ROUTE=held routes only the changed nets and the nets that
-# eco/functional/route.tcl names, with every other wire held, into
-# build/feco_held (run g2, which failed sign-off's routing check)
-FECO_ROUTE    ?= all
+# FECO_ROUTE=held (the default, release 2.2) routes only the changed nets
+# and the nets that eco/functional/route.tcl and check.tcl name, with every
+# other wire held, into build/feco; FECO_ROUTE=all routes every net again in
+# the patch step (run g1), into build/feco_all
+FECO_ROUTE    ?= held
 ifeq ($(filter all held,$(FECO_ROUTE)),)
 $(error FECO_ROUTE is '$(FECO_ROUTE)', not all or held)
 endif
-FECO_DIR      := build/feco$(if $(filter held,$(FECO_ROUTE)),_held)
+FECO_DIR      := build/feco$(if $(filter all,$(FECO_ROUTE)),_all)
 FECO_RTL      := $(sort $(wildcard rtl/*.sv))
 FECO_MODULE   := lu_sequencer
 FECO_COMMON   := eco/functional/functional.mk $(FLOW_COMMON)
@@ -114,7 +117,7 @@ $(FECO_DIR)/1_patch.odb: $(FECO_DIR)/1_patch.sha256 flow-force
 do-feco-patch: do-feco-patch-$(FECO_ROUTE)
 
 do-feco-patch-all:
-	$(call feco_run,1_patch,eco/functional/patch.tcl,)
+	$(call feco_run,1_patch,eco/functional/patch.tcl,FECO_ROUTE=all)
 
 do-feco-patch-held:
 	@rm -f $(FECO_DIR)/1_patch_placed.odb $(FECO_DIR)/1_patch_scratch.odb

@@ -12,14 +12,13 @@ set ::clock_tree_built 1
 set start [clock seconds]
 
 # FECO_ROUTE selects the routing of the patch:
-#   all    every signal wire removed and every net routed again in this
-#          session, from the guides that the flow's global route stored
-#          (release 2.2, run g1)
 #   held   only the changed nets lose their wires; the placed database and
 #          its DEF are written for eco/functional/route.tcl and splice.py,
-#          which route them with every other wire held (run g2; sign-off's
-#          routing check failed on it, runs/release_2_2.rst, section 6)
-set route_mode [expr {[info exists ::env(FECO_ROUTE)] ? $::env(FECO_ROUTE) : "all"}]
+#          which route them with every other wire held (release 2.2)
+#   all    every signal wire removed and every net routed again in this
+#          session, from the guides that the flow's global route stored
+#          (run g1)
+set route_mode [expr {[info exists ::env(FECO_ROUTE)] ? $::env(FECO_ROUTE) : "held"}]
 if {$route_mode ni {all held}} {
   error "feco: FECO_ROUTE is '$route_mode', not all or held"
 }
