@@ -31,7 +31,7 @@ CHECKS_OPENROAD    := env CORE_PERIOD_PS=$(CHECKS_PERIOD_PS) openroad -no_init -
 .PHONY: check-four-state check-clocks check-constant-registers check-rtl-lockstep check-own-faults
 .PHONY: check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing
 .PHONY: check-fault-constant-bit check-fault-lockstep check-fault-reciprocal-equiv check-fault-mutant-proofs check-fault-pins check-fault-bound-checks
-.PHONY: check-fault-eco-markers check-fault-splice check-fault-stage-hash
+.PHONY: check-fault-eco-markers check-fault-splice check-fault-frozen check-fault-stage-hash
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -87,7 +87,7 @@ BAD_DIR := $(CHECKS_DIR)/bad
 
 check-own-faults: check-fault-reciprocal-equiv check-fault-reset-tied check-fault-slow-leaf check-fault-bypass check-fault-missing \
                   check-fault-constant-bit check-fault-lockstep check-fault-pins check-fault-bound-checks \
-                  check-fault-eco-markers check-fault-splice check-fault-stage-hash check-fault-mutant-proofs eco-vt-faults
+                  check-fault-eco-markers check-fault-splice check-fault-frozen check-fault-stage-hash check-fault-mutant-proofs eco-vt-faults
 	@echo "check-own-faults: every bad input was caught"
 
 # The reset input of the status_error register's D logic tied to its
@@ -193,6 +193,22 @@ check-fault-splice:
 	  echo $$? > $(BAD_DIR)/splice.log.status
 	@if [ -e $(BAD_DIR)/splice/out.odb ]; then echo "fault splice: NOT CAUGHT, the database was written"; exit 1; fi
 	$(call expect_failure,splice,$(BAD_DIR)/splice.log,^splice: the copy of net .* differs from its scratch wire$$)
+
+# The [frozen] table's generator given a released-net list without the first
+# net that compare.py finds rerouted: a net with a new wire that the ECO did
+# not name must stop it. Reads run h1's committed lists.
+FAULT_FROZEN_DIR ?= runs/release_2_2/h1
+check-fault-frozen:
+	@rm -rf $(BAD_DIR)/frozen && mkdir -p $(BAD_DIR)/frozen
+	@first=$$(awk -F'\t' '$$1 == "rerouted" {print $$2; exit}' $(FAULT_FROZEN_DIR)/changes.txt); \
+	  [ -n "$$first" ] || { echo "fault frozen: no rerouted net in $(FAULT_FROZEN_DIR)/changes.txt"; exit 1; }; \
+	  awk -F'\t' -v net="$$first" '$$1 != net' $(FAULT_FROZEN_DIR)/1_patch.released.txt > $(BAD_DIR)/frozen/released.txt; \
+	  grep -v -x -F -- "$$first" $(FAULT_FROZEN_DIR)/1_patch.nets.txt > $(BAD_DIR)/frozen/nets.txt; \
+	  $(PYTHON) eco/functional/frozen.py $(FAULT_FROZEN_DIR)/changes.txt $(FAULT_FROZEN_DIR)/cones.log build/flow/final.odb \
+	    $(BAD_DIR)/frozen/out.toml $(BAD_DIR)/frozen/nets.txt $(BAD_DIR)/frozen/released.txt > $(BAD_DIR)/frozen.log 2>&1; \
+	  echo $$? > $(BAD_DIR)/frozen.log.status
+	@if [ -e $(BAD_DIR)/frozen/out.toml ]; then echo "fault frozen: NOT CAUGHT, the table was written"; exit 1; fi
+	$(call expect_failure,frozen,$(BAD_DIR)/frozen.log,^frozen: [0-9]+ nets with new wires that the ECO did not route)
 
 # The stage hash written by every make into one shared temporary file and
 # without the stage's lock, as before both fixes: four makes at once must

@@ -193,7 +193,8 @@ do-feco-changes:
 
 # sign-off's [frozen] table, from the changes (committed; see the file)
 feco-frozen: $(FECO_DIR)/reports/changes.txt
-	$(PYTHON) eco/functional/frozen.py $< $(FECO_DIR)/logs/cones.log $(FLOW_DIR)/final.odb signoff/feco_frozen.toml
+	$(PYTHON) eco/functional/frozen.py $< $(FECO_DIR)/logs/cones.log $(FLOW_DIR)/final.odb signoff/feco_frozen.toml \
+	  $(FECO_DIR)/reports/1_patch.nets.txt $(FECO_DIR)/reports/1_patch.released.txt
 
 # Worst setup (SS) and hold (FF) paths through the patch's cells, in both
 # modes, on one database: PATHS_DB, PATHS_SPEF, PATHS_PERIOD_PS, PATHS_OUT
