@@ -299,14 +299,14 @@ after 8 passes in 56 min, and met timing with Vt swaps alone:
 Release 2.1's closure had +36.7 ps of setup at SS and +6.8 ps of hold at
 FF in sign-off. Hold stayed above the 7 ps floor, so no cell was added.
 The worst paths through the patch's cells (``make feco-paths``,
-``runs/release_2_2/patch_paths/``) have +94.7 ps of setup at SS and
+``runs/release_2_2/g1/patch_paths/``) have +94.7 ps of setup at SS and
 +32.8 ps of hold at FF in both modes.
 
 5.3 Changes against release 2.1
 -------------------------------
 
 ``compare.py`` lists these changes against ``build/flow/final.odb``
-(``runs/release_2_2/changes.txt``):
+(``runs/release_2_2/g1/changes.txt``):
 
 +---------------------------------------+-----------------------------------+
 | Change                                | Count                             |
@@ -329,7 +329,7 @@ The worst paths through the patch's cells (``make feco-paths``,
 |                                       | no wire                           |
 +---------------------------------------+-----------------------------------+
 
-The picture ``runs/release_2_2/final_layout.png`` shows the patch's cells
+The picture ``runs/release_2_2/g1/final_layout.png`` shows the patch's cells
 in black, beside the sequencer in the middle of the south side.
 
 5.4 Sign-off and own checks
@@ -338,8 +338,8 @@ in black, beside the sequencer in the middle of the south side.
 The four configurations ran in the clean clone as ``make signoff`` runs
 them, two at a time, but by hand: the closure pair at 91f10bc while the
 leakage ECOs ran, and the leakage ECO pair at 01dec46, which adds the
-views that this run wrote (``runs/release_2_2/verdicts.txt``,
-``runs/release_2_2/worst_paths.txt``). No single ``make signoff`` ran from
+views that this run wrote (``runs/release_2_2/g1/verdicts.txt``,
+``runs/release_2_2/g1/worst_paths.txt``). No single ``make signoff`` ran from
 start to end. The following table gives the verdicts and figures.
 
 +-----------------------+---------+-----------+----------+------------------+
@@ -535,9 +535,93 @@ the bin's own SPEF. On run g1's databases it passes at SS, TT and FF in
 both bins, 5 of 5 items at each: the latest clock at a flip-flop 275.6 ps
 at SS against the plan's 300, skew 36.6 ps at SS against 40, no clock
 net driver without parasitics, and 90.1% of the flip-flops behind a clock
-gate (``runs/release_2_2/clock_check.txt``).
+gate (``runs/release_2_2/g1/clock_check.txt``).
 
-7. What failed on the way
+7. Run h1: the held wires as obstructions, through make
+=======================================================
+
+Run h1 is ``make feco`` with trial t7's form in the make step (commit
+64f9c18: ``route.tcl`` makes each held wire's segments, patches and via
+boxes routing obstructions, lists the router's markers with the held nets
+near them, and leaves the judgement to ``check.tcl``), in run g2's clone.
+That clone's flow had rebuilt release 2.1's database byte-equal to run
+f2's (section 6.1), and no input of a flow stage has changed since, so the
+flow's stages were not run again. It ran with ``FECO_ROUTE=held
+FECO_DIR=build/feco`` on make's command line, which is now the default.
+``make feco`` took 47.5 min (``runs/release_2_2/h1/feco_log.txt``).
+
+7.1 The route
+-------------
+
+The cones, the patch, the sweep and the placement came out as in runs g1
+and g2: 433 cells added, 37 inputs rewired, 323 cells swept, no cell
+moved, 542 nets with changed pins. The route, splice and check ran twice:
+
++---------+------------------------------+-----------------------+------------------------------+
+| Attempt | Nets routed                  | Router (20 passes)    | Checker: new markers against |
+|         |                              |                       | release 2.1's closure        |
++=========+==============================+=======================+==============================+
+| 1       | 542 changed, 320 released    | 1 marker, 14 min:     | 30 new; 28 name only routed  |
+|         | for M2 over a new cell's pin;| end-of-line keep-out  | nets; 1 corner spacing on M2 |
+|         | 61,155 nets held as          | on M2 between         | with the clock net           |
+|         | obstructions (1,173,073      | ``net3296`` and       | ``clknet_2_1__leaf_u_recipro |
+|         | segments and vias, 109,405   | obstructions of four  | cal/digit_clock``, 1         |
+|         | patches)                     | ``u_permute`` nets    | end-of-line spacing on M3    |
+|         |                              |                       | with ``u_sequencer/net3268`` |
++---------+------------------------------+-----------------------+------------------------------+
+| 2       | 542 changed, 322 released    | 1 marker, the same,   | 36 new, each naming only     |
+|         | (those two as well)          | 16 min                | routed nets; 0 held nets     |
++---------+------------------------------+-----------------------+------------------------------+
+
+The second splice copied 864 wires (133,356 entries, each read back
+equal). The router's one marker is not among the checker's new markers on
+the spliced database. The 36 new markers of the checker
+(``runs/release_2_2/h1/check_attempt_2.txt``) are end-of-line keep-out,
+end-of-line spacing and metal spacing of one net each, on seven nets, the
+kinds that make up most of the closure's own 845; sign-off's routing check
+found none of them (below). The clock net released in the second attempt, a
+leaf net of the tree with no non-default rule in release 2.1 either, was
+routed again; its buffer and sinks did not change.
+
+The timing step read setup at SS +30.1 ps at 1,111 ps, hold at FF +7.5 ps
+and at SS +26.0 ps before its Vt swaps, and +30.1, +8.3 and +28.4 ps after
+13 of them; no net over the antenna ratio, no pin over the slew or load
+limit. ``compare.py`` (``runs/release_2_2/h1/changes.txt``) finds 433
+cells added, 323 removed, 13 resized, 0 moved, and 422 nets of release 2.1
+with new wires (the 109 changed nets that had wires and 313 of the 322
+released ones), against 32,914 in run g1. Every other net's wire is
+byte-equal to release 2.1's.
+
+7.2 Sign-off of the patched closure
+-----------------------------------
+
+``signoff run --only`` on ``build/feco``
+(``runs/release_2_2/h1/verdicts_only.txt``):
+
++----------------------+------------------------------------------------------+
+| Check                | Result                                               |
++======================+======================================================+
+| routing              | PASS, 6 of 6: 0 violations, 0 opens, 0 shorts        |
++----------------------+------------------------------------------------------+
+| drc                  | PASS, 3 of 3 (the deck on 50 of 247 windows); a      |
+|                      | second draw (``--seed 2``): DRC2_RESULT              |
++----------------------+------------------------------------------------------+
+| frozen               | PASS, 8 of 8: 433 cells added, 323 removed, 13       |
+|                      | resized, 0 moved, ``nets_rerouted`` 1,178            |
++----------------------+------------------------------------------------------+
+| equiv                | PASS, 6 of 6                                         |
++----------------------+------------------------------------------------------+
+| timing (both bins)   | PASS: setup at SS +30.1 ps at 1,111 ps and +169.1 ps |
+|                      | at 1,250 ps, hold +7.3 ps at FF                      |
++----------------------+------------------------------------------------------+
+
+The leakage ECOs on it (``make eco eco-900``) ended at +1.3 ps (800 MHz)
+and +1.0 ps (900 MHz) of setup at SS by their own timing, hold +7.3 ps at
+FF, RVT 83.7% and 82.1%, SLVT 0.5% and 0.8%, and leakage 1.394 and
+1.410 mW at SS, 1.069 and 1.071 mW at TT. The views of both bins were
+written from them and committed (RUN_H1_VIEWS_COMMIT).
+
+8. What failed on the way
 =========================
 
 * Trial t1 ran the patch step on run f2's closure with six threads while
