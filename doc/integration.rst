@@ -352,11 +352,13 @@ before any logic (``doc/specification.rst``, section 4).
 9. Figures of the present run
 =============================
 
-The present run is run g1 of release 2.2 (``runs/release_2_2.rst``): the
-functional ECO of ``build/feco/final.odb`` on release 2.1's closure, and
+The present run is run h2 of release 2.2 (``runs/release_2_2.rst``): the
+functional ECO of ``build/feco/final.odb`` on release 2.1's closure, with
+release 2.1's wires kept on every net but the 1,178 that the ECO names, and
 the leakage ECO of each bin, ``build/eco/final.odb`` (800 MHz) and
 ``build/eco_900/final.odb`` (900 MHz), which the views are written from.
-The generated timing tables below are of run g1. The ECO swaps Vt
+The generated timing tables below are of run h1; run h2 rebuilt its
+views byte-equal (section 8.1 of the run record). The ECO swaps Vt
 flavours only, so pins, wires and parasitics are the patched closure's
 and the same in both bins. Where the text of section 9.3 names run f1 or
 f2, its figures are release 2.1's.

@@ -12,13 +12,15 @@ Run record: release 2.2, the cycle-bound fix as an ECO
 Release 2.2 corrects the sequencer so that every panel shape meets the
 interface's cycle bound N(h, w), and carries the correction into release
 2.1's signed-off layout as a functional ECO. Placement, clock tree and
-wiring of everything that the fix does not touch stay as released. The
-deciding run is run g1 in a clean clone (section 5). All four sign-off
-configurations reach SIGNOFF PASS on its databases, but its ECO routes
-every net again. Run g2 (section 6) routed only the changed nets and 321
-named ones, with every other wire held, and failed sign-off's routing and
-DRC checks on 181 corner-spacing violations between new and held wires;
-release 2.2 therefore stays run g1's, commit 01dec46.
+wiring of everything that the fix does not touch stay as released: 433
+cells added, 323 removed, none moved, and 1,178 nets with new wires (422
+of release 2.1, 433 added, 323 removed), with every other net's wires and
+vias held to release 2.1's by sign-off's ``[frozen]``. The deciding run is
+run h2, ``make signoff`` from start to end at commit 7511cf6 (section 8).
+On the way, run g1 (section 5) routed every net again and signed off; run
+g2 (section 6) held the other wires as special shapes and failed
+sign-off's routing and DRC checks on corner spacing; run h1 (section 7)
+held them as routing obstructions, and its patched closure passed.
 
 2. Every shape against the bound
 ================================
@@ -222,7 +224,10 @@ database, section 6.4). ``reports/1_patch.nets.txt`` and ``reports/1_patch.relea
 name every net that the ECO routes, the latter with its reason. Run g2's
 full sign-off of this step then failed on corner spacing between new and
 held wires, which neither the scratch router nor the checks above judged
-(section 6).
+(section 6). With the held wires as routing obstructions and the router's
+checker run on the spliced database (sections 6.4, 6.5 and 7), it passed,
+and it is now the default (``make feco``, into ``build/feco``; run g1's
+form is ``FECO_ROUTE=all``, into ``build/feco_all``).
 
 5. Run g1
 =========
@@ -391,9 +396,9 @@ committed from the clone (a9f1142), since the leakage ECO configurations
 hold the committed views to the rebuilt ones, and at that commit ``make
 signoff SIGNOFF_ARGS=--record`` started. Its closure pair failed, and the
 run was ended before the leakage ECO pair and the own checks finished.
-That step is now ``FECO_ROUTE=held``, into ``build/feco_held``; the
-default, ``FECO_ROUTE=all``, is run g1's, and release 2.2 stays commit
-01dec46. The views committed at a9f1142 were put back to run g1's.
+That step then became ``FECO_ROUTE=held``, into ``build/feco_held``, with
+run g1's ``FECO_ROUTE=all`` the default again, and the views committed at
+a9f1142 were put back to run g1's, until run h1 (section 7).
 
 6.1 Release 2.1's database
 --------------------------
@@ -604,7 +609,7 @@ byte-equal to release 2.1's.
 | routing              | PASS, 6 of 6: 0 violations, 0 opens, 0 shorts        |
 +----------------------+------------------------------------------------------+
 | drc                  | PASS, 3 of 3 (the deck on 50 of 247 windows); a      |
-|                      | second draw (``--seed 2``): DRC2_RESULT              |
+|                      | second draw of 50 windows (``--seed 2``): PASS       |
 +----------------------+------------------------------------------------------+
 | frozen               | PASS, 8 of 8: 433 cells added, 323 removed, 13       |
 |                      | resized, 0 moved, ``nets_rerouted`` 1,178            |
@@ -619,11 +624,137 @@ The leakage ECOs on it (``make eco eco-900``) ended at +1.3 ps (800 MHz)
 and +1.0 ps (900 MHz) of setup at SS by their own timing, hold +7.3 ps at
 FF, RVT 83.7% and 82.1%, SLVT 0.5% and 0.8%, and leakage 1.394 and
 1.410 mW at SS, 1.069 and 1.071 mW at TT. The views of both bins were
-written from them and committed (RUN_H1_VIEWS_COMMIT).
+written from them and committed at 7511cf6 (check-liberty: 7,644 figures
+within 2.0 ps in each bin), with the ``[frozen]`` table below.
 
-8. What failed on the way
+7.3 Wires held in sign-off
+--------------------------
+
+Sign-off's ``[frozen]`` can hold the wires and vias of named layers
+(``layers``). ``eco/functional/frozen.py`` now lists M1 to M7 and V1 to V6
+and excepts the nets that ``compare.py`` finds with new wires, each of
+which must be in ``reports/1_patch.nets.txt`` or
+``reports/1_patch.released.txt`` (the script stops otherwise; fault
+``check-fault-frozen``), and the nets that the ECO added or removed. A
+first run with the layers and no nets excepted failed on 1,178 nets
+(M2), the same count as ``nets_rerouted``; with them excepted the check
+passed 21 of 21 items, every layer at 0 changes. So sign-off itself
+shows that no net but those 1,178 changed a wire or via.
+
+8. Run h2: ``make signoff`` at 7511cf6
+======================================
+
+Run h2 is ``make signoff SIGNOFF_ARGS=--record``, one command with an
+empty ``HOME``, in run g2's clone after it moved to commit 7511cf6, which
+makes the held routing the default, adds the wires to ``[frozen]`` and
+commits run h1's views. No input of a flow stage changed since run g2
+rebuilt release 2.1's database there (section 6.1), so the flow's stages
+were not run again; every later step was, since ``functional.mk``, an
+input of each ECO step, had changed.
+
+8.1 The ECO again
+-----------------
+
+The route, splice and check took the same course as in run h1: 30 new
+markers of the checker after the first attempt, 2 of them with held nets,
+and 36 after the second, none with a held net (14 and 14 min).
+``1_patch.odb``, ``2_timing.odb``, ``final.odb``, ``final.def`` and
+``final.v`` are byte-equal to run h1's (SHA-256), and ``compare.py`` gives
+the same changes. ``final.spef`` and ``final.gds`` differ from run h1's:
+the SPEF carries the time of its writing in its ``*DATE`` line, and
+KLayout writes dates into the GDS. Since the SPEF is an input of the
+leakage ECO steps, they and the views ran again, one bin after the
+other. The rebuilt Liberty views and LEF of both bins are byte-equal to
+those committed from run h1.
+
++------------------------------------------+---------------+----------+
+| Part of ``make signoff``                 | Ended         | Minutes  |
++==========================================+===============+==========+
+| functional ECO (``make feco``)           | 02:50         | 40       |
++------------------------------------------+---------------+----------+
+| leakage ECOs, 800 then 900 MHz           | 03:18         | 28       |
++------------------------------------------+---------------+----------+
+| views, 800 then 900 MHz                  | 03:48         | 30       |
++------------------------------------------+---------------+----------+
+| sign-off, closure pair                   | 04:07         | 18       |
++------------------------------------------+---------------+----------+
+| sign-off, leakage ECO pair               | 04:25         | 18       |
++------------------------------------------+---------------+----------+
+| own checks on both bins                  | 04:36         | 11       |
++------------------------------------------+---------------+----------+
+
+The command ended with exit 0 after 146 min
+(``runs/release_2_2/h2/make_log.txt``).
+
+8.2 Sign-off
+------------
+
+All four configurations reached SIGNOFF PASS
+(``runs/release_2_2/h2/verdicts.txt``; worst paths of each configuration
+and mode in ``runs/release_2_2/h2/worst_paths.txt``):
+
++-----------------------+---------+-----------+----------+------------------+
+| Configuration         | Verdict | Setup, SS | Hold, FF | Leakage SS / TT  |
++=======================+=========+===========+==========+==================+
+| aoraki_lu (closure,   | PASS    | +169.1 ps | +7.3 ps  |                  |
+| 800 MHz)              |         |           |          |                  |
++-----------------------+---------+-----------+----------+------------------+
+| aoraki_lu_900         | PASS    | +30.1 ps  | +7.3 ps  |                  |
++-----------------------+---------+-----------+----------+------------------+
+| aoraki_lu_eco         | PASS    | +1.3 ps   | +7.3 ps  | 1.394 / 1.069 mW |
++-----------------------+---------+-----------+----------+------------------+
+| aoraki_lu_eco_900     | PASS    | +1.0 ps   | +7.3 ps  | 1.410 / 1.071 mW |
++-----------------------+---------+-----------+----------+------------------+
+
+Hold is least at FF in both modes and above the 6 ps goal in all four.
+The closure configurations passed 29 checks each, routing (0 violations)
+and drc among them, and ``[frozen]`` with 21 of 21 items: 433 cells
+added, 323 removed, 13 resized, 0 moved, ``nets_rerouted`` 1,178, and
+every wire and via on M1 to M7 and V1 to V6 as release 2.1's but on the
+excepted nets. The leakage ECO configurations passed 30 checks each,
+``[[rebuilt]]`` among them. The equivalence check against
+``build/feco/1_synth.v`` and the rtl check against ``rtl/`` passed. The
+default mutants draw catches 28 of 30 and 18 of 20 in control logic, and
+the bench's 256 x 16 panel takes 11,137 cycles. Against run g1, setup at
+SS at the closure is 7.3 ps lower (+30.1 against +37.4 ps at 1,111 ps;
+the worst paths of the two runs were not compared), and the leakage
+after the leakage ECOs is the same to the digits shown (1.394 and 1.410
+mW at SS). The full
+set of figures by mode and corner is below; power, leakage and drop
+include the RAMs, whose views are typical only, so those figures are
+estimates.
+
+.. include:: ../doc/generated/bin_figures_2_2.rst
+
+8.3 Own checks
+--------------
+
+``make own-checks`` ran inside ``make signoff`` on both bins and passed:
+floorplan and pins, scan shift, four-state reset, constant registers,
+the Vt mix, the clock check at SS, TT and FF with each bin's own SPEF
+(latest clock 278.0 ps and skew 38.4 ps at SS, against 300 and 40;
+``runs/release_2_2/h2/clock_check.txt``), and the final netlists of the
+closure and both bins in lockstep with the RTL over every case, 102 of
+102 each, with the shapes that release 2.1 missed
+(``bound_misses_2_1``) among them. ``make check-own-faults`` ran after
+it in the same clone and stopped at ``check-fault-splice`` (section 9);
+with that fault's patch written again, every bad input was caught, 30
+faults, the new ``check-fault-frozen`` among them.
+
+9. What failed on the way
 =========================
 
+* ``make check-own-faults`` after run h2 stopped at ``check-fault-splice``:
+  ``1 out of 1 hunk FAILED``. Its patch (``tests/faults/splice_drop.patch``)
+  was written against ``splice.py`` before the copy of non-default rules
+  changed the loop that it edits, so it no longer applied, and the fault
+  had not run since. The patch now edits the present loop; the fault is
+  caught (``splice: the copy of net column\[0\] differs from its scratch
+  wire``), and so is every other.
+* The first trial of the wire-holding ``[frozen]`` (section 7.3) named
+  ``via`` as a layer, as the help's example does for another kit;
+  sign-off answered ``error layer/via: the layers are V0, M1, V1, ...``.
+  The table now names V1 to V6.
 * Trial t1 ran the patch step on run f2's closure with six threads while
   run g1's flow routed. Its router passed its first iteration (2,921
   violations) without DRT-1231 and was ended in its second, to keep the

@@ -12,34 +12,33 @@ valid/ready streams. One layout serves two speed bins, 800 MHz and 900 MHz.
 It is closed at 1,111 ps, and a leakage ECO for each bin then trades the
 slack of its own period for higher-Vt cells.
 
-Release 2.2 (commit 01dec46, run g1) corrects the sequencer so that every
+Release 2.2 (commit 7511cf6, run h2) corrects the sequencer so that every
 panel shape meets the interface's cycle bound N(h, w), which releases 1.0
 to 2.1 missed at fifteen two-column shapes. The correction is carried into
 release 2.1's layout as a functional ECO: 433 cells added, 323 removed and
-none of release 2.1's cells moved, with the clock tree kept. The router
-could not reroute the changed nets alone (DRT-1231 at untouched pins), so
-every net was routed again from its stored guides, and release 2.1's
-wiring is not kept. In a clean clone, run g1 rebuilt release 2.1's
-database byte-equal to run f2's, applied the ECO, and all four sign-off
-configurations reached SIGNOFF PASS, hold goal and `[frozen]` included.
-A second form of the ECO, which routes only the changed nets and 321
-named ones with every other wire held (`make feco FECO_ROUTE=held`, run
-g2), meets the router without DRT-1231 but failed sign-off's routing and
-DRC checks on corner spacing between new and held wires, so it is not
-released. Release 2.1 (commit c9a71f1, run f2), release 2.0 (commit
+none of release 2.1's cells moved, with the clock tree kept. Only the
+nets whose pins changed and 322 named nets of release 2.1 are routed
+again, in a scratch session where every other wire is a routing
+obstruction, and their wires are copied back; sign-off's `[frozen]` holds
+every other net's wires and vias, layer by layer, to release 2.1's. In
+one `make signoff` in a clone whose flow had rebuilt release 2.1's
+database byte-equal to run f2's, run h2 applied the ECO, and all four
+sign-off configurations reached SIGNOFF PASS, hold goal and `[frozen]`
+included. Release 2.1 (commit c9a71f1, run f2), release 2.0 (commit
 f9615af, run d1) and release 1.0 (800 MHz only, run c4, commit d309bd8)
-stay buildable from their commits.
+stay buildable from their commits, and so does run g1's form of the ECO,
+which routes every net again (`make feco FECO_ROUTE=all`).
 
-![Run g1's final database, by unit, with the functional ECO's cells in black: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_2/final_layout.png)
+![Run h1's final database (rebuilt by run h2), by unit, with the functional ECO's cells in black: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_2/h1/final_layout.png)
 
 ## Targets and results
 
-The table below compares each bin of release 2.2 (run g1,
+The table below compares each bin of release 2.2 (run h2,
 `runs/release_2_2.rst`) with release 2.1 (run f2, `runs/release_2_1.rst`).
 Both bins of a release share one layout, so their closure figures differ
 only in the period. Figures with a RAM in them rest on the RAMs'
-typical-only views and are estimates. `doc/generated/bin_figures.rst`
-still holds release 2.1's full set by mode and corner.
+typical-only views and are estimates. `doc/generated/bin_figures_2_2.rst`
+holds the full set by mode and corner, release 2.2 (run h2) beside 2.1.
 
 | Target | Limit | 2.2, 800 MHz | 2.2, 900 MHz | 2.1, 800 MHz | 2.1, 900 MHz |
 |---|---|---|---|---|---|
@@ -53,11 +52,11 @@ still holds release 2.1's full set by mode and corner.
 | mutants caught, all / control (default draw) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | same | 29 of 30 / 18 of 20 | same |
 | mutants by draw | each 26 of 30 / 14 of 20 | seeds 20 to 29: 8 pass; 20 and 27 fail with 25 of 30 | same | seeds 11 to 16 all pass | same |
 | line / branch coverage | 90% / 90% | 99.6% / 99.5% | same | 99.6% / 99.5% | same |
-| setup at SS, func, closure / ECO | 0 ps | +176.4 / +1.1 ps | +37.4 / +1.2 ps | +175.7 / +1.3 ps | +36.7 / +1.0 ps |
-| hold, every corner and mode, closure / ECO | 0 ps | +7.0 / +7.0 ps (FF) | +7.0 / +7.0 ps (FF) | +6.8 / +6.8 ps (FF) | +6.8 / +6.8 ps (FF) |
+| setup at SS, func, closure / ECO | 0 ps | +169.1 / +1.3 ps | +30.1 / +1.0 ps | +175.7 / +1.3 ps | +36.7 / +1.0 ps |
+| hold, every corner and mode, closure / ECO | 0 ps | +7.3 / +7.3 ps (FF) | +7.3 / +7.3 ps (FF) | +6.8 / +6.8 ps (FF) | +6.8 / +6.8 ps (FF) |
 | hold allowance (goal `hold_slack_ns`) | at least 6 ps | met | met | met | met |
 | functional ECO: cells added / removed / moved | only the fix's cells | 433 / 323 / 0 (13 Vt swaps) | same | | |
-| functional ECO: nets rerouted | only those it names | every net (31,195 with new wires as sign-off counts) | same | | |
+| functional ECO: nets rerouted | only those it names | 1,178 as sign-off counts (422 nets of release 2.1 with new wires, 433 added, 323 removed), each named by the ECO; every other net's wires and vias held by `[frozen]` | same | | |
 | equiv / rtl check | proved | pass / pass | pass / pass | pass / pass | pass / pass |
 | router markers at sign-off | 0 | 0 | 0 | 0 | 0 |
 | outline and pins | 1.0's die and pins | 180.576 x 129.060 um; 284 of 284 pins | same | same | same |
@@ -87,7 +86,7 @@ named by their commit.
 | 1.0     | d309bd8 | 800 MHz (1,250 ps) | SIGNOFF OPEN for the closure and the leakage ECO (rtl open as a 'tool:' row) | c4 (`runs/release.rst`) |
 | 2.0     | f9615af | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations | d1 (`runs/release_2_0.rst`) |
 | 2.1     | c9a71f1 | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal included | f2 (`runs/release_2_1.rst`) |
-| 2.2     | 01dec46 | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal and `[frozen]` included | g1 (`runs/release_2_2.rst`) |
+| 2.2     | 7511cf6 | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal and `[frozen]` (wires included) included | h2 (`runs/release_2_2.rst`) |
 
 ## Use
 
@@ -113,15 +112,18 @@ Other targets:
   functional ECO of release 2.2, the leakage ECO and the views of each
   bin, then `signoff run` on the four configurations (both bins, on the
   patched closure and on each bin's ECO database) two at a time, then the
-  own checks on both bins. It fails if any part fails, and takes about
-  four hours (run g1 is the first) on 15 cores. `SIGNOFF_ARGS=--record` renews
+  own checks on both bins. It fails if any part fails. On 15 cores the
+  flow takes 69 to 87 min (runs g1 and g2) and the rest 146 min (run
+  h2), so about four hours from an empty build folder. `SIGNOFF_ARGS=--record` renews
   `runs/signoff.csv`;
 - `make feco`: the functional ECO alone (`eco/functional/`), into
   `build/feco`, with the changes against release 2.1 in
-  `build/feco/reports/changes.txt`; `make feco FECO_ROUTE=held`: the form
-  that routes only the changed and named nets with every other wire held,
-  into `build/feco_held` (not signed off); `make feco-frozen` writes
-  `signoff/feco_frozen.toml` from them; `make feco-paths`: the worst
+  `build/feco/reports/changes.txt` and the nets that it routes, with
+  their reasons, in `reports/1_patch.nets.txt` and
+  `reports/1_patch.released.txt`; `make feco FECO_ROUTE=all`: run g1's
+  form, which routes every net again, into `build/feco_all`; `make
+  feco-frozen` writes `signoff/feco_frozen.toml` from the held form's
+  changes and lists; `make feco-paths`: the worst
   setup and hold paths through the patch's cells;
 - `make every-shape`: every legal panel shape once without stalls against
   N(h, w) and the 12,000-cycle limit (about a minute); `make
@@ -164,13 +166,14 @@ only).
 - `doc/interface.rst`: ports, packets, status and reset as seen outside
 - `doc/integration.rst`: notes for the compute tile, with the pin table
 - `doc/design_review.rst`: review findings and what covers each
-- `doc/generated/bin_figures.rst`: sign-off figures of both bins by mode
-  and corner, release 2.2 against release 2.1 (`scripts/bin_figures.py`)
+- `doc/generated/bin_figures_2_2.rst`: sign-off figures of both bins by
+  mode and corner, release 2.2 against release 2.1; `bin_figures.rst`:
+  release 2.1 against 2.0 (both by `scripts/bin_figures.py`)
 - `runs/`: the run table (`runs.csv`), the sign-off figures
   (`signoff.csv`; release 1.0's in `release/signoff_1_0.csv`), and a
   record of each deciding run: `release_2_2.rst` with `runs/release_2_2/`
-  (run g1, release 2.2: the functional ECO; run g2's held routing in
-  `g2/`), `every_shape.rst` with
+  (release 2.2, the functional ECO: runs g1, g2, h1 and h2 in folders of
+  their own), `every_shape.rst` with
   `runs/every_shape/` (every shape against the cycle bound, releases 2.1
   and 2.2), `worst_data.rst` (the data sweep of the tightest shapes),
   `release_2_1.rst` with `runs/release_2_1/` (runs f1 and f2, release 2.1),
@@ -187,7 +190,7 @@ Closed: the specification, the reference model and its cases, the full
 RTL at four lanes, the testbench with its mutants and coverage (in CI), the
 constraints of both modes and both bins, release 1.0 (commit d309bd8),
 release 2.0 (commit f9615af, run d1), release 2.1 (commit c9a71f1, run f2)
-and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
+and release 2.2 (commit 7511cf6, run h2). The earlier steps are recorded in
 `runs/release.rst`, `runs/trial_1111.rst`, `runs/release_2_0.rst` and
 `runs/release_2_1.rst`. Release 2.2 closes these items:
 
@@ -204,10 +207,19 @@ and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
   turnaround at 14 cycles. Results stay bit-exact to the model, and the
   specification's RTL-freeze section records the change;
 - the functional ECO (`make feco`): 433 cells added, 323 swept, no cell of
-  release 2.1 moved, 13 Vt swaps for hold, every net routed again with 0
-  markers; setup at SS +37.4 ps at 1,111 ps and hold +7.0 ps at FF in
-  sign-off. Both bins' leakage ECOs ran again on the patched closure (RVT
-  83.7% and 82.1%), and all four configurations sign off. The three final
+  release 2.1 moved, 13 Vt swaps for hold. The 542 nets whose pins changed
+  and 322 nets of release 2.1 (320 with an M2 wire over a new cell's pin,
+  2 named by the router's checker) are routed in a scratch session where
+  every other wire is a routing obstruction, and copied back; 422 nets of
+  release 2.1 got new wires, against 32,914 when every net was routed
+  again (run g1). DRT-1231 did not occur, and its cause (a rerun of the
+  router rips up and cannot re-enter nets that came in routed) no longer
+  arises, since no net enters that router routed. Setup at SS +30.1 ps at
+  1,111 ps and hold +7.3 ps at FF in sign-off. `[frozen]` holds every
+  other net's wires and vias to release 2.1's (M1 to M7, V1 to V6) and
+  passes, with `nets_rerouted` 1,178. Both bins' leakage ECOs ran again on
+  the patched closure (RVT 83.7% and 82.1%), and all four configurations
+  sign off. The three final
   netlists run in lockstep with the RTL over every case, the shapes that
   release 2.1 missed included;
 - the bench on new draws: seed 19's survivors each have an answer (two
@@ -224,20 +236,25 @@ and release 2.2 (commit 01dec46, run g1). The earlier steps are recorded in
 - the own clock check: it had read release 2.1's SPEF with each bin's
   patched database, which left drivers unannotated and its report
   unparsed. It now reads the bin's own SPEF and passes on both bins of run
-  g1 at SS, TT and FF (`runs/release_2_2/clock_check.txt`: latest clock
-  275.6 ps and skew 36.6 ps at SS, against 300 and 40);
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on fb0aadf in
-  17 min 20 s, beside a routing trial.
+  h2 at SS, TT and FF (`runs/release_2_2/h2/clock_check.txt`: latest clock
+  278.0 ps and skew 38.4 ps at SS, against 300 and 40);
+- `make signoff` as one command (run h2): the ECO, the leakage ECOs, the
+  views, the four sign-offs and the own checks of both bins, exit 0 in
+  146 min (but see the first open item). `make check-own-faults` after it
+  caught every bad input, once the splice fault's patch, which no longer
+  applied to `splice.py`, was written again;
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on 7511cf6 in
+  16 min 12 s, beside run h2.
 
 Open:
 
-- release 2.2's sign-off ran as the steps of `make signoff`, made one by
-  one in the clean clone (flow, ECO, leakage ECOs and views, then the four
-  `signoff run`s by hand, the closure pair before the views were
-  committed), not as one `make signoff` from start to end. In run g2's
-  clone `make signoff` did run as one command, after the flow, the held
-  ECO, the leakage ECOs and the views had been made and the views
-  committed, and failed in the closure pair as above;
+- release 2.2's `make signoff` (run h2) ran as one command in a clone
+  whose flow stages were already up to date: run g2 had rebuilt release
+  2.1's database there by make, byte-equal to run f2's, and no input of a
+  flow stage changed since. Run h2 therefore made the ECO, the leakage
+  ECOs, the views, the four sign-offs and the own checks, but not the
+  flow. A single `make signoff` from an empty build folder (about four
+  hours) has not run at release 2.2's commit;
 - mutants on the ten new draws: seeds 20 and 27 fail the all bar with 25 of
   30 (83%), the other eight pass, and every draw passes the control bar
   (`runs/release_2_2/mutant_draws.txt`). Seed 27's control survivor 92
@@ -252,31 +269,25 @@ Open:
 - the cycle bound is shown by simulation, not proved: one panel a shape
   for every shape, and 292,860 panels for the 277 tightest shapes of two
   and three columns;
-- DRT-1231 and the wiring: a rerun of the router on the routed database
-  stops at untouched pins when a repair pass rips up a net that entered
-  the run already routed; this rests on the runs, not on the router's
-  code. The released ECO therefore routes every net again from its stored
-  guides, so the wiring of nets that the fix does not touch is not kept,
-  against the requirement (`runs/release_2_2.rst`, section 4.3). The held
-  form (`FECO_ROUTE=held`, section 4.4) routes the 542 changed nets and
-  321 nets whose M2 wire crossed a new cell's pin in a scratch session
-  where every other wire is a fixed special shape, and copies their
-  wires back (read back equal): no DRT-1231 in seven sessions, 0 router
-  markers, 420 nets of release 2.1 with new wires against 32,914, and
-  timing, `[frozen]`, equiv, rtl and the bench pass in sign-off. But the
-  scratch router does not judge corner spacing against the held shapes,
-  and sign-off's routing check fails on 181 corner-spacing violations
-  (DRC: 68 of M2.S.6 and M3.S.6) between new and held wires (run g2,
-  section 6). Releasing the held nets that the router's checker names and
-  routing again does not converge (trial t6: 182, then 230 such
-  violations), so the held form's make step now fails on them. With the
-  held wires as routing obstructions instead (trial t7, a copy of
-  `route.tcl` outside the repository), the router's checker finds 2 new
-  markers with held nets instead of 182, and the router 2 of its own;
-  that form is not in the make step yet (section 6.5);
+- DRT-1231: a rerun of the router on a routed database stops at
+  untouched pins when a repair pass rips up a net that entered the run
+  already routed; this rests on the runs, not on the router's code. The
+  held routing avoids it, since no net enters its router routed (no
+  DRT-1231 in fourteen scratch sessions), but it was not traced in the
+  router;
+- the held routing's scratch session needs about 33 GB (trial t7: 32.8
+  GB peak), so it must not run beside another detailed route on this
+  machine. The router's checker leaves 36 new markers of one net each
+  against release 2.1's closure, which sign-off's routing check does not
+  count (it leaves out the checker's false markers at its tiles' edges);
+  the step does not judge them;
+- the final stage's SPEF carries a `*DATE` line, so a rebuilt SPEF never
+  equals the one before and the leakage ECOs and views run again after
+  every make of the final stage (run h2: 25 min), though their inputs are
+  otherwise equal;
 - the ECO's timing step, should it need new cells after its Vt swaps,
   routes in place on the patched database, where DRT-1231 can stop it;
-  neither run g1 nor run g2 needed it;
+  none of runs g1, g2, h1 and h2 needed it;
 - a make judges every step's output under its lock, but a tool outside
   make that reads a database while a step writes it can still see a
   partial file;
