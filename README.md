@@ -33,7 +33,7 @@ which routes every net again (`make feco FECO_ROUTE=all`).
 
 ## Targets and results
 
-The table below compares each bin of release 2.2 (run h2,
+The table below compares each bin of release 2.2 (run h2 at commit 7511cf6,
 `runs/release_2_2.rst`) with release 2.1 (run f2, `runs/release_2_1.rst`).
 Both bins of a release share one layout, so their closure figures differ
 only in the period. Figures with a RAM in them rest on the RAMs'
@@ -244,7 +244,7 @@ and release 2.2 (commit 7511cf6, run h2). The earlier steps are recorded in
   caught every bad input, once the splice fault's patch, which no longer
   applied to `splice.py`, was written again;
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on 7511cf6 in
-  16 min 12 s, beside run h2.
+  16 min 12 s, beside run h2, and on cc75312 in 19 min 42 s.
 
 Open:
 
