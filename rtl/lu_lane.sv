@@ -1239,8 +1239,11 @@ module lu_lane #(
     assign upper_wins = store_candidate[1] && (!store_candidate[0] ||
                         ({store_value[1][30:0], ~upper_row} > {store_value[0][30:0], ~lower_row}));
 
+    // A panel start clears the pair, as the scan and the column's done
+    // state are cleared in that cycle: a candidate or last beat held in the
+    // load registers then belongs to the panel before, even a dropped one.
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (reset || panel_start) begin
         pair_valid <= 1'b0;
         pair_last  <= 1'b0;
       end else begin
