@@ -18,9 +18,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
 # Test
-# Shift mode: scan_en is held high, so every scan flop takes its chain
-# input and every clock gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held at a constant: it is an input with the port budget of
+# the reset and test group below, so its paths through the scan_en tree to
+# the SE pin of every scan flop and the test enable of every clock gate are
+# timed at the scan clock, setup and hold. With scan_en free, both inputs of
+# each scan flop (chain and functional) are timed at 10 ns.
 
 # Port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
