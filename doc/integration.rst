@@ -111,10 +111,11 @@ The engine has no asynchronous reset: no ASAP7 scan flip-flop has one.
   samples it high again is E0. ``in_ready``, ``out_valid``, ``out_last``
   and the three status outputs are low after R0. A transfer that completes
   at R0 is dropped together with its packet.
-* The handshake registers take ``rst_n`` directly; the rest of the engine
-  takes a copy retimed through two registers, so the units are held in
-  reset from the third edge that samples it low to the second edge that
-  samples it high (``doc/specification.rst``, section 6.3).
+* The handshake registers, ``out_last`` and the three status registers
+  take ``rst_n`` directly. The rest of the engine takes a copy retimed
+  through two registers, so the units are held in reset from the third
+  edge that samples it low to the second edge that samples it high
+  (``doc/specification.rst``, section 6.3).
 * ``in_ready`` rises at E2, so the first input transfer after reset can
   complete at E3. A beat held valid through reset is taken once, at E3 or
   later, and is parsed as a header.
@@ -205,10 +206,10 @@ run are in section 9.3.
 7. Hand-off views
 =================
 
-``make views`` writes the views of the routed block into ``build/views``
-from the final database and its SPEF (``build/flow/final.odb``,
-``final.spef``), each kind in an OpenROAD session of its own
-(``flow/views.tcl``):
+The views of the routed block are written from each bin's leakage ECO
+database and its SPEF, each kind in an OpenROAD session of its own
+(``flow/views.tcl``). ``make views`` writes those of the 800 MHz bin into
+``build/views`` from ``build/eco/final.odb`` and ``build/eco/final.spef``:
 
 +-----------------------------+-------------------------------------------------------------+
 | File                        | Content and how it is made                                  |
@@ -220,8 +221,9 @@ from the final database and its SPEF (``build/flow/final.odb``,
 |                             | of each layer from M1 to M9 over the whole block            |
 |                             | (``write_abstract_lef -bloat_occupied_layers``)             |
 +-----------------------------+-------------------------------------------------------------+
-| ``aoraki_lu.v``             | the final netlist without fill and tap cells, equal to      |
-|                             | ``build/flow/final.v``                                      |
+| ``aoraki_lu.v``             | the netlist without fill and tap cells, equal to the ECO    |
+|                             | database's netlist (``build/eco/final.v``,                  |
+|                             | ``build/eco_900/final.v``)                                  |
 +-----------------------------+-------------------------------------------------------------+
 | ``aoraki_lu.spef``          | parasitics of the routed block, for every corner            |
 +-----------------------------+-------------------------------------------------------------+

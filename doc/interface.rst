@@ -124,9 +124,11 @@ The trailer beats are defined in the following table.
 | trailer 0 | 8j+7:8j      | physical row that holds logical row j after column j's |
 |           |              | pivot step, for j < width; zero for j >= width         |
 +-----------+--------------+--------------------------------------------------------+
-| trailer 1 | 15:0         | bit j: column j had a zero pivot                       |
+| trailer 1 | 15:0         | bit j: column j had a zero pivot, for j < width; zero  |
+|           |              | for j >= width                                         |
 +-----------+--------------+--------------------------------------------------------+
-| trailer 1 | 31:16        | bit 16+j: column j's pivot was an infinity or a NaN    |
+| trailer 1 | 31:16        | bit 16+j: column j's pivot was an infinity or a NaN,   |
+|           |              | for j < width; zero for j >= width                     |
 +-----------+--------------+--------------------------------------------------------+
 | trailer 1 | 127:32       | zero                                                   |
 +-----------+--------------+--------------------------------------------------------+
@@ -175,7 +177,8 @@ two cycles after that edge. While a panel packet is being loaded,
 bounds the total. Configuration packets
 wait in the same way, so a configuration sent straight after a panel applies
 to the next panel only. While no panel is held, ``in_ready`` may also be low
-for at most two cycles after the last beat of any packet.
+for at most two cycles after the last beat of any packet. Otherwise
+``in_ready`` is high.
 
 4.2 Output stream
 -----------------
@@ -216,7 +219,8 @@ value in functional mode.
 
 A 256 x 16 panel takes at most 12,000 cycles from the edge that accepts its
 header to the edge that accepts its second trailer beat, when neither stream
-stalls.
+stalls. A stall is a cycle in which ``in_valid`` is low between the header
+and the last data beat, or ``out_ready`` is low while ``out_valid`` is high.
 
 Over the same interval and with no stall, a panel of height h and width w
 takes at most N(h, w) cycles, given below with b = ceil(h/4). The schedule
@@ -235,6 +239,9 @@ S = 11,160 and N = 11,404.2.
    s       = max(b, min(b + 12, 17))
    S(h, w) = 4 + 3wb + 14w + (w - 1)(b + 12) + s (w - 1)(w - 2) / 2
    N(h, w) = 1.02 S(h, w) + 21
+
+The bounds hold at four lanes. At two lanes a panel takes at most
+2N(h, w) - 4 - 2wb cycles.
 
 5. Reset
 ========

@@ -139,13 +139,14 @@ below; the run record of the first synthesis has the figures.
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The estimates above came before the first synthesis. The lane count stays
-at four: at two lanes the throughput goal fails (19,829 cycles per panel
-against 12,000). The plan is therefore corrected to the four-lane synthesis
-of the RTL (``make synth``, which keeps every RTL flip-flop, report
-``build/flow/reports/1_synth.cells.rpt``), now that of commit b0eb344 with
-the changes of section 4 for 1,111 ps. The layout adds cells that no unit
-owns. They are planned and counted apart, since they follow from the clock
-tree, the hold margins of the RAMs and the repair, not from the function.
+at four: at two lanes the throughput goal fails (a 256 x 16 panel takes
+over 19,500 cycles against 12,000, section 3.5). The plan is therefore
+corrected to the four-lane synthesis of the RTL (``make synth``, which
+keeps every RTL flip-flop, report ``build/flow/reports/1_synth.cells.rpt``),
+now that of commit b0eb344 with the changes of section 4 for 1,111 ps.
+The layout adds cells that no unit owns. They are planned and counted
+apart, since they follow from the clock tree, the hold margins of the RAMs
+and the repair, not from the function.
 The figures of release 1.0 (commit 0ddb51e's RTL, run c4) are given beside
 them.
 
@@ -316,15 +317,23 @@ trailer beat accepted.
 +-----------------------------------------------+--------+
 
 The remainder is spent at pass boundaries, where a pass waits for the
-multiplier or for the panel port, and in pipeline latencies. In RTL
-simulation a 256 x 16 panel takes from 10,994 cycles (diagonally dominant)
-to 11,139 cycles (every pivot in bank 0), and the workload's worst panel
-11,138 cycles. If the figure came within 2% of the limit, the reserve would
-be to unload each column as soon as its scale pass is written, because
-output rows are physical and never move again.
+multiplier or for the panel port, and in pipeline latencies. Counted as in
+section 4.4 of the interface document, a 256 x 16 panel takes 10,993 to
+11,138 cycles in RTL simulation (``tb/run_case.sh special``). The low end is
+the diagonally dominant panel of case ``special``, which exchanges no row,
+and the high end is its panel with every pivot in row bank 0. Every other
+256 x 16 panel of the bench runs without stalls lies between the two. If the
+figure came within 2% of the limit, the reserve would be to unload each
+column as soon as its scale pass is written, because output rows are
+physical and never move again.
 
 At two lanes each lane serves two banks on alternate cycles, and a 256 x 16
-panel takes 19,829 cycles in RTL simulation.
+panel takes 19,533 to 19,841 cycles, with the same two panels of case
+``special`` at the ends and every other 256 x 16 panel of the bench runs
+between them. These figures come from a build with ``LANES = 2`` in
+``rtl/aoraki_lu.sv`` and each panel run as a case of its own, because every
+256 x 16 panel at two lanes fails both cycle bounds of the bench, which
+stops a run after four errors.
 
 4. Timing
 =========
@@ -560,9 +569,10 @@ taken as at least 80% of flip-flops.
 ---------
 
 Every reset is synchronous, because no ASAP7 scan flop has an asynchronous
-reset. The handshake registers of both streams take ``rst_n`` directly, so
-``in_ready`` and ``out_valid`` fall at the first edge that samples it low.
-The rest of the engine takes a copy retimed through two registers, because
+reset. The handshake registers, ``out_last`` and the three status registers
+take ``rst_n`` directly, so ``in_ready``, ``out_valid``, ``out_last`` and
+the status outputs are low after the first edge that samples it low. The
+rest of the engine takes a copy retimed through two registers, because
 the input budget leaves too little time to fan ``rst_n`` out to every
 register in one cycle. The units are therefore held in reset from the third
 edge that samples ``rst_n`` low until the second edge that samples it high,

@@ -46,7 +46,7 @@ holds the full set by mode and corner, release 2.2 (run h2) beside 2.1.
 | sign-off, closure / leakage ECO | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
 | panel shapes within N(h, w), no stall | all 3,976 | 3,976 | same | 3,961 (15 two-column shapes miss) | same |
 | least margin to N(h, w) | at least 0 | 0.58 cycles (17 to 20 x 2) | same | -1.42 cycles (18 x 2) | same |
-| 256 x 16 panel, load to trailer | 12,000 cycles | 11,137 | same | 11,138 | same |
+| 256 x 16 panel, load to trailer | 12,000 cycles | 10,993 to 11,138 | same | 11,138 | same |
 | column turnaround | 24 cycles | 14 | 14 | 14 | 14 |
 | bench runs, bit-exact to the model | all pass | 12 of 12; three final netlists in lockstep with the RTL | same | 12 of 12; lockstep with the RTL | same |
 | mutants caught, all / control (default draw) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | same | 29 of 30 / 18 of 20 | same |
@@ -198,9 +198,10 @@ and release 2.2 (commit 7511cf6, run h2). The earlier steps are recorded in
   legal shapes once without stalls. Release 2.1's RTL misses N(h, w) at
   15 two-column shapes, by up to 1.42 cycles (18 x 2 at 103 cycles against
   101.58). Release 2.2 meets it at every shape, with a least margin of 0.58
-  cycles at 17 to 20 x 2, and the 256 x 16 panel takes 11,114 cycles. The
-  data sweep of the 277 tightest shapes (292,860 panels) found no panel
-  above the bound;
+  cycles at 17 to 20 x 2, and a 256 x 16 panel takes 10,993 to 11,138
+  cycles by its data (`doc/specification.rst`, section 3.5). The data
+  sweep of the 277 tightest shapes (292,860 panels) found no panel above
+  the bound;
 - the RTL fix: the sequencer's unload read-ahead
   (`eco/functional/rtl_2_2.patch`) changes the next state of 36 registers
   and the read clock gate's enable, adds no flip-flop, and keeps the column
