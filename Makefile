@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
-.PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check ram-access-check mutant-proofs bound-width-two pin-file check-stage-hash bench early check signoff power-sources own-checks own-checks-bin picture
+.PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check ram-access-check mutant-proofs bound-width-two pin-file check-stage-hash bench early check signoff power-sources own-checks own-checks-bin picture \
+        lanes-two-drops lanes-four-drops check-fault-lane-pair
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -14,7 +15,7 @@ PYTHON  ?= python3
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
 ci: cases unit bound-checks every-shape worst-data-bound check-fault-every-shape pin-file check-stage-hash check-fault-stage-hash \
-    mutant-proofs check-fault-mutant-proofs
+    mutant-proofs check-fault-mutant-proofs lanes-two-drops lanes-four-drops check-fault-lane-pair
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
 ci-layout: ci-place
@@ -76,6 +77,58 @@ mutant-proofs:
 	@mkdir -p build/formal
 	cd tests/formal && sby -f -d $(abspath build/formal/port_reset) port_reset.sby prove
 	cd tests/formal && sby -f -d $(abspath build/formal/scale_prefetch) scale_prefetch.sby prove
+
+# ----------------------------------------------------------------------------
+# Panel drops in column 0
+# ----------------------------------------------------------------------------
+# Panels dropped at each beat of column 0, each followed on the next edge by
+# a good panel, at two lanes and at four. The drop log (tb/lu_drop_log.sv)
+# fails the run if a header is not taken on the edge after its drop.
+DROPS_RUN := tb/run_case.sh column_zero_drops --drops
+
+lanes-two-drops:
+	$(DROPS_RUN) --lanes 2 --work build/cases/column_zero_drops_2
+
+lanes-four-drops:
+	$(DROPS_RUN) --lanes 4 --work build/cases/column_zero_drops_4
+
+# rtl/lu_lane.sv before the panel start cleared the two-lane pair register,
+# from the committed change reversed and checked against that file's SHA-256
+LANE_PAIR_DIR    := build/lane_pair_clear
+LANE_PAIR_SHA256 := bff56185cef2a8e274ab11e58d4274863f294a88daabdaa3f45428d75076e516
+
+$(LANE_PAIR_DIR)/lu_lane.sv: rtl/lu_lane.sv tests/faults/lane_pair_clear.patch
+	@mkdir -p $(@D)
+	@rm -f $@.$$$$.tmp; patch -R -p1 -s -o - rtl/lu_lane.sv < tests/faults/lane_pair_clear.patch > $@.$$$$.tmp \
+	  && echo "$(LANE_PAIR_SHA256)  $@.$$$$.tmp" | sha256sum -c --quiet - \
+	  || { rm -f $@.$$$$.tmp; echo "lane_pair_clear: rtl/lu_lane.sv less the pair clear is not the file before it"; exit 1; }; \
+	  mv -f $@.$$$$.tmp $@
+
+# Without the clear the case must fail on an output beat at two lanes, after
+# a drop whose next header was taken on the next edge, and still pass at four
+check-fault-lane-pair: $(LANE_PAIR_DIR)/lu_lane.sv
+	@failed=""; \
+	$(DROPS_RUN) --lanes 2 --work $(LANE_PAIR_DIR)/lanes_2 --replace rtl/lu_lane.sv $< > $(LANE_PAIR_DIR)/lanes_2.out 2>&1; \
+	status=$$?; log=$(LANE_PAIR_DIR)/lanes_2/run.log; \
+	next_edge=$$(grep -m1 '^drop log: panel dropped' $$log | awk '/a panel header$$/ && $$13 + 0 == $$7 + 1 {print "yes"}'); \
+	if [ "$$status" = 0 ]; then \
+	  echo "fault lane-pair at 2 lanes: NOT CAUGHT, the run passed"; failed="$$failed lanes-2"; \
+	elif [ ! -s "$$log" ]; then \
+	  cat $(LANE_PAIR_DIR)/lanes_2.out; echo "fault lane-pair at 2 lanes: no run log"; failed="$$failed lanes-2"; \
+	elif [ "$$next_edge" != yes ]; then \
+	  echo "fault lane-pair at 2 lanes: the run failed, but no drop was followed by a header on the next edge"; \
+	  failed="$$failed lanes-2"; \
+	elif line=$$(grep -E -m1 '^BENCH FAIL: output beat [0-9]+ ' $$log); then \
+	  echo "fault lane-pair at 2 lanes: caught: $$line"; \
+	else \
+	  echo "fault lane-pair at 2 lanes: the run failed, but not on an output beat"; failed="$$failed lanes-2"; \
+	fi; \
+	if $(DROPS_RUN) --lanes 4 --work $(LANE_PAIR_DIR)/lanes_4 --replace rtl/lu_lane.sv $< > $(LANE_PAIR_DIR)/lanes_4.out 2>&1; then \
+	  echo "fault lane-pair at 4 lanes: passes, as the four-lane branch never had the fault"; \
+	else \
+	  cat $(LANE_PAIR_DIR)/lanes_4.out; echo "fault lane-pair at 4 lanes: the run failed"; failed="$$failed lanes-4"; \
+	fi; \
+	if [ -n "$$failed" ]; then exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Sign-off groups on the sources

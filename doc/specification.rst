@@ -707,6 +707,13 @@ models (``sim/``) assert what one RAM's pins show: no column slot read and
 written in one cycle, no panel word read again before another access of
 that RAM (one read serves four slots), and one column half in every write
 mask. They run in every bench, gate-level and mutant run.
+
+Outside the bench runs, ``make lanes-two-drops`` runs case
+``column_zero_drops`` without stalls on a build of two lanes, where a panel
+dropped at each beat of column 0 is followed on the next edge by a good
+panel, and ``make check-fault-lane-pair`` requires that run to fail on the
+lane RTL from before a panel start cleared the two-lane pair register.
+
 Every assertion that needs registers of its own is held in a checker that
 the testbench binds into the RTL, so that no flip-flop of the design exists
 for verification alone. ``tb/run_bound_checks.sh`` (``make bound-checks``,

@@ -891,6 +891,42 @@ def worst_data_bound():
     return case
 
 
+# Panels ended by an early in_last at each beat of column 0, each followed
+# at once by a good panel of the same shape. At two lanes the column-0 load
+# candidates pass through a pair register on their way to the pivot scan,
+# and a dropped beat must not reach the next panel's scan from there. The
+# dropped beats hold values above every entry of the good panels, so that a
+# stale candidate would take the pivot. The first group is the sequence in
+# which the fault was found.
+#
+# At two lanes only some shapes of up to 9 rows meet the interface's cycle
+# bound, which the bench checks in runs without stalls. The shapes are taken
+# from those, with the good panels' pivots on the diagonal, where they cost
+# the fewest cycles. The bench runs do not take this case ('make
+# lanes-two-drops').
+def column_zero_drops():
+    case = Case("column_zero_drops", "panels dropped at each beat of column 0, each followed at once by a good panel")
+    case.group()
+    case.configure(8, 1)
+    dropped = panel_packet(1, 8, 1, integers([1000 + row for row in range(8)]))
+    case.add(dropped[:1] + [(dropped[1][0], True)])
+    case.add(panel_packet(2, 8, 1, integers(range(1, 9))))
+
+    for index, (height, width) in enumerate([(3, 3), (4, 4), (5, 5), (6, 4), (9, 5), (9, 6)]):
+        case.group()
+        case.configure(height, width)
+        for beat in range(packets.beats_per_column(height)):
+            seed = 9000 + 100 * index + beat
+            generator = random.Random(seed)
+            large = [[number(generator.getrandbits(1), 12, generator.getrandbits(23)) for column in range(width)]
+                     for row in range(height)]
+            dropped = panel_packet(case.tags.getrandbits(32), height, width, large)
+            case.add(dropped[:beat + 1] + [(dropped[beat + 1][0], True)])
+            diagonal = list(range(width))
+            case.panel(height, width, pivoted_panel(seed, height, width, diagonal), check=permutation_is(diagonal))
+    return case
+
+
 # ============================================================================
 # Bench runs
 # ============================================================================
@@ -950,7 +986,7 @@ def malformed_drops():
 
 CASES = [workload, shapes, short, special, malformed, config_after, reset, reciprocal_pivots,
          short_fma_edges, shapes_pivot_ties, config_after_bank_pivots, malformed_drops,
-         width_two_bound, bound_misses_2_1, worst_data_bound]
+         width_two_bound, bound_misses_2_1, worst_data_bound, column_zero_drops]
 
 
 # ============================================================================
