@@ -7,7 +7,7 @@ CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
 .PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check ram-access-check mutant-proofs bound-width-two pin-file check-stage-hash bench early check signoff power-sources own-checks own-checks-bin picture \
-        lanes-two-drops lanes-four-drops check-fault-lane-pair
+        lanes-two-drops lanes-four-drops check-fault-lane-pair lane-four-equiv check-fault-lane-four-equiv
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -15,7 +15,8 @@ PYTHON  ?= python3
 # The sign-off groups on the sources (4 threads) run beside the layout flow
 # (8 threads).
 ci: cases unit bound-checks every-shape worst-data-bound check-fault-every-shape pin-file check-stage-hash check-fault-stage-hash \
-    mutant-proofs check-fault-mutant-proofs lanes-two-drops lanes-four-drops check-fault-lane-pair
+    mutant-proofs check-fault-mutant-proofs lanes-two-drops lanes-four-drops check-fault-lane-pair \
+    lane-four-equiv check-fault-lane-four-equiv
 	$(MAKE) --no-print-directory -j 2 bench ci-layout
 
 ci-layout: ci-place
@@ -129,6 +130,34 @@ check-fault-lane-pair: $(LANE_PAIR_DIR)/lu_lane.sv
 	  cat $(LANE_PAIR_DIR)/lanes_4.out; echo "fault lane-pair at 4 lanes: the run failed"; failed="$$failed lanes-4"; \
 	fi; \
 	if [ -n "$$failed" ]; then exit 1; fi
+
+# The design with lu_lane.sv before the pair clear against rtl/, both
+# flattened at four lanes and proven equivalent (about a minute)
+LANE_EQUIV_DIR := build/lane_four_equiv
+LANE_EQUIV     := timeout 1200 yosys -q -c tests/formal/lane_four_equiv.tcl
+DESIGN_RTL      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+lane-four-equiv: $(LANE_PAIR_DIR)/lu_lane.sv
+	@mkdir -p $(LANE_EQUIV_DIR); rm -f $(LANE_EQUIV_DIR)/lanes_4.log $(LANE_EQUIV_DIR)/lanes_4.out
+	@EQUIV_LANES=4 EQUIV_BEFORE=$< EQUIV_FILES="$(DESIGN_RTL)" \
+	  $(LANE_EQUIV) -l $(LANE_EQUIV_DIR)/lanes_4.log > $(LANE_EQUIV_DIR)/lanes_4.out 2>&1 \
+	  || { tail -n 20 $(LANE_EQUIV_DIR)/lanes_4.out $(LANE_EQUIV_DIR)/lanes_4.log; echo "lane-four-equiv: FAIL, see $(LANE_EQUIV_DIR)/lanes_4.log"; exit 1; }
+	@grep -E '^ +Of those cells [1-9][0-9]* are proven and 0 are unproven\.$$' $(LANE_EQUIV_DIR)/lanes_4.log
+	@echo "lane-four-equiv: four lanes equivalent before and after the pair clear: PASS"
+
+# The same proof at two lanes, where the pair clear is built in, must leave
+# a cell unproven (about a minute)
+LANE_EQUIV_BAD := build/checks/bad/lane_equiv
+
+check-fault-lane-four-equiv: $(LANE_PAIR_DIR)/lu_lane.sv
+	@rm -rf $(LANE_EQUIV_BAD) && mkdir -p $(LANE_EQUIV_BAD)
+	@EQUIV_LANES=2 EQUIV_BEFORE=$< EQUIV_FILES="$(DESIGN_RTL)" \
+	  $(LANE_EQUIV) -l $(LANE_EQUIV_BAD)/lanes_2.log > $(LANE_EQUIV_BAD)/lanes_2.out 2>&1; \
+	  status=$$?; pattern="^ERROR: Found [0-9]+ unproven [$$]equiv cells in 'equiv_status -assert'\.$$"; \
+	  if [ $$status = 0 ]; then echo "fault lane-four-equiv: NOT CAUGHT, the check passed at two lanes"; exit 1; fi; \
+	  if ! line=$$(grep -E -m1 -- "$$pattern" $(LANE_EQUIV_BAD)/lanes_2.log); then \
+	    echo "fault lane-four-equiv: the check failed, but no line matches '$$pattern'"; exit 1; fi; \
+	  echo "fault lane-four-equiv: caught: $$line"
 
 # ----------------------------------------------------------------------------
 # Sign-off groups on the sources

@@ -921,6 +921,10 @@ Each was seen to fail on a bad input, as listed below.
 | ``tests/formal/`` (``make      | the same RTL copy (the bounded search finds a          |
 | reciprocal-equiv``)            | counterexample)                                        |
 +--------------------------------+--------------------------------------------------------+
+| ``make lane-four-equiv``       | the same proof at two lanes, where a panel start now   |
+| (four lanes, against the RTL   | also clears the pair register of the column-0 load     |
+| of commit 8a1910c)             | candidates (1 of 18,990 points unproven)               |
++--------------------------------+--------------------------------------------------------+
 | ``scripts/constant_registers`` | bit 200 of the FMA's stage-2 input claimed constant    |
 | ``.py``                        | (the solver finds a counterexample)                    |
 +--------------------------------+--------------------------------------------------------+
