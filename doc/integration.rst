@@ -176,7 +176,9 @@ Shift runs at up to 100 MHz on ``clk``.
 The timing models of section 7 cover mode func only, with ``scan_en`` held
 low, so they have no arc on ``scan_en`` and only the functional arcs of
 ``scan_in`` and ``scan_out``. Shift is timed with the netlist, the SPEF and
-``aoraki_lu.shift.sdc``.
+``aoraki_lu.shift.sdc``, in which ``scan_en`` is an input with the 2.5 ns
+budget, so that its paths to every SE pin and clock-gate test enable get
+setup and hold checks.
 
 6. Clock
 ========

@@ -392,7 +392,9 @@ is mode func with ``scan_en`` free, so that the shift paths through the scan
 inputs get hold repair. Its one exception checks the setup of paths from
 ``scan_en`` over eight core periods, with their hold at the usual edge.
 Sign-off never times ``scan_en`` at the core period: mode func holds it at 0,
-and mode shift times it against the 10 ns scan clock. At 1,111 ps without
+and mode shift times it against the 10 ns scan clock as an input with the
+2.5 ns budget, through the ``scan_en`` tree to the SE pin of every scan
+flip-flop and the test enable of every clock gate. At 1,111 ps without
 the exception, repair sized a ``scan_en`` buffer onto a clock-tree cell
 (trial t900-1).
 
