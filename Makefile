@@ -6,6 +6,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/aoraki_lu.toml
 PYTHON  ?= python3
 
+.PHONY: scan-enable-paths
 .PHONY: ci ci-layout cases unit unit-reciprocal-full reciprocal-equiv bound-checks broadcast-check ram-access-check mutant-proofs bound-width-two pin-file check-stage-hash bench early check signoff power-sources own-checks own-checks-bin picture \
         lanes-two-drops lanes-four-drops check-fault-lane-pair lane-four-equiv check-fault-lane-four-equiv
 
@@ -211,6 +212,20 @@ signoff: build/feco/final.gds build/feco/reports/changes.txt
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off command and own checks passed"
+
+# Endpoints and worst setup and hold from scan_en in mode shift on a bin's
+# ECO database at SS and FF, with scan_en free and with it held at 1
+# (reports/scan_enable.CORNER.txt); OWN_ECO names the bin
+scan-enable-paths:
+	@test -f $(OWN_ECO)/final.odb || { echo "scan-enable-paths: no $(OWN_ECO)/final.odb"; exit 1; }
+	@mkdir -p $(OWN_ECO)/logs $(OWN_ECO)/reports
+	@for corner in ss ff; do \
+	  echo "== eco/scan_enable_paths.tcl at $$corner on $(OWN_ECO)"; \
+	  env ECO_DIR=$(OWN_ECO)/scan_enable ECO_START=$(OWN_ECO)/final.odb ECO_CORNER=$$corner \
+	    ECO_REPORT=$(OWN_ECO)/reports/scan_enable.$$corner.txt $(ECO_OPENROAD) eco/scan_enable_paths.tcl \
+	    > $(OWN_ECO)/logs/scan_enable.$$corner.log 2>&1 || { tail -n 20 $(OWN_ECO)/logs/scan_enable.$$corner.log; exit 1; }; \
+	  tail -n 1 $(OWN_ECO)/logs/scan_enable.$$corner.log; head -n 3 $(OWN_ECO)/reports/scan_enable.$$corner.txt; \
+	done
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed design
