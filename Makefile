@@ -80,6 +80,17 @@ mutant-proofs:
 	cd tests/formal && sby -f -d $(abspath build/formal/port_reset) port_reset.sby prove
 	cd tests/formal && sby -f -d $(abspath build/formal/scale_prefetch) scale_prefetch.sby prove
 
+# A source file with a committed change taken out: the patch reversed, and
+# the result checked against the SHA-256 of the file before the change.
+# Arguments: source, patch, SHA-256, message if the result differs
+define reversed_file
+	@mkdir -p $(@D)
+	@rm -f $@.$$$$.tmp; patch -R -p1 -s -o - $(1) < $(2) > $@.$$$$.tmp \
+	  && echo "$(3)  $@.$$$$.tmp" | sha256sum -c --quiet - \
+	  || { rm -f $@.$$$$.tmp; echo "$(4)"; exit 1; }; \
+	  mv -f $@.$$$$.tmp $@
+endef
+
 # ----------------------------------------------------------------------------
 # Panel drops in column 0
 # ----------------------------------------------------------------------------
@@ -100,11 +111,7 @@ LANE_PAIR_DIR    := build/lane_pair_clear
 LANE_PAIR_SHA256 := bff56185cef2a8e274ab11e58d4274863f294a88daabdaa3f45428d75076e516
 
 $(LANE_PAIR_DIR)/lu_lane.sv: rtl/lu_lane.sv tests/faults/lane_pair_clear.patch
-	@mkdir -p $(@D)
-	@rm -f $@.$$$$.tmp; patch -R -p1 -s -o - rtl/lu_lane.sv < tests/faults/lane_pair_clear.patch > $@.$$$$.tmp \
-	  && echo "$(LANE_PAIR_SHA256)  $@.$$$$.tmp" | sha256sum -c --quiet - \
-	  || { rm -f $@.$$$$.tmp; echo "lane_pair_clear: rtl/lu_lane.sv less the pair clear is not the file before it"; exit 1; }; \
-	  mv -f $@.$$$$.tmp $@
+	$(call reversed_file,rtl/lu_lane.sv,tests/faults/lane_pair_clear.patch,$(LANE_PAIR_SHA256),lane_pair_clear: rtl/lu_lane.sv less the pair clear is not the file before it)
 
 # Without the clear the case must fail on an output beat at two lanes, after
 # a drop whose next header was taken on the next edge, and still pass at four
@@ -310,11 +317,7 @@ RTL_2_1_SHA256 := cb324a6e805611b68f7b5d522143363c1576f81b805738df25f6f0a0ade919
 FLOW_RTL       := $(filter-out rtl/lu_sequencer.sv,$(wildcard rtl/*.sv)) $(RTL_2_1_DIR)/lu_sequencer.sv
 
 $(RTL_2_1_DIR)/lu_sequencer.sv: rtl/lu_sequencer.sv eco/functional/rtl_2_2.patch
-	@mkdir -p $(@D)
-	@rm -f $@.$$$$.tmp; patch -R -p1 -s -o - rtl/lu_sequencer.sv < eco/functional/rtl_2_2.patch > $@.$$$$.tmp \
-	  && echo "$(RTL_2_1_SHA256)  $@.$$$$.tmp" | sha256sum -c --quiet - \
-	  || { rm -f $@.$$$$.tmp; echo "rtl_2_1: rtl/lu_sequencer.sv less the ECO's change is not release 2.1's file"; exit 1; }; \
-	  mv -f $@.$$$$.tmp $@
+	$(call reversed_file,rtl/lu_sequencer.sv,eco/functional/rtl_2_2.patch,$(RTL_2_1_SHA256),rtl_2_1: rtl/lu_sequencer.sv less the ECO's change is not release 2.1's file)
 
 # Both bins' leakage ECOs start from the closure with the functional ECO
 ECO_START := build/feco/final.odb

@@ -409,35 +409,36 @@ with the SPEF and ``constraints/func.sdc`` (with its BUFx4 driver on
 ``clk``, derates removed), one corner per session
 (``build/checks/eco*/clocks_SS.log``, ``_TT.log``, ``_FF.log``). The clock
 tree is the closure's in both bins, so the clock figures below hold for
-both. The table lists them for run f1.
+both. The table lists them for run j1 (release 2.3).
 
 +-----------------------------------------+---------------------------------------------------+
-| Figure                                  | Run f1, both bins                                 |
+| Figure                                  | Run j1, both bins                                 |
 +=========================================+===================================================+
-| latest clock at a flip-flop (clock      | SS 274.6 ps, TT 210.8 ps, FF 176.7 ps; plan 300   |
+| latest clock at a flip-flop (clock      | SS 278.0 ps, TT 211.4 ps, FF 176.9 ps; plan 300   |
 | check)                                  | ps                                                |
 +-----------------------------------------+---------------------------------------------------+
-| mean of the latest arrivals at the      | SS 267.3 ps, TT 202.5 ps, FF 166.7 ps             |
+| mean of the latest arrivals at the      | SS 268.3 ps, TT 203.4 ps, FF 167.5 ps             |
 | flip-flops (clock check)                |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| skew, latest late less earliest early   | SS 35.8 ps, TT 29.1 ps, FF 27.1 ps; plan 40 ps    |
+| skew, latest late less earliest early   | SS 38.4 ps, TT 29.0 ps, FF 26.7 ps; plan 40 ps    |
 | arrival at a flip-flop (clock check)    |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the func budgets      | SS 258.7 ps, TT 193.0 ps, FF 155.2 ps             |
+| mean arrival that the func budgets      | SS 259.8 ps, TT 193.9 ps, FF 156.0 ps             |
 | count from (``aoraki_lu.func.sdc``      |                                                   |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| mean arrival that the shift budgets     | SS 258.2 ps, TT 194.0 ps, FF 157.1 ps, with       |
-| count from (``aoraki_lu.shift.sdc``     | ``scan_en`` high                                  |
+| mean arrival that the shift budgets     | SS 259.8 ps, TT 193.9 ps, FF 156.0 ps             |
+| count from (``aoraki_lu.shift.sdc``     |                                                   |
 | header)                                 |                                                   |
 +-----------------------------------------+---------------------------------------------------+
-| RAM clock pins against the flip-flop    | 66 to 83 ps ahead at SS, 49 to 58 ps at TT, 37 to |
+| RAM clock pins against the flip-flop    | 66 to 84 ps ahead at SS, 48 to 58 ps at TT, 37 to |
 | mean (clock check)                      | 44 ps at FF                                       |
 +-----------------------------------------+---------------------------------------------------+
 
 The sign-off figures of each bin (slack by mode and corner, Vt mix,
 leakage, workload power, IR drop per rail, cells and utilization) are
-given in the following table, next to those of release 2.0. Power, leakage
-and drop include the RAMs and are estimates.
+given in the following table for release 2.3 (run j1), next to those of
+release 2.2 (run h2). Power, leakage and drop include the RAMs and are
+estimates.
 
-.. include:: generated/bin_figures.rst
+.. include:: generated/bin_figures_2_3.rst

@@ -95,3 +95,4 @@ t6,2026-12-26,15066de plus check.tcl,"held routing's check loop by hand on trial
 t7,2026-12-26,c48e1ad plus a copy of route.tcl,"held wires as routing obstructions in the scratch session (trial script outside the repository; 8 then 12 threads)",4,61841,,,,,,2,,"same 321 released nets and u_permute/_4325_: router 2 markers after 20 passes (end-of-line keep-out against obstructions) in 16 min, peak 32.8 GB; spliced (863 wires read back equal) and checked: 32 new markers against release 2.1's closure, 2 with held nets (1 corner spacing with a clock net, 1 end-of-line), against 182 corner-spacing markers in t5; sign-off not run"
 h1,2026-12-27,64f9c18,"held ECO routing with obstructions by make feco (FECO_ROUTE=held FECO_DIR=build/feco) in run g2's clone; leakage ECOs, views; signoff --only on the patched closure",4,61841,8752.7,30.1,0.0,7.3,0,0,16.3,"route, splice and check twice: 320 nets released, checker 30 new markers, 2 with held nets (a clock leaf net and u_sequencer/net3268); those released, 36 new markers, none with a held net; 864 wires copied and read back equal; 13 Vt swaps; 422 nets of release 2.1 with new wires; make feco 47.5 min; signoff --only routing, drc (two draws), frozen, equiv, timing: PASS, setup +30.1 ps at 1,111 ps, hold +7.3 ps at FF, nets_rerouted 1,178; [frozen] with layers M1 to M7 and V1 to V6: 21 of 21 (runs/release_2_2.rst, section 7)"
 h2,2026-12-27,7511cf6,"make signoff SIGNOFF_ARGS=--record as one command in run g2's clone (flow stages up to date from run g2, not run again): functional ECO, leakage ECOs, views, four sign-offs, own checks",4,61841,8752.7,30.1,0.0,7.3,0,0,16.3,"release 2.2; ECO as run h1, 1_patch.odb, 2_timing.odb, final.odb, final.def and final.v byte-equal to run h1's; views rebuilt byte-equal to those committed; all four configurations SIGNOFF PASS (closure 29 checks, leakage ECO 30), [frozen] 21 of 21 with nets_rerouted 1,178 and layers M1 to M7, V1 to V6; setup at SS +169.1/+30.1 ps closure, +1.3/+1.0 ps ECO; hold +7.3 ps at FF; own checks passed on both bins; 146 min (runs/release_2_2.rst, section 8)"
+j1,2026-12-27,529d32d,"make signoff SIGNOFF_ARGS=--record from an empty build folder in a clean clone (started at 8885ed1, moved to 529d32d during the functional ECO): flow, functional ECO, leakage ECOs, views, four sign-offs, own checks",4,61841,8752.7,30.1,0.0,7.3,0,0,16.3,"release 2.3; flow as run f2 (detailed-route markers 19,279 / 2,559 / 1,937 / 73 / 0 in 55 min, 70 Vt swaps in the routed stage), functional ECO as run h1 (same routed and released nets, 13 Vt swaps), leakage and Vt mix of both bins as release 2.2, views byte-equal to those committed; all four configurations SIGNOFF PASS (closure 29 checks, leakage ECO 30), timed_endpoints 44,454 with scan_en free in mode shift (8,440 more), shift setup at SS +6,786.1 ps after the ECO on a scan_en path, hold +7.3 ps at FF; own checks passed on both bins, lockstep 108 of 108; 220 min (runs/release_2_3.rst, section 4)"

@@ -6,66 +6,80 @@
 
 Aoraki-LU is an FP32 LU panel-factorization engine for an HPC accelerator's
 compute tile. It factors panels of up to 256 x 16 with partial pivoting in
-left-looking Crout order, with four FMA lanes, eight SRAM macros and 61,731
+left-looking Crout order, with four FMA lanes, eight SRAM macros and 61,841
 placed standard cells, in ASAP7. Panels arrive and leave on 128-bit
 valid/ready streams. One layout serves two speed bins, 800 MHz and 900 MHz.
 It is closed at 1,111 ps, and a leakage ECO for each bin then trades the
 slack of its own period for higher-Vt cells.
 
-Release 2.2 (commit 7511cf6, run h2) corrects the sequencer so that every
-panel shape meets the interface's cycle bound N(h, w), which releases 1.0
-to 2.1 missed at fifteen two-column shapes. The correction is carried into
-release 2.1's layout as a functional ECO: 433 cells added, 323 removed and
-none of release 2.1's cells moved, with the clock tree kept. Only the
-nets whose pins changed and 322 named nets of release 2.1 are routed
-again, in a scratch session where every other wire is a routing
-obstruction, and their wires are copied back; sign-off's `[frozen]` holds
-every other net's wires and vias, layer by layer, to release 2.1's. In
-one `make signoff` in a clone whose flow had rebuilt release 2.1's
-database byte-equal to run f2's, run h2 applied the ECO, and all four
-sign-off configurations reached SIGNOFF PASS, hold goal and `[frozen]`
-included. Release 2.1 (commit c9a71f1, run f2), release 2.0 (commit
-f9615af, run d1) and release 1.0 (800 MHz only, run c4, commit d309bd8)
-stay buildable from their commits, and so does run g1's form of the ECO,
-which routes every net again (`make feco FECO_ROUTE=all`).
+Release 2.3 (run j1) mends two faults of release 2.2 in one change. At
+two lanes a panel start now clears the pair register of the column-0 load
+candidates, so a panel dropped on a column-0 beat no longer leaves its
+largest word as the next panel's pivot; the four-lane design is proven
+unchanged, so the layout keeps every cell. Mode shift now times `scan_en`
+as an input with the 2.5 ns budget instead of holding it at 1, so the paths
+through the `scan_en` tree to 8,440 SE pins and clock-gate test enables get
+setup and hold checks at every corner, in sign-off, in both leakage ECOs and
+in the hand-off shift constraints. Run j1 is one `make signoff` from an
+empty build folder: it rebuilt release 2.1's layout from RTL, the
+functional ECO of release 2.2, both leakage ECOs and the views, and all four
+sign-off configurations reached SIGNOFF PASS.
 
-![Run h1's final database (rebuilt by run h2), by unit, with the functional ECO's cells in black: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_2/h1/final_layout.png)
+Release 2.2 (commit 7511cf6, run h2) corrected the sequencer so that every
+panel shape meets the interface's cycle bound N(h, w), carried into
+release 2.1's layout as a functional ECO: 433 cells added, 323 removed,
+none of release 2.1's cells moved, and only the nets whose pins changed and
+322 named nets routed again, with every other net's wires and vias held by
+sign-off's `[frozen]`. Release 2.1 (commit c9a71f1, run f2), release 2.0
+(commit f9615af, run d1) and release 1.0 (800 MHz only, run c4, commit
+d309bd8) stay buildable from their commits, and so does run g1's form of
+the ECO, which routes every net again (`make feco FECO_ROUTE=all`).
+
+![Run h1's final database (rebuilt by runs h2 and j1, the picture byte-equal), by unit, with the functional ECO's cells in black: the panel RAMs along the north edge, the column RAMs along the south, the lanes between them](runs/release_2_2/h1/final_layout.png)
 
 ## Targets and results
 
-The table below compares each bin of release 2.2 (run h2 at commit 7511cf6,
-`runs/release_2_2.rst`) with release 2.1 (run f2, `runs/release_2_1.rst`).
-Both bins of a release share one layout, so their closure figures differ
-only in the period. Figures with a RAM in them rest on the RAMs'
-typical-only views and are estimates. `doc/generated/bin_figures_2_2.rst`
-holds the full set by mode and corner, release 2.2 (run h2) beside 2.1.
+The table below compares each bin of release 2.3 (run j1, make signoff
+from an empty build folder, sign-off at commit 529d32d,
+`runs/release_2_3.rst`) with release 2.2 (run h2 at commit 7511cf6,
+`runs/release_2_2.rst`). Both bins of a release share one layout, so
+their closure figures differ only in the period. Release 2.3 has release
+2.2's cells, wires and views (LEF and Liberty byte-equal), so its figures
+are those of 2.2 but for the rows on the two-lane drops and on `scan_en`.
+Figures with a RAM in them rest on the RAMs' typical-only views and are
+estimates. `doc/generated/bin_figures_2_3.rst` holds the full set by mode
+and corner, release 2.3 (run j1) beside 2.2 (run h2).
 
-| Target | Limit | 2.2, 800 MHz | 2.2, 900 MHz | 2.1, 800 MHz | 2.1, 900 MHz |
+| Target | Limit | 2.3, 800 MHz | 2.3, 900 MHz | 2.2, 800 MHz | 2.2, 900 MHz |
 |---|---|---|---|---|---|
 | period | 1,250 ps; 900 MHz bin 1,111 ps | 1,250 ps | 1,111 ps | 1,250 ps | 1,111 ps |
 | sign-off, closure / leakage ECO | SIGNOFF PASS | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS |
-| panel shapes within N(h, w), no stall | all 3,976 | 3,976 | same | 3,961 (15 two-column shapes miss) | same |
-| least margin to N(h, w) | at least 0 | 0.58 cycles (17 to 20 x 2) | same | -1.42 cycles (18 x 2) | same |
-| 256 x 16 panel, load to trailer | 12,000 cycles | 10,993 to 11,138 | same | 11,138 | same |
+| `scan_en` in mode shift: endpoints timed | every SE pin and clock-gate test enable | 8,440 | 8,440 | 0 (held at 1) | 0 (held at 1) |
+| `scan_en` in mode shift: setup at SS / hold at FF, after the ECO | 0 ps | +6,786.1 / +121.5 ps | +6,786.1 / +127.9 ps | not timed | not timed |
+| two lanes: a panel dropped at each beat of column 0, then a good panel | bit-exact to the model | 13 of 13 (`make lanes-two-drops`) | same | fails at the first drop | same |
+| four-lane design against release 2.2's RTL | unchanged | proved equivalent (`make lane-four-equiv`) | same | | |
+| panel shapes within N(h, w), no stall | all 3,976 | 3,976 | same | 3,976 | same |
+| least margin to N(h, w) | at least 0 | 0.58 cycles (17 to 20 x 2) | same | 0.58 cycles | same |
+| 256 x 16 panel, load to trailer, four lanes | 12,000 cycles | 10,993 to 11,138 | same | same | same |
 | column turnaround | 24 cycles | 14 | 14 | 14 | 14 |
-| bench runs, bit-exact to the model | all pass | 12 of 12; three final netlists in lockstep with the RTL | same | 12 of 12; lockstep with the RTL | same |
-| mutants caught, all / control (default draw) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | same | 29 of 30 / 18 of 20 | same |
-| mutants by draw | each 26 of 30 / 14 of 20 | seeds 20 to 29: 8 pass; 20 and 27 fail with 25 of 30 | same | seeds 11 to 16 all pass | same |
+| bench runs, bit-exact to the model | all pass | 12 of 12; three final netlists in lockstep with the RTL over 108 runs | same | 12 of 12; lockstep over 102 runs | same |
+| mutants caught, all / control (default draw) | 26 of 30 / 14 of 20 | 28 of 30 / 18 of 20 | same | 28 of 30 / 18 of 20 | same |
+| mutants by draw | each 26 of 30 / 14 of 20 | not drawn again | | seeds 20 to 29: 8 pass; 20 and 27 fail with 25 of 30 | same |
 | line / branch coverage | 90% / 90% | 99.6% / 99.5% | same | 99.6% / 99.5% | same |
-| setup at SS, func, closure / ECO | 0 ps | +169.1 / +1.3 ps | +30.1 / +1.0 ps | +175.7 / +1.3 ps | +36.7 / +1.0 ps |
-| hold, every corner and mode, closure / ECO | 0 ps | +7.3 / +7.3 ps (FF) | +7.3 / +7.3 ps (FF) | +6.8 / +6.8 ps (FF) | +6.8 / +6.8 ps (FF) |
+| setup at SS, func, closure / ECO | 0 ps | +169.1 / +1.3 ps | +30.1 / +1.0 ps | +169.1 / +1.3 ps | +30.1 / +1.0 ps |
+| hold, every corner and mode, closure / ECO | 0 ps | +7.3 / +7.3 ps (FF) | +7.3 / +7.3 ps (FF) | +7.3 / +7.3 ps (FF) | +7.3 / +7.3 ps (FF) |
 | hold allowance (goal `hold_slack_ns`) | at least 6 ps | met | met | met | met |
-| functional ECO: cells added / removed / moved | only the fix's cells | 433 / 323 / 0 (13 Vt swaps) | same | | |
-| functional ECO: nets rerouted | only those it names | 1,178 as sign-off counts (422 nets of release 2.1 with new wires, 433 added, 323 removed), each named by the ECO; every other net's wires and vias held by `[frozen]` | same | | |
+| functional ECO of 2.2: cells added / removed / moved | only the fix's cells | 433 / 323 / 0 (13 Vt swaps) | same | 433 / 323 / 0 | same |
+| functional ECO of 2.2: nets rerouted | only those it names | 1,178 as sign-off counts, each named by the ECO; every other net's wires and vias held by `[frozen]` | same | 1,178 | same |
 | equiv / rtl check | proved | pass / pass | pass / pass | pass / pass | pass / pass |
 | router markers at sign-off | 0 | 0 | 0 | 0 | 0 |
 | outline and pins | 1.0's die and pins | 180.576 x 129.060 um; 284 of 284 pins | same | same | same |
-| RVT share after the leakage ECO | at least 30% | 83.7% | 82.1% | 83.7% | 82.2% |
+| RVT share after the leakage ECO | at least 30% | 83.7% | 82.1% | 83.7% | 82.1% |
 | SLVT share after the leakage ECO | at most 35% | 0.5% | 0.8% | 0.5% | 0.8% |
-| leakage at SS / TT, after the ECO | as low as the slack allows | 1.394 / 1.069 mW | 1.410 / 1.071 mW | 1.394 / 1.069 mW | 1.408 / 1.071 mW |
+| leakage at SS / TT, after the ECO | as low as the slack allows | 1.394 / 1.069 mW | 1.410 / 1.071 mW | 1.394 / 1.069 mW | 1.410 / 1.071 mW |
 | workload power at SS (estimate) | | 61.3 mW | 66.2 mW | 61.3 mW | 66.2 mW |
 | static IR drop, worst rail | 3% | 1.40% | 1.56% | 1.40% | 1.56% |
-| placed cells | | 61,841 | 61,841 | 61,731 | 61,731 |
+| placed cells | | 61,841 | 61,841 | 61,841 | 61,841 |
 
 The shape figures come from the every-shape run (`runs/every_shape.rst`,
 one panel a shape) and the data sweep of the tightest shapes
@@ -87,6 +101,7 @@ named by their commit.
 | 2.0     | f9615af | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations | d1 (`runs/release_2_0.rst`) |
 | 2.1     | c9a71f1 | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal included | f2 (`runs/release_2_1.rst`) |
 | 2.2     | 7511cf6 | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal and `[frozen]` (wires included) included | h2 (`runs/release_2_2.rst`) |
+| 2.3     | 529d32d | 800 MHz (1,250 ps) and 900 MHz (1,111 ps) | SIGNOFF PASS for all four configurations, hold goal and `[frozen]` included, `scan_en` timed in mode shift | j1 (`runs/release_2_3.rst`) |
 
 ## Use
 
@@ -100,11 +115,13 @@ bench run and the four seeded cases without stalls, every panel shape
 against the cycle bound and the slowest panels of the tightest shapes, the
 pin file against the committed abstract, the stage hash files and the stage
 locks under four makes at once and under a failing run, the mutant proofs
-and their faults, runs `signoff run signoff/aoraki_lu.toml --only
-lock,design,bench,coverage,mutants`, takes the design from RTL through
+and their faults, the panels dropped in column 0 at two and four lanes
+and the four-lane equivalence of the lane RTL, each with its fault, runs
+`signoff run signoff/aoraki_lu.toml --only lock,design,bench,coverage,mutants`,
+takes the design from RTL through
 detailed placement at 1,111 ps, runs `signoff run --early` of both bins on
 the placed database and holds it to the floorplan, pin and scan targets
-(`scripts/check_floorplan.py`). It takes about 15 to 20 minutes on 15 cores.
+(`scripts/check_floorplan.py`). It takes about 20 minutes on 15 cores.
 
 Other targets:
 
@@ -112,10 +129,9 @@ Other targets:
   functional ECO of release 2.2, the leakage ECO and the views of each
   bin, then `signoff run` on the four configurations (both bins, on the
   patched closure and on each bin's ECO database) two at a time, then the
-  own checks on both bins. It fails if any part fails. On 15 cores the
-  flow takes 69 to 87 min (runs g1 and g2) and the rest 146 min (run
-  h2), so about four hours from an empty build folder. `SIGNOFF_ARGS=--record` renews
-  `runs/signoff.csv`;
+  own checks on both bins. It fails if any part fails. On 15 cores it took
+  220 min from an empty build folder (run j1), 55 of them in detailed
+  routing. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`;
 - `make feco`: the functional ECO alone (`eco/functional/`), into
   `build/feco`, with the changes against release 2.1 in
   `build/feco/reports/changes.txt` and the nets that it routes, with
@@ -125,6 +141,12 @@ Other targets:
   feco-frozen` writes `signoff/feco_frozen.toml` from the held form's
   changes and lists; `make feco-paths`: the worst
   setup and hold paths through the patch's cells;
+- `make lanes-two-drops`: case `column_zero_drops` at two lanes, where a
+  panel dropped at each beat of column 0 is followed on the next edge by a
+  good panel; `make lane-four-equiv`: the lane RTL before and after the
+  two-lane pair clear proven equivalent at four lanes; `make
+  scan-enable-paths OWN_ECO=build/eco`: endpoints and worst setup and hold
+  from `scan_en` in mode shift on a bin's ECO database;
 - `make every-shape`: every legal panel shape once without stalls against
   N(h, w) and the 12,000-cycle limit (about a minute); `make
   every-shape-2-1`: the same on release 2.1's sequencer, which fails; `make
@@ -166,12 +188,15 @@ only).
 - `doc/interface.rst`: ports, packets, status and reset as seen outside
 - `doc/integration.rst`: notes for the compute tile, with the pin table
 - `doc/design_review.rst`: review findings and what covers each
-- `doc/generated/bin_figures_2_2.rst`: sign-off figures of both bins by
-  mode and corner, release 2.2 against release 2.1; `bin_figures.rst`:
+- `doc/generated/bin_figures_2_3.rst`: sign-off figures of both bins by
+  mode and corner, release 2.3 against release 2.2;
+  `bin_figures_2_2.rst`: release 2.2 against release 2.1; `bin_figures.rst`:
   release 2.1 against 2.0 (both by `scripts/bin_figures.py`)
 - `runs/`: the run table (`runs.csv`), the sign-off figures
   (`signoff.csv`; release 1.0's in `release/signoff_1_0.csv`), and a
-  record of each deciding run: `release_2_2.rst` with `runs/release_2_2/`
+  record of each deciding run: `release_2_3.rst` with `runs/release_2_3/`
+  (release 2.3, the two-lane drop fix and `scan_en` in mode shift: run
+  j1), `release_2_2.rst` with `runs/release_2_2/`
   (release 2.2, the functional ECO: runs g1, g2, h1 and h2 in folders of
   their own), `every_shape.rst` with
   `runs/every_shape/` (every shape against the cycle bound, releases 2.1
@@ -189,10 +214,51 @@ only).
 Closed: the specification, the reference model and its cases, the full
 RTL at four lanes, the testbench with its mutants and coverage (in CI), the
 constraints of both modes and both bins, release 1.0 (commit d309bd8),
-release 2.0 (commit f9615af, run d1), release 2.1 (commit c9a71f1, run f2)
-and release 2.2 (commit 7511cf6, run h2). The earlier steps are recorded in
-`runs/release.rst`, `runs/trial_1111.rst`, `runs/release_2_0.rst` and
-`runs/release_2_1.rst`. Release 2.2 closes these items:
+release 2.0 (commit f9615af, run d1), release 2.1 (commit c9a71f1, run f2),
+release 2.2 (commit 7511cf6, run h2) and release 2.3 (commit 529d32d, run
+j1). The earlier steps are recorded in `runs/release.rst`,
+`runs/trial_1111.rst`, `runs/release_2_0.rst` and `runs/release_2_1.rst`.
+Release 2.3 closes these items:
+
+- a panel dropped on a column-0 beat at two lanes: a panel start now clears
+  the pair register (`pair_valid`, `pair_last`) between the two banks'
+  load candidates and the pivot scan. Case `column_zero_drops` drops a
+  panel at each of 13 column-0 beats, each followed on the next edge by a
+  good panel; at two lanes it passes on the present RTL and fails on the
+  former one with the reported output, and it passes at four lanes on
+  both (`make lanes-two-drops`, `lanes-four-drops`,
+  `check-fault-lane-pair`, in CI). The four-lane design is proven
+  equivalent to release 2.2's RTL (`make lane-four-equiv`, 26,057 points,
+  in CI, with its fault at two lanes), and the flow's synthesized netlist
+  is unchanged but for its source attributes, so no cell changed;
+- `scan_en` in mode shift: the case analysis that held it at 1 is gone,
+  and it is timed as an input with the 2.5 ns budget. Sign-off times 8,440
+  more endpoints (44,454), the worst setup path of mode shift now starts
+  at `scan_en` (+6,786.1 ps at SS after the leakage ECO) and its hold is
+  +121.5 ps at FF (`make scan-enable-paths`, which fails on the former
+  constraints). Both leakage ECOs judged these paths with their margins
+  and ended with release 2.2's leakage and Vt mix (the swap lists were
+  not compared one by one), and no path needed repair. The hand-off
+  `aoraki_lu.shift.sdc` carries the input delays and no constant;
+- release 2.3 as one `make signoff` from an empty build folder (run j1,
+  220 min): release 2.1's flow rebuilt from RTL (detailed routing with the
+  same marker counts, the routed stage with the same 70 Vt swaps), the
+  functional ECO with the same changes and routed nets as run h1, both
+  leakage ECOs with release 2.2's leakage and Vt mix, and views byte-equal
+  to those committed. All four configurations reached SIGNOFF PASS, and
+  the own checks passed on both bins, 108 of 108 lockstep runs on each
+  final netlist;
+- the documents: the interface's cycle bounds name their lane count
+  (2N(h, w) - 4 - 2wb at two lanes), a stall is defined, `in_ready` is
+  high outside the listed cases, trailer 1's flags are zero for j >=
+  width, the pin-reset registers are listed, the 256 x 16 cycle figures
+  are one range per lane count from the present RTL (10,993 to 11,138 at
+  four lanes, 19,533 to 19,841 at two), and the views are said to come
+  from each bin's leakage ECO database;
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on 529d32d in
+  20 min 11 s, beside run j1.
+
+Release 2.2 closed these items:
 
 - every shape against the bound: `make every-shape` (in CI) runs all 3,976
   legal shapes once without stalls. Release 2.1's RTL misses N(h, w) at
@@ -249,13 +315,14 @@ and release 2.2 (commit 7511cf6, run h2). The earlier steps are recorded in
 
 Open:
 
-- release 2.2's `make signoff` (run h2) ran as one command in a clone
-  whose flow stages were already up to date: run g2 had rebuilt release
-  2.1's database there by make, byte-equal to run f2's, and no input of a
-  flow stage changed since. Run h2 therefore made the ECO, the leakage
-  ECOs, the views, the four sign-offs and the own checks, but not the
-  flow. A single `make signoff` from an empty build folder (about four
-  hours) has not run at release 2.2's commit;
+- the two-lane run of dropped panels uses shapes of up to 9 rows: the
+  bench holds each panel to the four-lane bound when it runs without
+  stalls, which a two-lane build misses from 10 rows, and with stalls the
+  next header is not taken on the next edge. No other bench run covers the
+  two-lane build, and its cycle figures come from single-panel runs;
+- `make lane-four-equiv` proves equivalence by induction from equal
+  register states, with the RTL's immediate assertions removed; it says
+  nothing about the two-lane build;
 - mutants on the ten new draws: seeds 20 and 27 fail the all bar with 25 of
   30 (83%), the other eight pass, and every draw passes the control bar
   (`runs/release_2_2/mutant_draws.txt`). Seed 27's control survivor 92
