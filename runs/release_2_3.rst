@@ -35,13 +35,14 @@ is taken on the next edge, the dropped beat's candidate is in the load
 register in the cycle of the new panel's ``panel_start``. At four lanes it
 reaches the scan in that cycle and is discarded by the scan's clear. At two
 lanes the pair register took it at that edge, and the scan took it as the
-new panel's first candidate one cycle after its clear. ``pair_last`` took
-the dropped beat's last flag in the same way, which would end the new
-panel's column-0 scan early. Both now clear on ``panel_start`` as on reset
-(commit affa2aa). No other register lies between the load beats and the
-scan, or the column's done state, outside that branch: ``load_scan`` and
-``store_last`` feed the scan and ``bank_done`` directly, and both are
-cleared in the ``panel_start`` cycle.
+new panel's first candidate one cycle after its clear. ``pair_last``
+could carry a last-beat flag into the new panel in the same way and set
+its column's done state. Both now clear on ``panel_start`` as on reset
+(commit affa2aa). The registers before the pair, ``load_scan`` and
+``store_last``, are not cleared by a panel start, but outside the
+two-lane branch they reach the scan and ``bank_done`` without a register
+between, and both of those clear in the ``panel_start`` cycle, so a
+stale value there is discarded.
 
 2.2 Test
 --------
@@ -126,39 +127,39 @@ The table gives the paths from ``scan_en`` on run j1's databases
 SS of the 800 MHz bin in ``scan_enable_paths_ss.txt``). With the former
 case analysis put back, none of the 8,440 endpoints is reached.
 
-+---------------------------------+-----------+----------------+----------------+
-| Database                        | Endpoints | Setup, SS / FF | Hold, SS / FF  |
-+=================================+===========+================+================+
-| patched closure (``build/feco``)| 8,440     | +6,894.5 /     | +198.8 /       |
-|                                 |           | +7,155.7 ps    | +100.7 ps      |
-+---------------------------------+-----------+----------------+----------------+
-| 800 MHz, after the leakage ECO  | 8,440     | +6,786.1 /     | +254.1 /       |
-|                                 |           | +7,122.1 ps    | +121.5 ps      |
-+---------------------------------+-----------+----------------+----------------+
-| 900 MHz, after the leakage ECO  | 8,440     | +6,786.1 /     | +280.9 /       |
-|                                 |           | +7,122.1 ps    | +127.9 ps      |
-+---------------------------------+-----------+----------------+----------------+
-| any, ``scan_en`` held at 1      | 0         |                |                |
-+---------------------------------+-----------+----------------+----------------+
++----------------------------------+-----------+----------------+----------------+
+| Database                         | Endpoints | Setup, SS / FF | Hold, SS / FF  |
++==================================+===========+================+================+
+| patched closure (``build/feco``) | 8,440     | +6,894.5 /     | +198.8 /       |
+|                                  |           | +7,155.7 ps    | +100.7 ps      |
++----------------------------------+-----------+----------------+----------------+
+| 800 MHz, after the leakage ECO   | 8,440     | +6,786.1 /     | +254.1 /       |
+|                                  |           | +7,122.1 ps    | +121.5 ps      |
++----------------------------------+-----------+----------------+----------------+
+| 900 MHz, after the leakage ECO   | 8,440     | +6,786.1 /     | +280.9 /       |
+|                                  |           | +7,122.1 ps    | +127.9 ps      |
++----------------------------------+-----------+----------------+----------------+
+| any, ``scan_en`` held at 1       | 0         |                |                |
++----------------------------------+-----------+----------------+----------------+
 
 The worst setup path runs from the port through the port buffer and the
 feed, stripe, branch and leaf buffers of ``flow/scan_enable.tcl`` to a
 clock gate's test enable, 433 ps after the 2.5 ns budget at SS. At SS
 the worst hold path reaches an SE pin 272 ps after the clock reaches that
 flop, and at FF its slack is +121.5 ps, far above the block's 6 ps hold
-allowance. No path needed repair. Sign-off agrees: ``timed_endpoints`` rose from 36,014 to
-44,454 in every configuration, ``exceptions`` fell from 2 to 1 (the case
-analysis of mode func), and the worst setup path of mode shift now starts
-at ``scan_en`` in every configuration (``runs/release_2_3/j1/worst_paths.txt``).
-Before, mode shift's worst setup was a stream port's path, +6,840.3 ps at
+allowance. No path needed repair. Sign-off agrees: ``timed_endpoints``
+rose from 36,014 to 44,454 in every configuration, ``exceptions`` fell
+from 2 to 1 (the case analysis of mode func), and the worst setup path of
+mode shift now starts at ``scan_en`` in every configuration
+(``runs/release_2_3/j1/worst_paths.txt``). Before, mode shift's worst setup was a stream port's path, +6,840.3 ps at
 SS after the 800 MHz leakage ECO; now it is the ``scan_en`` path at
 +6,786.1 ps. Hold in mode shift is unchanged, +7.3 ps at FF, on a path
 from ``scan_in[0]``.
 
 The leakage ECO judges every swap in mode shift at SS, TT and FF
-(``eco/check.tcl``), now with these paths timed; it kept all 14,301 swaps
-of the 800 MHz bin in each session, and both bins ended with release 2.2's
-leakage and Vt mix. The swap lists were not compared one by one with
+(``eco/check.tcl``), now with these paths timed; no session put a swap
+back (14,301 swaps kept at 800 MHz, 13,935 at 900 MHz), and both bins
+ended with release 2.2's leakage and Vt mix. The swap lists were not compared one by one with
 release 2.2's, which no longer exist on this machine.
 
 4. Run j1
