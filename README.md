@@ -307,7 +307,8 @@ Release 2.2 closed these items:
   278.0 ps and skew 38.4 ps at SS, against 300 and 40);
 - `make signoff` as one command (run h2): the ECO, the leakage ECOs, the
   views, the four sign-offs and the own checks of both bins, exit 0 in
-  146 min (but see the first open item). `make check-own-faults` after it
+  146 min, with the flow's stages already up to date in its clone (run
+  j1 later ran it from an empty build folder). `make check-own-faults` after it
   caught every bad input, once the splice fault's patch, which no longer
   applied to `splice.py`, was written again;
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on 7511cf6 in
