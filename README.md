@@ -256,7 +256,8 @@ Release 2.3 closes these items:
   four lanes, 19,533 to 19,841 at two), and the views are said to come
   from each bin's leakage ECO database;
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on 529d32d in
-  20 min 11 s, beside run j1.
+  20 min 11 s, beside run j1, and on b869a9b, which adds run j1's records,
+  in 18 min 58 s.
 
 Release 2.2 closed these items:
 
